@@ -1,0 +1,90 @@
+Ipoh-TXF integration notes
+==========================
+
+Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as an abstract.
+Its core is a rectangle of about 2,540 x 1,955 um, fixed at RTL freeze together with the edge assignment and the pin order below.
+The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
+
+Pins and edges
+--------------
+
+=====  =========================================================================================
+edge   pins, in order
+=====  =========================================================================================
+west   north to south: ``spe_data[383:256]`` in strip 2, ``spe_data[255:128]`` with
+       ``spe_valid``, ``spe_ready``, ``spe_fp`` in strip 1, ``spe_data[127:0]`` in strip 0
+east   north to south: ``line_data[383:256]`` in band 2, ``line_data[255:128]`` with ``line_fp``
+       in band 1, ``line_data[127:0]`` in band 0
+south  west to east: ``tx_clk``, ``tx_rst_n`` (both within 50 um of the southwest corner),
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, then below the main
+       region ``ohp_clk``, ``ohp_rst_n``, ``ohp_in_data[63:0]``, ``ohp_in_last``,
+       ``ohp_in_valid``, ``ohp_in_ready``, ``ohp_rd_data[31:0]``, ``ohp_rd_valid``,
+       ``ohp_rd_ready``
+north  none
+=====  =========================================================================================
+
+Within each bus the bits run from the highest at the north or west end to the lowest.
+The west pins lie only at strip heights, since the macros are flush with that edge.
+The LEF gives the pin layers and coordinates.
+
+The chip's side of the port budgets, in the functional mode, counted from the clock at the block's port registers:
+
+=====================================  ===============================================
+ports                                  chip's share
+=====================================  ===============================================
+``spe_*`` inputs                       3.9 ns
+``spe_ready``, ``spe_fp``              4.3 ns
+``line_*``                             4.8 ns
+``ohp_in_*``, ``ohp_rd_*``             8.0 ns into the block, 7.2 ns out of it
+``scan_*`` (shift, 40 ns)              16 ns each way
+=====================================  ===============================================
+
+Clocks
+------
+
+``tx_clk`` enters at the southwest corner and reaches the line registers on the east edge through the block's trunk.
+The derived insertion delay at slow is about 2.2 ns, the routed aim is 2.4 ns and the limit is 2.7 ns.
+The gearbox clocks from the same source, and the top-level owner should therefore delay the gearbox's clock branch by the insertion that the block's Liberty model gives for ``line_*``.
+The model carries this insertion inside the clock-to-output arcs. Each corner's view is written in a separate session, which keeps the slow clock-to-output out of the fast view.
+The insertion at fast is not yet measured.
+
+``ohp_clk`` enters on the south edge below the main region, and its insertion has no limit.
+The two clocks are asynchronous to each other, and every crossing between them is inside the block.
+
+Power
+-----
+
+The block's supply pins are vertical TopMetal1 straps, ``VDD`` and ``VSS``, over the whole block, macros included.
+The block is fed only where the chip's TopMetal2 straps cross them, and it draws no TopMetal2 and no TopVia2.
+
+We ask the chip grid for the following:
+
+- horizontal TopMetal2 straps of ``VDD`` and ``VSS`` across the full width of the block, in pairs at a pitch of at most 200 um, with the first pair within 50 um of the south core edge, which gives at least 10 pairs
+- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net, which lie in pairs at a 100 um pitch
+- a static drop of at most 2.0% of each rail from the pads to those crossings
+
+The specification's 3% per rail covers the whole path, and the drops of the two levels add.
+The block keeps the other 1.0% for its grid, measured from the crossings above as feed points.
+The block's figure is not yet measured, and it will remain an estimate, since it rests on the macro's typical power view.
+
+TopMetal2 belongs to the chip over the whole block.
+The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
+
+Hand-off views
+--------------
+
+``make`` builds each view from a clean checkout:
+
+==================  ==============================================================
+view                content
+==================  ==============================================================
+GDS                 the routed block
+LEF                 abstract with pins, obstructions and TopMetal1 supply pins
+Liberty, slow       1.08 V, 125 C
+Liberty, fast       1.32 V, -40 C cells with the macros' -55 C view
+netlist             the signed-off gate-level netlist
+SPEF                parasitics at slow and fast
+SDC                 constraints for the functional and shift modes
+pin order           the edge and order table above, with coordinates
+port note           the sky130 to IHP mapping and the changed budgets
+==================  ==============================================================
