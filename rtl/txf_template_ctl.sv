@@ -1,0 +1,55 @@
+// Template port arbiter, one access per cycle into the memory input registers.
+module txf_template_ctl (
+    input  logic         read_valid,       // insertion read, from the frame timer
+    input  logic [9:0]   read_address,
+    input  logic         copy_valid,       // B2 copy, from the accumulators
+    input  logic [3:0]   copy_group,
+    input  logic [383:0] copy_data,
+    input  logic         zero_valid,       // start sequence
+    input  logic [3:0]   zero_group,
+    input  logic         tpl_wr_valid,     // host write, from the command decoder
+    output logic         tpl_wr_ready,
+    input  logic [9:0]   tpl_wr_addr,
+    input  logic [2:0]   tpl_wr_slice,
+    input  logic [63:0]  tpl_wr_data,
+    output logic         mem_read,
+    output logic [5:0]   mem_write,        // bit s for slice s
+    output logic [9:0]   mem_address,
+    output logic [383:0] mem_write_data
+);
+
+    localparam logic [5:0] B2_BASE = 6'b011011;   // B2 words 432 to 447
+
+    // PRIORITY
+    logic host_write;
+
+    assign tpl_wr_ready = !read_valid && !copy_valid && !zero_valid;
+    assign host_write   = tpl_wr_valid && tpl_wr_ready;
+
+    // ACCESS
+    logic [5:0] host_slice;
+
+    assign host_slice = 6'(1) << tpl_wr_slice;
+
+    always_comb begin
+        mem_read    = read_valid;
+        mem_write   = '0;
+        mem_address = tpl_wr_addr;
+        if (read_valid) begin
+            mem_address = read_address;
+        end else if (copy_valid) begin
+            mem_write   = '1;
+            mem_address = {B2_BASE, copy_group};
+        end else if (zero_valid) begin
+            mem_write   = '1;
+            mem_address = {B2_BASE, zero_group};
+        end else if (host_write) begin
+            mem_write = host_slice;
+        end
+    end
+
+    // WRITE DATA
+    // Host data is repeated across the slices and only the enabled slice takes it.
+    assign mem_write_data = copy_valid ? copy_data : {6{tpl_wr_data & {64{!zero_valid}}}};
+
+endmodule
