@@ -1,0 +1,659 @@
+# Usage: FLOORPLAN_ODB=<run>/3_3_place_gp.odb openroad -no_init -exit tests/check_floorplan.tcl
+# MIN_ROUTING_LAYER and MAX_ROUTING_LAYER are read from the environment when the flow sets them,
+# OUTLINE_MK replaces flow/outline.mk as the frozen outline.
+
+set test_dir [file dirname [file normalize [info script]]]
+set flow_dir [file join [file dirname $test_dir] flow]
+source [file join $flow_dir bands.tcl]
+
+set utilization_target 52.0
+# Cell area at global placement lacks the repair and tree cells, and the FIFO depth may still
+# move by 1,200 cells. Two points are about 10% of the planned cell area.
+set utilization_tolerance 2.0
+set aspect_target 1.3
+set aspect_tolerance 0.01
+set chain_target 16
+set chain_balance 0.10
+set pin_layers {Metal2 Metal3}
+set sync_pattern {(^|[./])u_\w*sync\w*[./]}
+if { [info exists ::env(SCAN_SYNC_PATTERN)] } {
+  set sync_pattern $::env(SCAN_SYNC_PATTERN)
+}
+
+set failures 0
+proc result { name passed message } {
+  global failures
+  if { $passed } {
+    puts "PASS $name: $message"
+  } else {
+    puts "FAIL $name: $message"
+    incr failures
+  }
+}
+
+# A check that stops with an error fails
+proc check { name body } {
+  if { [catch { uplevel 1 $body } message] } {
+    result $name 0 "cannot run: $message"
+  }
+}
+
+if { ![info exists ::env(FLOORPLAN_ODB)] || ![file exists $::env(FLOORPLAN_ODB)] } {
+  puts "FAIL load: set FLOORPLAN_ODB to a placed database"
+  exit 1
+}
+read_db $::env(FLOORPLAN_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr { double([$tech getDbUnitsPerMicron]) }]
+
+proc um { value } {
+  global dbu
+  return [expr { $value / $dbu }]
+}
+
+proc box_um { box } {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] == "BLOCK" } {
+    lappend macros $inst
+  } elseif { ![$master isFiller] } {
+    lappend cells $inst
+  }
+}
+
+# OUTLINE
+check outline {
+  set outline_file [file join $flow_dir outline.mk]
+  if { [info exists ::env(OUTLINE_MK)] } {
+    set outline_file $::env(OUTLINE_MK)
+  }
+  set handle [open $outline_file r]
+  set text [read $handle]
+  close $handle
+  regexp {DIE_AREA\s*=\s*([\d. ]+)} $text -> die_setting
+  regexp {CORE_AREA\s*=\s*([\d. ]+)} $text -> core_setting
+  set matches 1
+  foreach expected [concat $die_setting $core_setting] actual [concat $die $core] {
+    if { abs($expected - $actual) > 0.005 } {
+      set matches 0
+    }
+  }
+  result outline $matches "die {$die} core {$core} against [file tail $outline_file]"
+}
+
+check aspect {
+  set aspect [expr { ([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1]) }]
+  result aspect [expr { abs($aspect - $aspect_target) / $aspect_target <= $aspect_tolerance }] \
+    [format "die %.4f wide to tall (target %.2f within %.0f%%)" $aspect $aspect_target [expr { 100 * $aspect_tolerance }]]
+}
+
+check utilization {
+  set cell_area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  }
+  set macro_area 0.0
+  foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr { $macro_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  }
+  set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
+  set utilization [expr { 100 * ($cell_area + $macro_area) / $core_area }]
+  result utilization [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
+    [format "%.2f%% of the core, cells %.0f um2 and macros %.0f um2 (target %.0f +- %.0f)" \
+      $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+}
+
+# MACROS
+check macros {
+  set geometry [txf_bands]
+  set bands [dict get $geometry bands]
+  set problems {}
+  set slices {}
+  foreach inst $macros {
+    set name [$inst getName]
+    if { [[$inst getMaster] getName] != $::txf_sram_master } {
+      lappend problems "$name is an unexpected macro"
+      continue
+    }
+    if { ![regexp {u_slice_(\d+)$} $name -> slice] } {
+      lappend problems "$name has no slice number"
+      continue
+    }
+    lappend slices $slice
+    if { [$inst getOrient] != "R0" } {
+      lappend problems "$name is [$inst getOrient]"
+    }
+    if { ![$inst isFixed] } {
+      lappend problems "$name is not fixed"
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lassign [txf_slice_place $slice] band column
+    set expected_y0 [dict get [lindex $bands $band] macro_y0]
+    if { abs($y0 - $expected_y0) > 0.005 } {
+      lappend problems [format "%s at y %.2f, its row is at %.2f" $name $y0 $expected_y0]
+    }
+    if { $column == 0 && abs($x0 - $core_x0) > 0.005 } {
+      lappend problems [format "%s at x %.2f is not flush with the west core edge" $name $x0]
+    }
+    if { $column == 1 && abs($x0 - ([lindex [dict get $geometry column_x] 0] + [dict get $geometry macro_w] + $::txf_macro_gap)) > 0.5 } {
+      lappend problems [format "%s at x %.2f is not %.0f um east of its neighbour" $name $x0 $::txf_macro_gap]
+    }
+    if { $band == 2 && abs($y1 - $core_y1) > 0.005 } {
+      lappend problems [format "%s top at %.2f is not against the north core edge" $name $y1]
+    }
+
+    # Every signal pin on the south edge of the placed macro
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] != "SIGNAL" } {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      if { [um [$pin_box yMin]] - $y0 > 1.0 } {
+        lappend problems "pin [$mterm getName] of $name is not on its south edge"
+        break
+      }
+    }
+  }
+  set expected {0 1 2 3 4 5}
+  if { [lsort -integer $slices] != $expected } {
+    lappend problems "slices found: [lsort -integer $slices]"
+  }
+  result macros [expr { [llength $problems] == 0 }] \
+    [expr { [llength $problems] == 0 ? "six slices R0, pins south, west flush, north row at the north edge, 20 um gaps" : [join [lrange $problems 0 4] "; "] }]
+}
+
+# KEEP-OUTS
+check keep_outs {
+  set zones {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend zones [list blockage [box_um [$blockage getBBox]]]
+    }
+  }
+  foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend zones [list "halo of [$inst getName]" [list \
+      [expr { $x0 - $::txf_halo_x }] [expr { $y0 - $::txf_halo_y }] \
+      [expr { $x1 + $::txf_halo_x }] [expr { $y1 + $::txf_halo_y }]]]
+  }
+
+  # The gap between the two macros of a row must be blocked across its width
+  proc blocked { x y zones } {
+    foreach zone $zones {
+      lassign [lindex $zone 1] zx0 zy0 zx1 zy1
+      if { [lindex $zone 0] == "blockage" && $x >= $zx0 && $x <= $zx1 && $y >= $zy0 && $y <= $zy1 } {
+        return 1
+      }
+    }
+    return 0
+  }
+  set gaps_blocked 0
+  foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if { $x1 + $::txf_macro_gap > [dict get [txf_bands] macros_x1] } {
+      continue
+    }
+    set covered 1
+    for { set step 0 } { $step <= $::txf_macro_gap } { incr step } {
+      foreach y [list $y0 [expr { ($y0 + $y1) / 2 }] $y1] {
+        if { ![blocked [expr { $x1 + $step }] $y $zones] } {
+          set covered 0
+        }
+      }
+    }
+    incr gaps_blocked $covered
+  }
+
+  # Global placement leaves cells across zone edges, so an unlegal database is legalized here
+  # first, and the check then holds the rows and blockages to what the legalizer makes of them.
+  set stage "legal placement"
+  if { [catch { check_placement } ] } {
+    detailed_placement
+    set stage "legalized in this session"
+  }
+  set intruders {}
+  foreach inst $cells {
+    if { ![$inst isPlaced] } {
+      lappend intruders "[$inst getName] unplaced"
+      continue
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    foreach zone $zones {
+      lassign [lindex $zone 1] zx0 zy0 zx1 zy1
+      if { $x1 > $zx0 + 0.001 && $x0 < $zx1 - 0.001 && $y1 > $zy0 + 0.001 && $y0 < $zy1 - 0.001 } {
+        lappend intruders [format "%s at (%.1f, %.1f) in %s" [$inst getName] $x0 $y0 [lindex $zone 0]]
+        break
+      }
+    }
+  }
+  set passed [expr { [llength $intruders] == 0 && $gaps_blocked >= 3 }]
+  result keep_outs $passed [format "%s, %d hard zones, %d macro gaps blocked, %d cells inside%s" \
+    $stage [llength $zones] $gaps_blocked [llength $intruders] \
+    [expr { [llength $intruders] > 0 ? ", first [lindex $intruders 0]" : "" }]]
+}
+
+# PINS
+proc expand_pins { token } {
+  if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $token -> name high low] } {
+    set names {}
+    set step [expr { $high >= $low ? -1 : 1 }]
+    for { set bit $high } { $bit != $low + $step } { incr bit $step } {
+      lappend names "$name\[$bit\]"
+    }
+    return $names
+  }
+  return [list $token]
+}
+
+check pins {
+  set geometry [txf_bands]
+  set bands [dict get $geometry bands]
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set range(corner) [list $die_x0 [expr { $die_x0 + 50.0 }]]
+  set range(macros) [list $core_x0 [dict get $geometry macros_x1]]
+  set range(main) [list [dict get $geometry macros_x1] $core_x1]
+  for { set band 0 } { $band < 3 } { incr band } {
+    set range(strip$band) [list [dict get [lindex $bands $band] strip_y0] [dict get [lindex $bands $band] strip_y1]]
+    set range(band$band) [list [dict get [lindex $bands $band] band_y0] [dict get [lindex $bands $band] band_y1]]
+  }
+
+  set handle [open [file join $flow_dir pin_order.cfg] r]
+  set problems {}
+  set counted [dict create west 0 east 0 south 0 north 0]
+  set listed 0
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    set edge [lindex $line 0]
+    set region [lindex $line 1]
+    set previous ""
+    foreach token [lrange $line 2 end] {
+      foreach name [expand_pins $token] {
+        incr listed
+        set bterm [$block findBTerm $name]
+        if { $bterm == "NULL" } {
+          lappend problems "$name missing"
+          continue
+        }
+        set pins [$bterm getBPins]
+        if { [llength $pins] != 1 || [[lindex $pins 0] getPlacementStatus] ni {PLACED FIRM LOCKED} } {
+          lappend problems "$name not placed"
+          continue
+        }
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        lassign [box_um $box] x0 y0 x1 y1
+        set layer [[$box getTechLayer] getName]
+        if { [lsearch $pin_layers $layer] < 0 } {
+          lappend problems "$name on $layer"
+        }
+        if { abs($x0 - $die_x0) < 0.01 } {
+          set side west
+          set along [expr { ($y0 + $y1) / 2 }]
+        } elseif { abs($x1 - $die_x1) < 0.01 } {
+          set side east
+          set along [expr { ($y0 + $y1) / 2 }]
+        } elseif { abs($y0 - $die_y0) < 0.01 } {
+          set side south
+          set along [expr { ($x0 + $x1) / 2 }]
+        } else {
+          set side north
+          set along [expr { ($x0 + $x1) / 2 }]
+        }
+        dict incr counted $side
+        if { $side != $edge } {
+          lappend problems "$name on the $side edge, listed $edge"
+          continue
+        }
+        lassign $range($region) low high
+        if { $along < $low || $along > $high } {
+          lappend problems [format "%s at %.2f outside %s (%.2f to %.2f)" $name $along $region $low $high]
+        }
+
+        # West and east run north to south, south runs west to east
+        if { $previous != "" } {
+          if { ($edge == "south" && $along <= $previous) || ($edge != "south" && $along >= $previous) } {
+            lappend problems "$name out of order"
+          }
+        }
+        set previous $along
+      }
+    }
+  }
+  close $handle
+  set ports [llength [$block getBTerms]]
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] == "SIGNAL" } {
+      incr signal_ports
+    }
+  }
+  if { $signal_ports != $listed } {
+    lappend problems "$signal_ports signal ports, $listed listed"
+  }
+  result pins [expr { [llength $problems] == 0 }] [format "west %d, east %d, south %d, north %d%s" \
+    [dict get $counted west] [dict get $counted east] [dict get $counted south] [dict get $counted north] \
+    [expr { [llength $problems] > 0 ? "; [llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" : " as in flow/pin_order.cfg" }]]
+}
+
+# SCAN CHAINS
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+proc single_input { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
+  }
+  return [expr { [llength $inputs] == 1 ? [lindex $inputs 0] : "" }]
+}
+
+proc is_buffer { inst } {
+  return [regexp {^sg13g2_(buf|dlygate|clkbuf)} [[$inst getMaster] getName]]
+}
+
+# Port or instance behind a pin, through buffers, inverters and clock gates
+proc source_of { iterm } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    set driver [net_driver $net]
+    if { $driver == "" || [string match "*dbBTerm*" $driver] } {
+      return $driver
+    }
+    set inst [$driver getInst]
+    if { [$inst findITerm GCLK] != "NULL" } {
+      set iterm [$inst findITerm CLK]
+    } elseif { [single_input $inst] != "" && [$inst findITerm SCD] == "NULL" } {
+      set iterm [single_input $inst]
+    } else {
+      return $driver
+    }
+  }
+  return ""
+}
+
+set clock_cache [dict create]
+proc clock_of { inst } {
+  global clock_cache
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net != "NULL" && [dict exists $clock_cache $net] } {
+    return [dict get $clock_cache $net]
+  }
+  set source [source_of $iterm]
+  set clock "none"
+  if { $source != "" && [string match "*dbBTerm*" $source] } {
+    set clock [$source getName]
+  }
+  if { $net != "NULL" } {
+    dict set clock_cache $net $clock
+  }
+  return $clock
+}
+
+# Scan path successors of a net, through buffers: scan inputs, lockup latches and ports
+proc successors { net } {
+  set found {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin == "SCD" } {
+        lappend found [list flop $inst]
+      } elseif { $pin == "D" && [[$inst getMaster] getName] == "sg13g2_dllrq_1" } {
+        lappend found [list lockup $inst]
+      } elseif { [is_buffer $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if { [regexp {^scan_out\[} [$bterm getName]] } {
+        lappend found [list port $bterm]
+      }
+    }
+  }
+  return $found
+}
+
+proc first_stage { inst } {
+  global sync_pattern
+  if { [regexp -- $sync_pattern [$inst getName]] } {
+    return 1
+  }
+  set source [source_of [$inst findITerm D]]
+  if { $source == "" } {
+    return 0
+  }
+  if { [string match "*dbBTerm*" $source] } {
+    return [string match "*rst*" [$source getName]]
+  }
+  set driver [$source getInst]
+  if { [string match "sg13g2_tie*" [[$driver getMaster] getName]] } {
+    return 1
+  }
+  if { [$driver findITerm CLK] != "NULL" && [clock_of $driver] != [clock_of $inst] } {
+    return 1
+  }
+  return 0
+}
+
+check scan_chains {
+  set scan_flops {}
+  foreach inst $cells {
+    if { [$inst findITerm SCD] != "NULL" } {
+      lappend scan_flops $inst
+    }
+  }
+  set plain_flops 0
+  foreach inst $cells {
+    if { [regexp {^sg13g2_df} [[$inst getMaster] getName]] } {
+      incr plain_flops
+    }
+  }
+
+  set problems {}
+  set lengths {}
+  set visited [dict create]
+  set lockups 0
+  set scan_en [[$block findBTerm scan_en] getNet]
+  for { set index 0 } { $index < $chain_target } { incr index } {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if { $scan_in == "NULL" } {
+      lappend problems "no scan_in\[$index\]"
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set ended ""
+    set changes_with_lockup 0
+    set changes 0
+    set after_lockup 0
+    while { $ended == "" } {
+      set next [successors $net]
+      if { [llength $next] != 1 } {
+        set ended "branch of [llength $next] after [expr { $last == "" ? "scan_in" : [$last getName] }]"
+        break
+      }
+      lassign [lindex $next 0] kind object
+      switch $kind {
+        port {
+          set ended [$object getName]
+        }
+        lockup {
+          incr lockups
+          set after_lockup 1
+          set net [[$object findITerm Q] getNet]
+        }
+        flop {
+          if { [dict exists $visited [$object getName]] } {
+            set ended "loop at [$object getName]"
+            break
+          }
+          dict set visited [$object getName] $index
+          incr length
+          set clock [clock_of $object]
+          if { [llength $clocks] > 0 && $clock != [lindex $clocks end] } {
+            incr changes
+            if { $after_lockup } {
+              incr changes_with_lockup
+            }
+          }
+          if { [llength $clocks] == 0 || $clock != [lindex $clocks end] } {
+            lappend clocks $clock
+          }
+          set after_lockup 0
+          set enable_net [[$object findITerm SCE] getNet]
+          if { $enable_net != $scan_en && [source_of [$object findITerm SCE]] != [lindex [$scan_en getBTerms] 0] } {
+            lappend problems "SCE of [$object getName] is not on scan_en"
+          }
+          set last $object
+          set net [[$object findITerm Q] getNet]
+          if { $net == "NULL" } {
+            set ended "open Q at [$object getName]"
+          }
+        }
+      }
+    }
+    if { $ended != "scan_out\[$index\]" } {
+      lappend problems "chain $index ends at $ended"
+    }
+    if { $changes > 1 || $changes != $changes_with_lockup } {
+      lappend problems "chain $index changes clock $changes times, $changes_with_lockup through a lockup latch ($clocks)"
+    }
+    if { $last != "" && [first_stage $last] } {
+      lappend problems "chain $index ends on synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+  }
+
+  if { [dict size $visited] != [llength $scan_flops] } {
+    lappend problems "[expr { [llength $scan_flops] - [dict size $visited] }] scan flops are in no chain"
+  }
+  if { $plain_flops > 0 } {
+    lappend problems "$plain_flops flops without scan"
+  }
+  set total [tcl::mathop::+ 0 {*}$lengths]
+  set mean [expr { [llength $lengths] > 0 ? double($total) / [llength $lengths] : 0 }]
+  set longest [tcl::mathfunc::max 0 {*}$lengths]
+  set shortest [expr { [llength $lengths] > 0 ? [tcl::mathfunc::min {*}$lengths] : 0 }]
+  if { $mean == 0 || ($longest - $shortest) / $mean > $chain_balance } {
+    lappend problems "lengths $lengths are not within [expr { int(100 * $chain_balance) }]%"
+  }
+  result scan_chains [expr { [llength $problems] == 0 }] [format "%d chains, %d flops, lengths %s to %s, %d lockup latches%s" \
+    [llength $lengths] $total $shortest $longest $lockups \
+    [expr { [llength $problems] > 0 ? "; [llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" : "" }]]
+}
+
+# ROUTING LAYERS
+check routing_layers {
+  foreach name {Metal1 Metal5} {
+    set level($name) [[$tech findLayer $name] getRoutingLevel]
+  }
+  set problems {}
+  if { [info exists ::env(MIN_ROUTING_LAYER)] && [info exists ::env(MAX_ROUTING_LAYER)] } {
+    set minimum [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set maximum [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set origin "flow settings $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+  } else {
+    set minimum [$block getMinRoutingLayer]
+    set maximum [$block getMaxRoutingLayer]
+    set origin "database levels $minimum to $maximum"
+  }
+  if { $minimum < $level(Metal1) || $maximum != $level(Metal5) } {
+    lappend problems "signals on levels $minimum to $maximum"
+  }
+
+  # Nothing on TopMetal2: supply, signal wires, pins and obstructions
+  set top2 [$tech findLayer TopMetal2]
+  set shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via == "NULL" } {
+            set via [$box getBlockVia]
+          }
+          if { [$via getTopLayer] == $top2 || [$via getBottomLayer] == $top2 } {
+            incr shapes
+          }
+        } elseif { [$box getTechLayer] == $top2 } {
+          incr shapes
+        }
+      }
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      foreach shape [$wire getShapes] {
+        if { [$shape getTechLayer] == $top2 } {
+          incr shapes
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [$box getTechLayer] == $top2 } {
+          incr shapes
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    if { [[$obstruction getBBox] getTechLayer] == $top2 } {
+      incr shapes
+    }
+  }
+  if { $shapes > 0 } {
+    lappend problems "$shapes shapes on TopMetal2"
+  }
+  result routing_layers [expr { [llength $problems] == 0 }] \
+    [expr { [llength $problems] == 0 ? "$origin, nothing on TopMetal2" : [join $problems "; "] }]
+}
+
+if { $failures > 0 } {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
+exit 0
