@@ -140,7 +140,7 @@ module compare_tb;
             for (int row = 0; row < 9; row++) begin
                 send({4'd1, 3'd0, 1'(page), 4'd0, 4'(row), 16'h0, 32'h0}, 1'b0);
                 for (int beat = 0; beat < 288; beat++) begin
-                    send(splitmix64(TEMPLATE_SEED + 64'(page * 4096 + row * 256 + (beat / 6) * 8 + beat % 6)),
+                    send(splitmix64(TEMPLATE_SEED + 64'(page * 65536 + row * 1024 + (beat / 6) * 8 + beat % 6)),
                          beat == 287);
                 end
             end
