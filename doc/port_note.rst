@@ -90,7 +90,7 @@ budget                             sky130 design                   ported RTL, b
 =================================  ==============================  =============================================
 host write cycles a frame          12,960 on the write port        12,544, after 400 reads and 16 copies
 B2 copy                            on the write port               on port cycles without a read, row 9 words
-                                                                   1428 to 1439 and row 1 words 0 to 3
+                                                                   1429 to 1439 and row 1 words 0 to 4
 ``ohp_in_ready`` low at full rate  never held off by the template  about 17 ``ohp_clk`` cycles in each of rows 2
                                    (estimate, writes drain at      to 9 at a FIFO depth of 16
                                    103.68 M/s)

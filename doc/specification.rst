@@ -129,9 +129,10 @@ Each frame uses the template port as follows.
 - Host writes take all the remaining cycles, one 64-bit slice a cycle, in packet order. That leaves 12,960 - 400 - 16 = 12,544 cycles a frame, or 12,544 x 8,000 frames/s = 100.4 M slices/s.
 
 The last update of group g in a frame is the word 1424+g of row 9, since 1424 = 89 x 16.
-Its XOR result is written one cycle later into address 432+g.
-The slot at E3 was at E0 three cycles earlier, and the write therefore uses the port cycle of slot 1428+g.
-For groups 0 to 11 that is row 9 words 1428 to 1439 (SPE slots), and for groups 12 to 15 it is row 1 words 0 to 3 of the next frame (A1 slots).
+Its XOR result waits one cycle in a copy register beside the array and is then written into address 432+g.
+The copy register keeps the 16-way read and the buses to the strips in separate cycles, because together they missed the period by 4 ns at the first placement.
+The slot at E3 was at E0 three cycles earlier, and the write therefore uses the port cycle of slot 1429+g.
+For groups 0 to 10 that is row 9 words 1429 to 1439 (SPE slots), and for groups 11 to 15 it is row 1 words 0 to 4 of the next frame (A1 slots).
 None of these cycles carries an insertion read.
 
 In row 5 words 0 to 15 the read address is the B2 word 432+g when the B2 source is computed, and row 5 word g of the page when the source is template.

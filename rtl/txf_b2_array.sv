@@ -69,8 +69,36 @@ module txf_b2_array (
     assign update_word = read_word ^ insert_data;
 
     // COPY TO THE TEMPLATE
-    assign copy_valid = last_update;
-    assign copy_group = last_group;
-    assign copy_data  = update_word;
+    // A group's final value waits one cycle in a register beside the array,
+    // so the 16-way read and the buses to the strips never share a cycle.
+    logic         copy_clk;
+    logic [383:0] copy_word;
+    logic         copy_pending;
+    logic [3:0]   copy_pending_group;
+
+    txf_clock_gate u_copy_clock_gate (
+        .clk         (clk),
+        .enable      (last_update),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+        copy_word <= update_word;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copy_pending       <= 1'b0;
+            copy_pending_group <= '0;
+        end else begin
+            copy_pending       <= last_update;
+            copy_pending_group <= last_group;
+        end
+    end
+
+    assign copy_valid = copy_pending;
+    assign copy_group = copy_pending_group;
+    assign copy_data  = copy_word;
 
 endmodule
