@@ -1,0 +1,115 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+CORES ?= 8
+
+BUILD = build
+STAMPS = $(BUILD)/stamps
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+IHP_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/ipoh_txf/base
+SKY130_RESULTS = $(BUILD)/orfs/results/sky130hd/ipoh_txf_sky130/base
+
+PLACED_ODB = $(IHP_RESULTS)/3_place.odb
+ROUTED_ODB = $(IHP_RESULTS)/6_final.odb
+SKY130_NETLIST = $(SKY130_RESULTS)/1_2_yosys.v
+
+ORFS_ARGS = WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+            OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+            YOSYS_EXE=$(shell command -v yosys)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+IHP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+SKY130_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sky130.mk
+
+# STAGE KEYS
+# A stage is redone when the hash of its inputs changes, whatever their dates.
+# Each key holds the key of the stage before it, and the command line's
+# overrides (OHP_FIFO_DEPTH=20, say), which reach the flow too.
+design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+hash = $(shell (echo "$(MAKEOVERRIDES)"; cat $(sort $(1))) | sha256sum | cut -c1-16)
+
+SYNTH_INPUTS = design.json $(call design_files,design.json) flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
+                   flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc constraints/shift.sdc
+PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl)
+SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
+                constraints/func.sdc
+
+SYNTH_KEY := $(call hash,$(SYNTH_INPUTS))
+FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,$(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+SKY130_KEY := $(call hash,$(SKY130_INPUTS))
+
+SYNTH_STAMP = $(STAMPS)/synth.$(SYNTH_KEY)
+FLOORPLAN_STAMP = $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+PLACE_STAMP = $(STAMPS)/place.$(PLACE_KEY)
+SKY130_STAMP = $(STAMPS)/synth-sky130.$(SKY130_KEY)
+
+define new_stamp
+rm -f $(STAMPS)/$(1).*
+mkdir -p $(STAMPS)
+touch $@
+endef
+
+.PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff
+
+# FUNCTION
+bench:
+	signoff run signoff/ipoh_txf.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+model-check:
+	$(PYTHON) tests/model_check.py
+
+# IHP FLOW
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_STAMP):
+	$(IHP_FLOW) clean_synth
+	$(IHP_FLOW) synth
+	$(call new_stamp,synth)
+
+floorplan: $(FLOORPLAN_STAMP)
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	$(IHP_FLOW) clean_floorplan
+	$(IHP_FLOW) do-floorplan
+	$(call new_stamp,floorplan)
+
+place: $(PLACE_STAMP)
+
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	$(IHP_FLOW) clean_place
+	$(IHP_FLOW) do-place
+	$(call new_stamp,place)
+
+cells: $(PLACE_STAMP)
+	ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit flow/count_cells.tcl
+
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+check-floorplan: $(PLACE_STAMP)
+	FLOORPLAN_ODB=$(PLACED_ODB) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  openroad -no_init -no_splash -exit -threads $(CORES) tests/check_floorplan.tcl
+
+early: $(PLACE_STAMP)
+	signoff run signoff/ipoh_txf.toml -j $(CORES) --early $(PLACED_ODB)
+
+# SKY130 REFERENCE
+synth-sky130: $(SKY130_STAMP)
+
+$(SKY130_STAMP):
+	$(SKY130_FLOW) clean_synth
+	$(SKY130_FLOW) do-yosys-canonicalize do-yosys
+	$(call new_stamp,synth-sky130)
+
+check-sky130: $(SKY130_STAMP)
+	NETLIST=$(SKY130_NETLIST) yosys -q -c flow/check_sky130.tcl
+
+# SIGN-OFF
+# Sign-off judges the routed database alone, so a missing one stops the run.
+signoff:
+	@test -f $(ROUTED_ODB) || { echo "make signoff: $(ROUTED_ODB) does not exist; route the design first" >&2; exit 1; }
+	signoff run signoff/ipoh_txf.toml -j $(CORES)

@@ -1,0 +1,67 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ipoh_txf
+export DESIGN_NICKNAME = ipoh_txf
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+STDCELL_LIB = $(PLATFORM_HOME)/ihp-sg13g2/lib/sg13g2_stdcell
+
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# SOURCES AND CONSTRAINTS
+DESIGN_JSON ?= $(ROOT)/design.json
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 9645
+
+ifneq ($(OHP_FIFO_DEPTH),)
+export VERILOG_TOP_PARAMS = OHP_FIFO_DEPTH $(OHP_FIFO_DEPTH)
+endif
+
+# LIBRARIES AND CORNERS
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The platform bars the integrated clock gate with test enable, which the RTL
+# instantiates, and appends its list after this file: override keeps it free.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+-include $(ROOT)/flow/outline.mk
+export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(ROOT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/macros.tcl
+export PDN_TCL = $(ROOT)/flow/pdn.tcl
+export IO_CONSTRAINTS = $(ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/post_floorplan.tcl
+
+# PLACEMENT
+# Global placement runs before the chains are stitched, when every scan data
+# and enable pin is still open, so it places for wire length alone and the
+# repairs after it take the timing.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE AND REPAIR
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING AND FILL
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
