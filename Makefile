@@ -33,7 +33,7 @@ hash = $(shell (echo "$(MAKEOVERRIDES)"; cat $(sort $(1))) | sha256sum | cut -c1
 SYNTH_INPUTS = design.json $(call design_files,design.json) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
                    flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc constraints/shift.sdc
-PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl flow/connect_supplies.tcl)
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
                 constraints/func.sdc
 
@@ -53,7 +53,8 @@ mkdir -p $(STAMPS)
 touch $@
 endef
 
-.PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff
+.PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
+        ci mutants model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2
 
 # FUNCTION
 bench:
@@ -61,6 +62,22 @@ bench:
 
 model-check:
 	$(PYTHON) tests/model_check.py
+
+model-selftest:
+	$(PYTHON) tests/model_selftest.py
+
+mutants:
+	signoff run signoff/ipoh_txf.toml --only mutants --out $(BUILD)/signoff/mutants
+
+xcheck:
+	tests/xcheck/run.sh
+
+compare-kits:
+	tests/compare_kits/run.sh
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash tests/ci_steps.sh
 
 # IHP FLOW
 synth: $(SYNTH_STAMP)
@@ -97,6 +114,9 @@ check-floorplan: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	signoff run signoff/ipoh_txf.toml -j $(CORES) --early $(PLACED_ODB)
 
+check-placed: $(PLACE_STAMP)
+	PLACED_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit tests/check_placed.tcl
+
 # SKY130 REFERENCE
 synth-sky130: $(SKY130_STAMP)
 
@@ -107,6 +127,9 @@ $(SKY130_STAMP):
 
 check-sky130: $(SKY130_STAMP)
 	NETLIST=$(SKY130_NETLIST) yosys -q -c flow/check_sky130.tcl
+
+early-sky130: $(SKY130_STAMP)
+	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) --early $(SKY130_NETLIST)
 
 # SIGN-OFF
 # Sign-off judges the routed database alone, so a missing one stops the run.

@@ -65,3 +65,8 @@ export HOLD_SLACK_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# SUPPLIES
+# Placement repair adds buffers after the grid is built, so their supply
+# pins are connected again before the database is written.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ROOT)/flow/connect_supplies.tcl
