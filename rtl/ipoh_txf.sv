@@ -1,6 +1,6 @@
 // STS-768 transmit framer and overhead inserter.
 module ipoh_txf #(
-    parameter int OHP_FIFO_DEPTH = 16
+    parameter int OHP_FIFO_DEPTH = 8
 ) (
     input  logic         tx_clk,
     input  logic         tx_rst_n,
@@ -72,8 +72,10 @@ module ipoh_txf #(
     // DATAPATH NETS
     logic         frame_start;
     logic         underrun;
+    logic         read_next;
     logic         read_valid;
     logic [9:0]   read_address;
+    logic         zero_next;
     logic         zero_valid;
     logic [3:0]   zero_group;
     logic         b1_clear;
@@ -94,6 +96,7 @@ module ipoh_txf #(
     logic         line_first;
     logic         scramble_seed;
     logic         scramble_word;
+    logic         copy_next;
     logic         copy_valid;
     logic [3:0]   copy_group;
     logic [383:0] copy_data;
@@ -103,6 +106,7 @@ module ipoh_txf #(
     logic [383:0] mem_write_data;
     logic [383:0] template_word;
     logic [383:0] spe_word;
+    logic         spe_fill;
     logic [383:0] insert_data;
     logic [7:0]   b1_computed;
 
@@ -261,8 +265,10 @@ module ipoh_txf #(
         .b1_mask_in      (b1_mask),
         .b2_mask_in      (b2_mask),
         .frame_start     (frame_start),
+        .read_next       (read_next),
         .read_valid      (read_valid),
         .read_address    (read_address),
+        .zero_next       (zero_next),
         .zero_valid      (zero_valid),
         .zero_group      (zero_group),
         .b1_clear        (b1_clear),
@@ -289,6 +295,11 @@ module ipoh_txf #(
 
     // TEMPLATE
     txf_template_ctl u_template_ctl (
+        .clk            (tx_clk),
+        .rst_n          (tx_rst_n_tx),
+        .read_next      (read_next),
+        .copy_next      (copy_next),
+        .zero_next      (zero_next),
         .read_valid     (read_valid),
         .read_address   (read_address),
         .copy_valid     (copy_valid),
@@ -326,6 +337,7 @@ module ipoh_txf #(
         .spe_valid (spe_valid),
         .spe_ready (spe_ready),
         .spe_word  (spe_word),
+        .spe_fill  (spe_fill),
         .underrun  (underrun)
     );
 
@@ -345,6 +357,7 @@ module ipoh_txf #(
         .b2_mask       (frame_b2_mask),
         .b1_computed   (b1_computed),
         .spe_word      (spe_word),
+        .spe_fill      (spe_fill),
         .template_word (template_word),
         .insert_data   (insert_data)
     );
@@ -359,6 +372,7 @@ module ipoh_txf #(
         .update_first (b2_first),
         .update_last  (b2_last),
         .insert_data  (insert_data),
+        .copy_next    (copy_next),
         .copy_valid   (copy_valid),
         .copy_group   (copy_group),
         .copy_data    (copy_data)

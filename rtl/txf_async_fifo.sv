@@ -65,6 +65,8 @@ module txf_async_fifo #(
     logic [CODE_WIDTH-1:0]      wr_flip;
     logic [INDEX_WIDTH-1:0]     wr_index_next;
     logic                       wr_lap_next;
+    logic                       wr_full_hold;
+    logic                       wr_full_step;
     logic                       wr_full_next;
 
     logic [RD_RESET_CYCLES-1:0] rd_reset_history;
@@ -116,8 +118,11 @@ module txf_async_fifo #(
         end
     end
 
+    // The entry under the write index holds no word while the port is ready, so it takes the input in
+    // every such cycle and the push only moves the pointer. This keeps wr_valid, which comes late from
+    // the input port, off the write enables of the array.
     always_ff @(posedge wr_clk) begin
-        if (wr_push) begin
+        if (wr_ready_q) begin
             storage[wr_index] <= wr_data;
         end
     end
@@ -132,9 +137,12 @@ module txf_async_fifo #(
     );
 
     // Full after this edge
+    // Both outcomes come from the stable pointers, and the late push only selects between them.
     assign wr_index_next = wr_push ? wr_index_step : wr_index;
     assign wr_lap_next = wr_push ? wr_lap_step : wr_lap;
-    assign wr_full_next = wr_peer_code == pointer_code(!wr_lap_next, wr_index_next);
+    assign wr_full_hold = wr_peer_code == pointer_code(!wr_lap, wr_index);
+    assign wr_full_step = wr_peer_code == pointer_code(!wr_lap_step, wr_index_step);
+    assign wr_full_next = wr_push ? wr_full_step : wr_full_hold;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin

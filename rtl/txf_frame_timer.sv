@@ -12,8 +12,10 @@ module txf_frame_timer (
     input  logic [7:0] b1_mask_in,
     input  logic [7:0] b2_mask_in,
     output logic       frame_start,
+    output logic       read_next,          // read on the port in the next cycle
     output logic       read_valid,         // template read ahead, stage A
     output logic [9:0] read_address,
+    output logic       zero_next,          // zero write on the port in the next cycle
     output logic       zero_valid,         // start sequence
     output logic [3:0] zero_group,
     output logic       b1_clear,
@@ -194,12 +196,14 @@ module txf_frame_timer (
 
     // TEMPLATE READ AHEAD
     // Row 1 words 0 to 31 carry A1 and A2 from the generator and are never read.
+    assign read_next = active && toh && !(first_row && !word[5]);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid   <= 1'b0;
             read_address <= '0;
         end else begin
-            read_valid <= active && toh && !(first_row && !word[5]);
+            read_valid <= read_next;
             if (b2_row && b2_word && !frame_b2_source) begin
                 read_address <= {B2_BASE, word[3:0]};
             end else begin
@@ -248,7 +252,17 @@ module txf_frame_timer (
 
     // START SEQUENCE
     // The zero writes wait 16 cycles so that the B2 copies of a frame that just ended are done first.
-    assign zero_valid = state == START && start_count[4];
+    // They run while the count is 16 to 31, so the flag is set a cycle ahead, from counts 15 to 30.
+    assign zero_next = state == START && start_count >= 5'd15 && !(&start_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            zero_valid <= 1'b0;
+        end else begin
+            zero_valid <= zero_next;
+        end
+    end
+
     assign zero_group = start_count[3:0];
     assign b1_clear   = state == START;
 

@@ -14,6 +14,7 @@ module txf_inserter (
     input  logic [7:0]   b2_mask,
     input  logic [7:0]   b1_computed,
     input  logic [383:0] spe_word,
+    input  logic         spe_fill,         // SPE slot without a valid word
     input  logic [383:0] template_word,
     output logic [383:0] insert_data
 );
@@ -70,14 +71,18 @@ module txf_inserter (
     end
 
     // LANE MUXES
+    // An SPE slot without a valid word is sent as all ones.
+    logic [383:0] spe_lanes;
     logic [383:0] lane_data;
 
-    assign lane_data[383 -: 8] = (spe_word[383 -: 8] & {8{take_spe}})
+    assign spe_lanes = (spe_word | {384{spe_fill}}) & {384{take_spe}};
+
+    assign lane_data[383 -: 8] = spe_lanes[383 -: 8]
                                | ((template_word[383 -: 8] ^ first_template_mask) & {8{first_take_template}})
                                | first_constant;
 
     for (genvar k = 1; k < 48; k++) begin : g_lane
-        assign lane_data[383-8*k -: 8] = (spe_word[383-8*k -: 8] & {8{take_spe}})
+        assign lane_data[383-8*k -: 8] = spe_lanes[383-8*k -: 8]
                                        | ((template_word[383-8*k -: 8] ^ template_mask) & {8{take_template}})
                                        | constant;
     end

@@ -1,4 +1,4 @@
-// SPE input register with underrun fill.
+// SPE input register with underrun detection.
 module txf_spe_in (
     input  logic         clk,
     input  logic         rst_n,
@@ -7,11 +7,13 @@ module txf_spe_in (
     input  logic         spe_valid,
     input  logic         spe_ready,
     output logic [383:0] spe_word,
+    output logic         spe_fill,         // slot to be sent as all ones
     output logic         underrun
 );
 
     // WORD REGISTER
-    // A slot without a valid word is used up and sent as all ones.
+    // The port pins go straight into registers. The all-ones fill of a slot without a valid word is
+    // applied in the inserter, so spe_valid drives two gates here instead of 384.
     logic spe_clk;
 
     txf_clock_gate u_clock_gate (
@@ -22,7 +24,8 @@ module txf_spe_in (
     );
 
     always_ff @(posedge spe_clk) begin
-        spe_word <= spe_data | {384{!spe_valid}};
+        spe_word <= spe_data;
+        spe_fill <= !spe_valid;
     end
 
     // UNDERRUN PULSE

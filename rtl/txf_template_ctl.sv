@@ -1,5 +1,10 @@
 // Template port arbiter, one access per cycle into the memory input registers.
 module txf_template_ctl (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         read_next,        // accesses due in the next cycle
+    input  logic         copy_next,
+    input  logic         zero_next,
     input  logic         read_valid,       // insertion read, from the frame timer
     input  logic [9:0]   read_address,
     input  logic         copy_valid,       // B2 copy, from the accumulators
@@ -21,9 +26,20 @@ module txf_template_ctl (
     localparam logic [5:0] B2_BASE = 6'b011011;   // B2 words 432 to 447
 
     // PRIORITY
+    // The ready to the command decoder is a register, set from the accesses that are due a cycle ahead.
+    // It equals a port with no read, copy or zero write in this cycle.
+    logic port_taken;
     logic host_write;
 
-    assign tpl_wr_ready = !read_valid && !copy_valid && !zero_valid;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_taken <= 1'b0;
+        end else begin
+            port_taken <= read_next || copy_next || zero_next;
+        end
+    end
+
+    assign tpl_wr_ready = !port_taken;
     assign host_write   = tpl_wr_valid && tpl_wr_ready;
 
     // ACCESS

@@ -47,7 +47,7 @@ package txf_tb_pkg;
   localparam int READY_LOW_ROW_BASE = 40;
 
   // The bench instance keeps the default OHP_FIFO_DEPTH.
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 8;
 
   // WORKLOAD SEEDS
   localparam logic [63:0] TEMPLATE_SEED = 64'h5450_0000_0000_0000;
