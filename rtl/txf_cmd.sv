@@ -101,9 +101,12 @@ module txf_cmd (
     assign read_free = !reg_rd_q && !resp_valid_q;
     assign template_free = !tpl_valid_q || tpl_wr_ready;
 
+    // Register commands wait for the template write ahead of them, so every command takes effect in packet order.
     always_comb begin
         if (is_header && (opcode == OPCODE_READ)) begin
-            beat_done = beat_valid && read_free;
+            beat_done = beat_valid && read_free && template_free;
+        end else if (is_header && (opcode == OPCODE_WRITE)) begin
+            beat_done = beat_valid && template_free;
         end else if (is_data && !position_end) begin
             beat_done = beat_valid && template_free;
         end else begin

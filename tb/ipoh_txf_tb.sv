@@ -64,7 +64,6 @@ module ipoh_txf_tb;
 
   // CLOCK EDGES
   longint tx_cycle = 0;
-  longint ohp_cycle = 0;
   realtime tx_edge_time = 0;
   realtime ohp_edge_time = 0;
 
@@ -74,7 +73,6 @@ module ipoh_txf_tb;
   end
 
   always @(posedge ohp_clk) begin
-    ohp_cycle++;
     ohp_edge_time = $realtime;
   end
 
@@ -121,6 +119,7 @@ module ipoh_txf_tb;
   } pending_write_t;
 
   pending_write_t pending_writes[$];
+  longint fences[$];
 
   function automatic int slot_of(int page, int address, int slice);
     return (page * PAGE_WORDS + address) * SLICES + slice;
@@ -146,6 +145,7 @@ module ipoh_txf_tb;
       template_pending[pending_writes[i].slot] = 0;
     end
     pending_writes.delete();
+    fences.delete();
   endfunction
 
   // SETTINGS IN FLIGHT
@@ -277,13 +277,13 @@ module ipoh_txf_tb;
   logic [383:0] frame_b2 [GROUPS];
   logic [383:0] frame_xor = '0;
   logic [63:0] frame_digest = '0;
-  int cand_count = 0;
-  bit cand_alive [CANDIDATES];
-  int cand_k [CANDIDATES];
-  logic [5:0] cand_control [CANDIDATES];
-  logic [23:0] cand_mask [CANDIDATES];
-  bit cand_page [CANDIDATES];
-  logic [383:0] cand_b2 [CANDIDATES][GROUPS];
+  int candidate_count = 0;
+  bit candidate_alive [CANDIDATES];
+  int candidate_applied [CANDIDATES];
+  logic [5:0] candidate_control [CANDIDATES];
+  logic [23:0] candidate_mask [CANDIDATES];
+  bit candidate_page [CANDIDATES];
+  logic [383:0] candidate_b2 [CANDIDATES][GROUPS];
   longint idle_words_bad = 0;
 
   // OHP SIDE MONITOR
@@ -348,7 +348,7 @@ module ipoh_txf_tb;
     spe_records.delete();
     spe_base = -1;
     spe_frame = 0;
-    cand_count = 0;
+    candidate_count = 0;
   endfunction
 
   // A transfer whose edge came previous_value the reset still counts.
@@ -422,7 +422,7 @@ module ipoh_txf_tb;
     end
     lose_pending_writes();
 
-    // settings in flight may or may not have reached the registers
+    // Settings in flight may or may not have reached the registers.
     for (int i = 0; i < settings.size(); i++) begin
       if (settings[i].confirmed < 0 && !settings[i].maybe) begin
         previous_value = setting_before(i);
@@ -474,6 +474,7 @@ module ipoh_txf_tb;
   endfunction
 
   function automatic void register_write(logic [7:0] index, logic [31:0] value, bit malformed, longint now);
+    if (index == REG_CONTROL || index == REG_MASK || index == REG_STATUS) fences.push_back(beat_sequence);
     case (index)
       REG_CONTROL: begin
         add_setting(index, {26'h0, value[5:0]}, now);
@@ -618,7 +619,7 @@ module ipoh_txf_tb;
     longint now;
     now = tx_cycle - 1;
 
-    // beats taken while the tx side is in reset are lost
+    // Beats taken while the tx side is in reset are lost.
     if (tx_epoch) begin
       if (decode_state == DECODE_HEADER) begin
         if (beat.data[63:60] == OP_READ && beat.last) lost_reply();
@@ -647,14 +648,21 @@ module ipoh_txf_tb;
     endcase
   endfunction
 
+  longint template_fence = 0;
+
   function automatic void confirm(longint serial);
+    longint fence;
     if (serial > confirmed_sequence) confirmed_sequence = serial;
     foreach (settings[i]) begin
       if (!settings[i].maybe && settings[i].confirmed < 0 && settings[i].serial < serial) begin
         settings[i].confirmed = tx_cycle;
       end
     end
-    while (pending_writes.size() != 0 && pending_writes[0].serial < serial) begin
+    // Only a register write waits for the template writes ahead of it.
+    fence = 0;
+    while (fences.size() != 0 && fences[0] < serial) fence = fences.pop_front();
+    if (fence > template_fence) template_fence = fence;
+    while (pending_writes.size() != 0 && pending_writes[0].serial < template_fence) begin
       int slot;
       slot = pending_writes[0].slot;
       if (template_pending[slot] > 0) template_pending[slot]--;
@@ -749,7 +757,7 @@ module ipoh_txf_tb;
         peer_edges++;
         if (peer_edges > PEER_RESET_OHP_CYCLES && (ohp_in_ready || ohp_rd_valid)) fail("ohp port open in tx_rst_n");
 
-        // reads still unanswered once the copy of tx_rst_n is in must be answered as lost
+        // Reads still unanswered once the copy of tx_rst_n is in must be answered as lost.
         if (peer_edges == PEER_RESET_OHP_CYCLES + 1) begin
           foreach (replies[i]) begin
             if (replies[i].lost_allowed) replies[i].kind = REPLY_LOST;
@@ -786,7 +794,7 @@ module ipoh_txf_tb;
       end
     end
 
-    // a reply stays until it is taken
+    // reply held until taken
     if (judge && reply_held && ohp_rst_n && !tx_epoch && (!ohp_rd_valid || ohp_rd_data != held_data)) begin
       fail($sformatf("reply %08h withdrawn or changed to %08h (valid %b) before it was taken", held_data, ohp_rd_data, ohp_rd_valid));
     end
@@ -811,7 +819,7 @@ module ipoh_txf_tb;
     held_data = ohp_rd_data;
     pending_time = $realtime;
 
-    // the command latency holds only while ohp_rd_ready stays high
+    // The command latency holds only while ohp_rd_ready stays high.
     if (!ohp_rd_ready) begin
       foreach (settings[i]) begin
         if (settings[i].confirmed < 0 && tx_cycle <= settings[i].accepted + 1 + COMMAND_LATENCY) settings[i].bounded = 1'b0;
@@ -906,28 +914,28 @@ module ipoh_txf_tb;
     logic [23:0] mask;
     frame_window(t, low, high);
     if (high - low + 1 > CANDIDATES) fail("bench: too many settings in flight at a frame start");
-    cand_count = 0;
-    for (int k = low; k <= high && cand_count < CANDIDATES; k++) begin
+    candidate_count = 0;
+    for (int k = low; k <= high && candidate_count < CANDIDATES; k++) begin
       settings_after(k, control, mask);
       if (control[TX_ENABLE]) begin
-        cand_k[cand_count] = k;
-        cand_control[cand_count] = control;
-        cand_mask[cand_count] = mask;
-        cand_count++;
+        candidate_applied[candidate_count] = k;
+        candidate_control[candidate_count] = control;
+        candidate_mask[candidate_count] = mask;
+        candidate_count++;
       end
     end
-    if (cand_count == 0) begin
+    if (candidate_count == 0) begin
       fail("line_fp while every allowed setting has transmit enable low");
       settings_after(high, control, mask);
-      cand_k[0] = high;
-      cand_control[0] = control;
-      cand_mask[0] = mask;
-      cand_count = 1;
+      candidate_applied[0] = high;
+      candidate_control[0] = control;
+      candidate_mask[0] = mask;
+      candidate_count = 1;
     end
-    for (int c = 0; c < cand_count; c++) begin
-      cand_alive[c] = 1'b1;
-      cand_page[c] = choose_page(cand_control[c], consecutive);
-      for (int g = 0; g < GROUPS; g++) cand_b2[c][g] = '0;
+    for (int c = 0; c < candidate_count; c++) begin
+      candidate_alive[c] = 1'b1;
+      candidate_page[c] = choose_page(candidate_control[c], consecutive);
+      for (int g = 0; g < GROUPS; g++) candidate_b2[c][g] = '0;
     end
 
     frame_b1 = consecutive ? next_b1 : 8'h00;
@@ -976,17 +984,20 @@ module ipoh_txf_tb;
   function automatic void end_frame();
     int best;
     best = 0;
-    for (int c = 0; c < cand_count; c++) begin
-      if (cand_alive[c]) best = c;
+    for (int c = 0; c < candidate_count; c++) begin
+      if (candidate_alive[c]) best = c;
     end
-    if (cand_count > 1) begin
-      $display("frame %0d: %0d settings possible, the line shows the one with %0d of the writes in flight", frames_started - 1, cand_count, cand_k[best] - cand_k[0]);
+    if (candidate_count > 1) begin
+      for (int i = candidate_applied[0]; i < candidate_applied[candidate_count - 1]; i++) begin
+        $display("frame %0d: write to register %0d taken at line_fp %0d cycles %s", frames_started - 1, settings[i].index,
+                 settings[i].accepted - last_fp_cycle, (i < candidate_applied[best]) ? "applies" : "waits for the next frame");
+      end
     end
-    absorb(cand_k[best]);
+    absorb(candidate_applied[best]);
     next_b1 = fold(frame_xor);
-    for (int g = 0; g < GROUPS; g++) next_b2[g] = cand_b2[best][g];
-    previous_page = cand_page[best];
-    previous_page_mode = cand_control[best][PAGE_MODE];
+    for (int g = 0; g < GROUPS; g++) next_b2[g] = candidate_b2[best][g];
+    previous_page = candidate_page[best];
+    previous_page_mode = candidate_control[best][PAGE_MODE];
     if (digest_on) $display("DIGEST %0d %016h", frames_completed, frame_digest);
     frames_completed++;
     line_state = LINE_BOUNDARY;
@@ -1012,10 +1023,10 @@ module ipoh_txf_tb;
     logic [7:0] a_mask;
     logic [7:0] b1_mask;
     logic [7:0] b2_mask;
-    control = cand_control[c];
-    a_mask = cand_mask[c][7:0];
-    b1_mask = cand_mask[c][15:8];
-    b2_mask = cand_mask[c][23:16];
+    control = candidate_control[c];
+    a_mask = candidate_mask[c][7:0];
+    b1_mask = candidate_mask[c][15:8];
+    b2_mask = candidate_mask[c][23:16];
     other_chunks = '0;
     if (row == 0 && column < 16) begin
       expect_word = {48{8'hF6 ^ a_mask}};
@@ -1027,7 +1038,7 @@ module ipoh_txf_tb;
       expect_word = frame_b2[column] ^ {48{b2_mask}};
       other_word = expect_word;
     end else begin
-      template_word(cand_page[c], row * TOH_WORDS + column, expect_word, other_word, other_chunks);
+      template_word(candidate_page[c], row * TOH_WORDS + column, expect_word, other_word, other_chunks);
       if (row == 4 && column < GROUPS) begin
         expect_word ^= {48{b2_mask}};
         other_word ^= {48{b2_mask}};
@@ -1124,8 +1135,8 @@ module ipoh_txf_tb;
     survivors = 0;
     first_dead = -1;
     dead_expect = '0;
-    for (int c = 0; c < cand_count; c++) begin
-      if (!cand_alive[c]) continue;
+    for (int c = 0; c < candidate_count; c++) begin
+      if (!candidate_alive[c]) continue;
       if (spe_slot) begin
         expect_word = pre_spe;
         other_word = pre_spe;
@@ -1133,33 +1144,35 @@ module ipoh_txf_tb;
       end else begin
         toh_expect(c, row, column, expect_word, other_word, other_chunks);
       end
-      scrambled = cand_control[c][SCRAMBLE_ENABLE] && position >= TOH_WORDS;
+      scrambled = candidate_control[c][SCRAMBLE_ENABLE] && position >= TOH_WORDS;
       if (scrambled) begin
         expect_word ^= key;
         other_word ^= key;
       end
       if (!word_matches(word, expect_word, other_word, other_chunks)) begin
-        cand_alive[c] = 1'b0;
+        candidate_alive[c] = 1'b0;
         if (first_dead < 0) begin
           first_dead = c;
           dead_expect = expect_word;
         end
       end else begin
         survivors++;
-        if (row >= 3 || spe_slot) cand_b2[c][column % GROUPS] ^= scrambled ? (word ^ key) : word;
+        if (row >= 3 || spe_slot) candidate_b2[c][column % GROUPS] ^= scrambled ? (word ^ key) : word;
       end
     end
 
     if (survivors == 0) begin
-      fail($sformatf("frame %0d row %0d word %0d (page %0d, control %02h, mask %06h): %s",
-                     frames_started - 1, row + 1, column, cand_page[first_dead], cand_control[first_dead],
-                     cand_mask[first_dead], describe(word, dead_expect)));
-      cand_alive[cand_count - 1] = 1'b1;
-      scrambled = cand_control[cand_count - 1][SCRAMBLE_ENABLE] && position >= TOH_WORDS;
-      if (row >= 3 || spe_slot) cand_b2[cand_count - 1][column % GROUPS] ^= scrambled ? (word ^ key) : word;
+      scrambled = candidate_control[first_dead][SCRAMBLE_ENABLE] && position >= TOH_WORDS;
+      fail($sformatf("frame %0d row %0d word %0d (page %0d, control %02h, mask %06h): %s; before scrambling %s",
+                     frames_started - 1, row + 1, column, candidate_page[first_dead], candidate_control[first_dead],
+                     candidate_mask[first_dead], describe(word, dead_expect),
+                     describe(scrambled ? word ^ key : word, scrambled ? dead_expect ^ key : dead_expect)));
+      candidate_alive[candidate_count - 1] = 1'b1;
+      scrambled = candidate_control[candidate_count - 1][SCRAMBLE_ENABLE] && position >= TOH_WORDS;
+      if (row >= 3 || spe_slot) candidate_b2[candidate_count - 1][column % GROUPS] ^= scrambled ? (word ^ key) : word;
     end
 
-    // ready-low windows are centred on the TOH bursts
+    // Ready-low windows are centred on the TOH bursts, which straddle the row boundary.
     if (column == ROW_WORDS / 2) begin
       if (row_low > row_low_max) row_low_max = row_low;
       row_low = 0;
@@ -1589,28 +1602,28 @@ module ipoh_txf_tb;
     // FRAME 0 TO 1
     wait_frame(0, 12000);
     boundary = last_fp_cycle + FRAME_WORDS;
-    timed_write(REG_CONTROL, 32'h0B, boundary - 34);
-    timed_write(REG_CONTROL, 32'h2B, boundary - 16);
-    timed_write(REG_MASK, 32'h5A_0000, boundary - 6);
+    timed_write(REG_CONTROL, 32'h0B, boundary - 40);
+    timed_write(REG_CONTROL, 32'h2B, boundary - 18);
+    timed_write(REG_MASK, 32'h5A_0000, boundary - 13);
     host_drain();
 
     // FRAME 1 TO 2
     wait_frame(1, 12000);
     boundary = last_fp_cycle + FRAME_WORDS;
-    timed_write(REG_CONTROL, 32'h13, boundary - 26);
-    timed_write(REG_CONTROL, 32'h1B, boundary - 10);
-    timed_write(REG_MASK, 32'h00_A500, boundary);
+    timed_write(REG_CONTROL, 32'h13, boundary - 30);
+    timed_write(REG_CONTROL, 32'h1B, boundary - 15);
+    timed_write(REG_MASK, 32'h00_A500, boundary - 7);
     host_drain();
 
     // FRAME 2 TO 3
     wait_frame(2, 12000);
     boundary = last_fp_cycle + FRAME_WORDS;
-    timed_write(REG_CONTROL, 32'h27, boundary - 20);
-    timed_write(REG_CONTROL, 32'h2F, boundary - 12);
-    timed_write(REG_CONTROL, 32'h13, boundary - 3);
+    timed_write(REG_CONTROL, 32'h27, boundary - 24);
+    timed_write(REG_CONTROL, 32'h2F, boundary - 11);
+    timed_write(REG_CONTROL, 32'h13, boundary - 2);
     host_drain();
 
-    wait_frame(3, 6 * ROW_WORDS);
+    wait_frame(4, 0);
   endtask
 
   task automatic test_pages();
@@ -1627,6 +1640,7 @@ module ipoh_txf_tb;
     refresh_on = 1'b0;
     host_drain();
     for (int row = 0; row < ROWS; row++) host.send_row(0, row, 1);
+    host.send_write(REG_MASK, 32'h0);
     host.send_read(REG_ID);
     host_drain();
     page_generation[0] = 1;
@@ -1642,9 +1656,28 @@ module ipoh_txf_tb;
     wait_frame(2, 3000);
     host.send_write(REG_CONTROL, 32'h07);
     host.send_read(REG_CONTROL);
-    wait_frame(3, 6 * ROW_WORDS);
+    wait_frame(3, 100);
     refresh_on = 1'b0;
     host_drain();
+
+    // Each write lands in the TOH burst of its row, followed by a register write and a read. The register
+    // write waits until the template write is taken, so once the read is answered the line must show the new word 47.
+    for (int row = 2; row < ROWS - 1; row++) begin
+      longint target;
+      target = last_fp_cycle + row * ROW_WORDS - 6 + 4 * (row - 2);
+      while (host.beats.size() != 0 || host_presenting) @(posedge ohp_clk);
+      host_hold = 1'b1;
+      host.push_beat(template_header(0, row, 47, row % SLICES), 1'b0);
+      host.push_beat(generation_slice(0, row, 47, row % SLICES, 2), 1'b1);
+      host.send_write(REG_MASK, 32'h0);
+      host.send_read(REG_ID);
+      while (tx_cycle < target - 3) @(posedge tx_clk);
+      host_hold = 1'b0;
+    end
+    host.send_write(REG_CONTROL, 32'h03);
+    host.send_read(REG_CONTROL);
+    host_drain();
+    wait_frame(5, 0);
   endtask
 
   task automatic test_noscramble();
@@ -1831,7 +1864,6 @@ module ipoh_txf_tb;
   task automatic test_backpressure();
     longint beats_start;
     longint low_start;
-    longint target;
     host.load_page(0);
     host.load_page(1);
     set_control(6'h07);
@@ -1949,12 +1981,12 @@ module ipoh_txf_tb;
       frame_b2[g] = '0;
     end
     for (int c = 0; c < CANDIDATES; c++) begin
-      cand_alive[c] = 1'b0;
-      cand_k[c] = 0;
-      cand_control[c] = '0;
-      cand_mask[c] = '0;
-      cand_page[c] = 1'b0;
-      for (int g = 0; g < GROUPS; g++) cand_b2[c][g] = '0;
+      candidate_alive[c] = 1'b0;
+      candidate_applied[c] = 0;
+      candidate_control[c] = '0;
+      candidate_mask[c] = '0;
+      candidate_page[c] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) candidate_b2[c][g] = '0;
     end
 
     case (test_name)
