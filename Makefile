@@ -31,9 +31,10 @@ design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' 
 hash = $(shell (echo "$(MAKEOVERRIDES)"; cat $(sort $(1))) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS = design.json $(call design_files,design.json) flow/config.mk constraints/func.sdc
-FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
-                   flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc constraints/shift.sdc
-PLACE_INPUTS = $(wildcard flow/scan_stitch.tcl flow/connect_supplies.tcl)
+FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/bands.tcl flow/macros.tcl flow/pdn.tcl \
+                   flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc \
+                   constraints/shift.sdc
+PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl)
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
                 constraints/func.sdc
 

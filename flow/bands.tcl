@@ -73,9 +73,65 @@ proc txf_bands { } {
     bands $bands]
 }
 
+# Register row of a strip: the strip registers sit in it, under the macro pins, and two rows
+# stay free between it and the macro halo for the hold buffers of the macro inputs
+set ::txf_register_depth 60.0 ;# microns
+
+proc txf_register_row { band } {
+  set geometry [txf_bands]
+  set top [expr { [dict get [lindex [dict get $geometry bands] $band] strip_y1] - $::txf_halo_y \
+                  - 2 * [dict get $geometry row_h] }]
+  return [list [expr { $top - $::txf_register_depth }] $top]
+}
+
 # Slice position: band index and column for slice s
 proc txf_slice_place { slice } {
   set band [expr { 2 - $slice / 2 }]
   set column [expr { $slice % 2 }]
   return [list $band $column]
+}
+
+# BAND MEMBERS
+# Registers of the byte-lane datapath by name, each with the index that gives its band: a bit of
+# the 384-bit word (lane = (383 - bit) / 8, slice = lane / 8), a slice number, or a 128-bit part
+# of the word (part 0 in bits 383 to 256, the north band). The main area
+# lies east of the macros at the band's height, the strip under the band's macro pins. Names are
+# matched with the backslashes of the database names removed.
+set ::txf_band_rules {
+  main  bit   {^u_b2_array\.g_group\[\d+\]\.value\[(\d+)\]}
+  main  bit   {^u_b2_array\.copy_data\[(\d+)\]}
+  main  bit   {^u_inserter\.insert_data\[(\d+)\]}
+  main  bit   {^u_scrambler\.line_data\[(\d+)\]}
+  main  part  {^u_b2_array\.g_select\[(\d+)\]\.}
+  strip bit   {^u_spe_in\.spe_word\[(\d+)\]}
+  strip slice {^u_template_mem\.g_slice\[(\d+)\]\.}
+  strip slice {^u_template_mem\.(?:address|enable|write|read|read_done)_q\[(\d+)\]}
+}
+
+proc txf_slice_band { slice } {
+  return [lindex [txf_slice_place $slice] 0]
+}
+
+# Area, band and rule index of a register, or an empty list
+proc txf_band_member { name } {
+  set plain [string map {\\ {}} $name]
+  set index 0
+  foreach { area key pattern } $::txf_band_rules {
+    if { [regexp -- $pattern $plain -> number] } {
+      switch $key {
+        bit {
+          set band [txf_slice_band [expr { (383 - $number) / 64 }]]
+        }
+        slice {
+          set band [txf_slice_band $number]
+        }
+        part {
+          set band [expr { 2 - $number }]
+        }
+      }
+      return [list $area $band $index]
+    }
+    incr index
+  }
+  return {}
 }

@@ -56,6 +56,7 @@ export POST_FLOORPLAN_TCL = $(ROOT)/flow/post_floorplan.tcl
 # and enable pin is still open, so it places for wire length alone and the
 # repairs after it take the timing.
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scan_stitch.tcl
 
 # CLOCK TREE AND REPAIR

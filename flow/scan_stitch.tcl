@@ -160,8 +160,12 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] has no clock port behind it ($source)"
   }
   set domain([$inst getName]) $source
-  lappend flops $inst
+  lappend flops [list [$inst getName] $inst]
 }
+
+# Flops in name order and domains in clock name order, so that every sort by location below
+# breaks its ties the same way in every run and each chain keeps its domain
+set flops [lmap item [lsort -index 0 $flops] { lindex $item 1 }]
 set domains [lsort -unique [lmap inst $flops { set domain([$inst getName]) }]]
 
 set scan_ins {}
@@ -256,20 +260,12 @@ foreach clock $domains {
   }
 }
 
-# Chains take their ports in the west to east order of the ports themselves
-set chains_by_x {}
+# Chains take their ports in the west to east order of the ports, in chain number order, so the
+# first chains always hold the first domain by name
+set chain_order {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set sum 0.0
-  set count 0
-  foreach piece $pieces($chain) {
-    foreach inst [lindex $piece 1] {
-      set sum [expr { $sum + [lindex [center $inst] 0] }]
-      incr count
-    }
-  }
-  lappend chains_by_x [list [expr { $sum / $count }] $chain]
+  lappend chain_order $chain
 }
-set chains_by_x [lmap item [lsort -real -index 0 $chains_by_x] { lindex $item 1 }]
 set ports_by_x [lmap item [lsort -real -index 0 [lmap index $scan_ins {
   set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
   list [$box xMin] $index
@@ -282,7 +278,7 @@ foreach inst $flops {
 }
 
 set report_lines {}
-foreach chain $chains_by_x port $ports_by_x {
+foreach chain $chain_order port $ports_by_x {
   set scan_in_net [[$block findBTerm "scan_in\[$port\]"] getNet]
   set scan_out_bterm [$block findBTerm "scan_out\[$port\]"]
   if { $scan_out_bterm == "NULL" } {

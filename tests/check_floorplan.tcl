@@ -175,13 +175,10 @@ check macros {
 }
 
 # KEEP-OUTS
+# Rows are cut under every macro and its halo, so the gap between the two macros of a row must
+# hold no row across its width, and no cell may lie inside a halo.
 check keep_outs {
   set zones {}
-  foreach blockage [$block getBlockages] {
-    if { ![$blockage isSoft] } {
-      lappend zones [list blockage [box_um [$blockage getBBox]]]
-    }
-  }
   foreach inst $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     lappend zones [list "halo of [$inst getName]" [list \
@@ -189,16 +186,7 @@ check keep_outs {
       [expr { $x1 + $::txf_halo_x }] [expr { $y1 + $::txf_halo_y }]]]
   }
 
-  # The gap between the two macros of a row must be blocked across its width
-  proc blocked { x y zones } {
-    foreach zone $zones {
-      lassign [lindex $zone 1] zx0 zy0 zx1 zy1
-      if { [lindex $zone 0] == "blockage" && $x >= $zx0 && $x <= $zx1 && $y >= $zy0 && $y <= $zy1 } {
-        return 1
-      }
-    }
-    return 0
-  }
+  set row_boxes [lmap row [$block getRows] { box_um [$row getBBox] }]
   set gaps_blocked 0
   foreach inst $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -206,18 +194,17 @@ check keep_outs {
       continue
     }
     set covered 1
-    for { set step 0 } { $step <= $::txf_macro_gap } { incr step } {
-      foreach y [list $y0 [expr { ($y0 + $y1) / 2 }] $y1] {
-        if { ![blocked [expr { $x1 + $step }] $y $zones] } {
-          set covered 0
-        }
+    foreach row_box $row_boxes {
+      lassign $row_box rx0 ry0 rx1 ry1
+      if { $rx1 > $x1 + 0.001 && $rx0 < $x1 + $::txf_macro_gap - 0.001 && $ry1 > $y0 + 0.001 && $ry0 < $y1 - 0.001 } {
+        set covered 0
       }
     }
     incr gaps_blocked $covered
   }
 
   # Global placement leaves cells across zone edges, so an unlegal database is legalized here
-  # first, and the check then holds the rows and blockages to what the legalizer makes of them.
+  # first, and the check then holds the rows to what the legalizer makes of them.
   set stage "legal placement"
   if { [catch { check_placement } ] } {
     detailed_placement
@@ -239,9 +226,59 @@ check keep_outs {
     }
   }
   set passed [expr { [llength $intruders] == 0 && $gaps_blocked >= 3 }]
-  result keep_outs $passed [format "%s, %d hard zones, %d macro gaps blocked, %d cells inside%s" \
+  result keep_outs $passed [format "%s, %d halos, %d macro gaps without rows, %d cells inside%s" \
     $stage [llength $zones] $gaps_blocked [llength $intruders] \
     [expr { [llength $intruders] > 0 ? ", first [lindex $intruders 0]" : "" }]]
+}
+
+# BANDS
+# Every datapath register named in the band rules lies in its band: in the main region at the
+# band's height, or in the strip under the band's macros.
+check bands {
+  set geometry [txf_bands]
+  set bands [dict get $geometry bands]
+  set macros_x1 [dict get $geometry macros_x1]
+  set main_x0 [dict get $geometry main_x0]
+  set rule_count [expr { [llength $::txf_band_rules] / 3 }]
+  for { set rule 0 } { $rule < $rule_count } { incr rule } {
+    set found($rule) 0
+  }
+  set placed [dict create]
+  set strays {}
+  foreach inst $cells {
+    set member [txf_band_member [$inst getName]]
+    if { [llength $member] == 0 || [$inst findITerm CLK] == "NULL" } {
+      continue
+    }
+    lassign $member area band rule
+    incr found($rule)
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr { ($x0 + $x1) / 2 }]
+    set y [expr { ($y0 + $y1) / 2 }]
+    set limits [lindex $bands $band]
+    if { $area == "main" } {
+      set inside [expr { $x >= $main_x0 && $y >= [dict get $limits band_y0] && $y <= [dict get $limits band_y1] }]
+    } else {
+      set inside [expr { $x <= $macros_x1 && $y >= [dict get $limits strip_y0] && $y <= [dict get $limits strip_y1] }]
+    }
+    if { $inside } {
+      dict incr placed "${area}_band$band"
+    } else {
+      lappend strays [format "%s at (%.0f, %.0f) outside %s_band%d" [$inst getName] $x $y $area $band]
+    }
+  }
+  set problems {}
+  for { set rule 0 } { $rule < $rule_count } { incr rule } {
+    if { $found($rule) == 0 } {
+      lappend problems "no register for [lindex $::txf_band_rules [expr { 3 * $rule + 2 }]]"
+    }
+  }
+  if { [llength $strays] > 0 } {
+    lappend problems "[llength $strays] registers outside their band, first [lindex $strays 0]"
+  }
+  set counts [join [lmap key [lsort [dict keys $placed]] { format "%s %d" $key [dict get $placed $key] }] ", "]
+  result bands [expr { [llength $problems] == 0 }] \
+    [expr { [llength $problems] == 0 ? "registers in place: $counts" : [join $problems "; "] }]
 }
 
 # PINS
