@@ -250,6 +250,7 @@ set worst 0.0
 set best 1e9
 set total 0.0
 set macro_sinks 0
+set slew_worst 0.0
 array set group_values {}
 foreach sink $sinks {
   lassign $sink pin iterm depth branch gated
@@ -258,6 +259,7 @@ foreach sink $sinks {
     fail "no arrival at [get_full_name $pin]"
   }
   set worst [expr { max($worst, $arrival) }]
+  set slew_worst [expr { max($slew_worst, [get_property $pin slew_max_rise]) }]
   set best [expr { min($best, $arrival) }]
   set total [expr { $total + $arrival }]
   set inst [$iterm getInst]
@@ -289,6 +291,7 @@ foreach group [lsort [array names group_values]] {
     [lindex $sorted 0] [expr { $sum / [llength $values] }] [lindex $sorted end]]
 }
 puts "widest net $widest_net with $max_fanout loads, deepest sink $max_depth cells below the port"
+puts [format "worst rising slew at a sink %.3f ns" $slew_worst]
 
 # SUMMARY
 set verdict pass

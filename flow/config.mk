@@ -60,7 +60,18 @@ export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scan_stitch.tcl
 
 # CLOCK TREE AND REPAIR
+# Our own hook builds the whole tx_clk tree; the stock builder takes ohp_clk
+# alone. The SDC is read again after the tree, before timing repair.
+export PRE_CTS_TCL = $(ROOT)/flow/cts_trunk.tcl
+export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
+
+# The clock nets route on Metal4 and Metal5, so the tree is balanced at
+# Metal4's resistance and capacitance.
+export CTS_CLOCK_LAYER = Metal4
 
 # ROUTING AND FILL
 export MIN_ROUTING_LAYER = Metal2

@@ -13,9 +13,10 @@ set ::chain_master sg13g2_inv_16
 set ::trunk_step 400.0 ;# microns between trunk inverters
 set ::tap_span 800.0 ;# microns, widest cluster of one region
 set ::tap_fanout 8
+set ::hub_merge 100.0 ;# microns, a cluster this near the region hub shares it
 set ::macro_clearance 3.0 ;# microns outside a macro halo
 set ::gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
-set ::clone_minimum 16 ;# registers that earn a gate its own copy
+set ::clone_minimum 4 ;# registers that earn a gate its own copy
 set ::clone_size 64 ;# registers at most on one copy
 set ::leaf_master sg13g2_buf_8
 set ::leaf_span 150.0 ;# microns of box half perimeter above which a leaf takes the trunk buffer
@@ -177,13 +178,20 @@ proc add_buffer { name master x y input_net } {
   return $output_net
 }
 
-# Places a chain of trunk inverters along a rectilinear path with a buffer at its end, no
-# further apart than the trunk step, in an even count so that the chain keeps the clock's
-# polarity. The net at its start drives it directly. Inverters at half the spacing of buffers
+# Places a chain of trunk inverters along a rectilinear path, with a buffer at its end unless
+# told otherwise, no further apart than the trunk step, in an even count so that the chain
+# keeps the clock's polarity. The net at its start drives it directly, or through a head cell
+# at the start if one is named. Inverters at half the spacing of buffers
 # take a third less delay at the platform's clock RC. They are kept from the flow's inverter
 # repair, which would move a copy of each next to its load and drop the wire rule. An inverter
 # never lands in a macro halo, so it steps back along the path until it is free.
-proc add_chain { name points input_net } {
+proc add_chain { name points input_net { end_master "" } { head_master "" } } {
+  if { $end_master == "" } {
+    set end_master $::trunk_master
+  }
+  if { $head_master != "" } {
+    set input_net [add_buffer ${::trunk_prefix}${name}_head $head_master {*}[lindex $points 0] $input_net]
+  }
   set positions {}
   set walked 0.0
   set last 0.0
@@ -219,9 +227,10 @@ proc add_chain { name points input_net } {
   }
   lappend positions [lindex $points end]
 
-  # The last place takes a buffer, which drives the branches, and the inverters before it
-  # come in an even count: an odd one gets one more halfway along its longest step.
-  if { [llength $positions] % 2 == 0 } {
+  # The last place takes the end cell, a buffer unless the chain ends on an inverter, and the
+  # inverters come in an even count: an odd one gets one more halfway along its longest step.
+  set inverters [expr { $end_master == $::chain_master ? [llength $positions] : [llength $positions] - 1 }]
+  if { $inverters % 2 } {
     set longest 0
     set longest_length -1.0
     set stops [concat [list [lindex $points 0]] $positions]
@@ -242,7 +251,7 @@ proc add_chain { name points input_net } {
   set number 0
   foreach position $positions {
     lassign $position x y
-    set master [expr { $number == [llength $positions] - 1 ? $::trunk_master : $::chain_master }]
+    set master [expr { $number == [llength $positions] - 1 ? $end_master : $::chain_master }]
     set net [add_buffer ${::trunk_prefix}${name}_$number $master $x $y $net]
     if { $master == $::chain_master } {
       set_dont_touch [get_cells ${::trunk_prefix}${name}_$number]
@@ -298,6 +307,12 @@ proc partition { items count } {
   set cut [expr { int(round([llength $sorted] * double($first) / $count)) }]
   return [concat [partition [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
     [partition [lrange $sorted $cut end] [expr { $count - $first }]]]
+}
+
+proc span { items } {
+  set xs [lsort -real [lmap item $items { lindex $item 0 }]]
+  set ys [lsort -real [lmap item $items { lindex $item 1 }]]
+  return [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
 }
 
 proc distance { a b } {
@@ -420,8 +435,9 @@ set clusters [lsort -unique \
 # ROOT
 # The port sits at the southwest corner. The input chain runs east along strip 0 to the gap
 # between the macro columns, north through it and east again to the root in strip 1 below the
-# die centre, which feeds the main region. The strips branch off where the chain leaves the
-# gap, since from the root their branches would run back west to it.
+# die centre, which feeds the upper two bands of the main region. The strips and the lowest
+# band branch off where the chain enters or leaves the gap, since from the root their
+# branches would run back west or south.
 set port_box [$port getBBox]
 set port_x [to_um [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
 set entry_y [expr { $::core_y0 + 5.0 }]
@@ -430,28 +446,43 @@ set ::gap_north [expr { [lindex $::strip_y0 1] + $::txf_halo_y + $::macro_cleara
 set ::root_x $die_cx
 set ::root_y [expr { ([lindex $::strip_y0 1] + [lindex $::strip_y1 1]) / 2 }]
 
-set gap_net [add_chain input [list [list $port_x $entry_y] [list $::gap_x $entry_y] \
-  [list $::gap_x $::gap_south] [list $::gap_x $::gap_north]] $port_net]
+set south_net [add_chain input [list [list $port_x $entry_y] [list $::gap_x $entry_y] \
+  [list $::gap_x $::gap_south]] $port_net $::chain_master]
+# The crossing starts on a buffer of its own, so that the net through the gap has no other
+# load. With the strip 0 and band 0 branches on it, the global router took it east and over
+# the macro row instead (0.35 ns).
+set gap_net [add_chain crossing [list [list $::gap_x $::gap_south] [list $::gap_x $::gap_north]] \
+  $south_net $::trunk_master $::trunk_master]
 set root_net [add_chain root [list \
   [list $::gap_x $::gap_north] [list $::gap_x $::root_y] [list $::root_x $::root_y]] $gap_net]
 
+# Where each region's branch leaves the trunk, and the net there
+foreach region {strip0 main0} {
+  set ::entry($region) [list $::gap_x $::gap_south]
+  set feed($region) $south_net
+}
+foreach region {strip1 strip2} {
+  set ::entry($region) [list $::gap_x $::gap_north]
+  set feed($region) $gap_net
+}
+foreach region {main1 main2} {
+  set ::entry($region) [list $::root_x $::root_y]
+  set feed($region) $root_net
+}
+
 # FIRST BRANCHES
-# One chain a region to the region's hub, from the root or from the gap.
+# One chain a region from where it leaves the trunk to the region's hub.
 proc branch_path { region hub_x hub_y } {
-  if { $region == "strip0" } {
-    return [list [list $::gap_x $::gap_north] [list $::gap_x $::gap_south] \
-      [list $::gap_x $hub_y] [list $hub_x $hub_y]]
-  }
-  if { $region == "strip1" } {
-    return [list [list $::gap_x $::gap_north] [list $::gap_x $hub_y] [list $hub_x $hub_y]]
-  }
+  lassign $::entry($region) x y
   if { $region == "strip2" } {
     set gap_a [expr { [lindex $::strip_y1 1] - $::txf_halo_y - $::macro_clearance }]
     set gap_b [expr { [lindex $::strip_y0 2] + $::txf_halo_y + $::macro_clearance }]
-    return [list [list $::gap_x $::gap_north] [list $::gap_x $gap_a] [list $::gap_x $gap_b] \
-      [list $::gap_x $hub_y] [list $hub_x $hub_y]]
+    return [list [list $x $y] [list $x $gap_a] [list $x $gap_b] [list $x $hub_y] [list $hub_x $hub_y]]
   }
-  return [list [list $::root_x $::root_y] [list $hub_x $::root_y] [list $hub_x $hub_y]]
+  if { [string match strip* $region] } {
+    return [list [list $x $y] [list $x $hub_y] [list $hub_x $hub_y]]
+  }
+  return [list [list $x $y] [list $hub_x $y] [list $hub_x $hub_y]]
 }
 
 proc move_loads { iterms net } {
@@ -483,18 +514,13 @@ foreach region [lsort -unique [lmap cluster $clusters { lindex [split $cluster _
   # the region, so that no cluster is reached over a detour.
   set xs [lsort -real [lmap cluster $region_clusters { lindex $cluster_point($cluster) 0 }]]
   set ys [lsort -real [lmap cluster $region_clusters { lindex $cluster_point($cluster) 1 }]]
-  if { [string match strip* $region] } {
-    set entry_x $::gap_x
-  } else {
-    set entry_x $::root_x
-  }
+  lassign $::entry($region) entry_x entry_y
   set hub_x [expr { min(max($entry_x, [lindex $xs 0]), [lindex $xs end]) }]
-  set hub_y [expr { min(max($::root_y, [lindex $ys 0]), [lindex $ys end]) }]
+  set hub_y [expr { min(max($entry_y, [lindex $ys 0]), [lindex $ys end]) }]
   lassign [free_point $hub_x $hub_y] hub_x hub_y
-  set feed_net [expr { [string match strip* $region] ? $gap_net : $root_net }]
-  set hub_net [add_chain $region [branch_path $region $hub_x $hub_y] $feed_net]
+  set hub_net [add_chain $region [branch_path $region $hub_x $hub_y] $feed($region)]
 
-  # A cluster whose hub would stand on the region hub hangs its taps there, if the fanout
+  # A cluster whose hub would stand near the region hub hangs its taps there, if the fanout
   # allows.
   foreach cluster $region_clusters {
     set tap_count 0
@@ -507,7 +533,7 @@ foreach region [lsort -unique [lmap cluster $clusters { lindex [split $cluster _
     if { [info exists macros($cluster)] } {
       incr tap_count [llength $macros($cluster)]
     }
-    if { [distance $cluster_point($cluster) [list $hub_x $hub_y]] < 1.0 &&
+    if { [distance $cluster_point($cluster) [list $hub_x $hub_y]] < $::hub_merge &&
          $tap_count + [llength $region_clusters] - 1 <= $::tap_fanout } {
       set cluster_net $hub_net
     } else {
@@ -585,12 +611,6 @@ puts "clock trunk: [llength $::trunk_nets] buffers, [llength $tap_nets] tap nets
 # built here: the loads of a net are cut into groups of at most eight along the longer side of
 # their box, each group gets a buffer at its centre, and so on up until the net drives eight or
 # fewer. A widely spread leaf group gets the strong buffer.
-proc span { items } {
-  set xs [lsort -real [lmap item $items { lindex $item 0 }]]
-  set ys [lsort -real [lmap item $items { lindex $item 1 }]]
-  return [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
-}
-
 proc build_leaves { net name } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -649,9 +669,89 @@ foreach net [$::block getNets] {
   }
 }
 
+# FENCES
+# A leaf, gate or tap whose loads lie mostly in one fence joins that fence's group, since the
+# legalizer would push a free cell out of an exclusive fence, up to 200 um from its loads.
+# Cells are taken from the leaves upwards until no more join. Hubs and the trunk stay free.
+proc majority_group { inst } {
+  array set count {}
+  set loads 0
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        incr loads
+        set group [[$load getInst] getGroup]
+        if { $group != "NULL" } {
+          incr count([$group getName])
+        }
+      }
+    }
+  }
+  foreach name [array names count] {
+    if { 2 * $count($name) > $loads } {
+      return [[ord::get_db_block] findGroup $name]
+    }
+  }
+  return "NULL"
+}
+
+# A macro buffer has no fenced load, so it joins the fence that covers its place, if any.
+proc covering_group { inst } {
+  lassign [$inst getLocation] x y
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return "NULL"
+}
+
+set joined 0
+foreach tap $::balance_taps {
+  lassign $tap name kind
+  set inst [$::block findInst $name]
+  if { $kind == "macro" && [$inst getGroup] == "NULL" } {
+    set group [covering_group $inst]
+    if { $group != "NULL" && $group != "" } {
+      $group addInst $inst
+      incr joined
+    }
+  }
+}
+for { set round 0 } { $round < 8 } { incr round } {
+  set added 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [$inst getGroup] != "NULL" } {
+      continue
+    }
+    if { ![string match ${::leaf_prefix}* $name] && ![string match ${::trunk_prefix}*_registers $name] &&
+         ![string match ${::trunk_prefix}*_gates_* $name] && [lsearch $::gate_masters $master] < 0 } {
+      continue
+    }
+    set group [majority_group $inst]
+    if { $group != "NULL" } {
+      $group addInst $inst
+      incr added
+    }
+  }
+  incr joined $added
+  if { !$added } {
+    break
+  }
+}
+puts "clock trunk: $joined clock cells join a fence"
+
 # BALANCE
-# Taps reached over a shorter trunk are delayed by buffers in front of them, until each tap's
-# mean sink arrival at slow is within one padding step of the latest. Macro clock pins aim
+# The tree is legalized first, since legalization moves the stacked buffers by tens of microns.
+# Taps reached over a shorter trunk are then delayed by buffers in front of them, until each
+# tap's mean sink arrival at slow is within one padding step of the latest. Macro clock pins aim
 # at the macro lead before that, at the early side of the window, since the template read
 # and the macro input hold both gain from an early macro clock.
 foreach clock [all_clocks] {
@@ -692,6 +792,27 @@ proc mean_arrival { pins } {
   return [expr { $sum / [llength $pins] }]
 }
 
+# Takes out the padding buffer right in front of a tap, if it has one.
+proc remove_padding { inst } {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || ![string match ${::trunk_prefix}pad_* [$driver getName]] } {
+    return 0
+  }
+  set feed [[$driver findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $input connect $feed
+  return 1
+}
+
 # Puts one padding buffer between a tap and the net that feeds it.
 proc add_padding { inst } {
   set input [$inst findITerm A]
@@ -701,6 +822,27 @@ proc add_padding { inst } {
   set output [add_buffer $name $::padding_master [to_um $x] [to_um $y] $feed]
   $input disconnect
   $input connect $output
+  if { [$inst getGroup] != "NULL" } {
+    [$inst getGroup] addInst [$::block findInst $name]
+  }
+}
+
+if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+
+# The legal tree is held in place, so that the hold buffers which the repair drops beside the
+# macro inputs later do not push the clock cells away from what they were balanced for. The
+# padding buffers added below stay movable.
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if { [string match ${::trunk_prefix}* $name] || [string match ${::leaf_prefix}* $name] ||
+       [lsearch $::gate_masters [[$inst getMaster] getName]] >= 0 } {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # A flow that routes its clock nets on the upper layers names one in CTS_CLOCK_LAYER, and the
@@ -715,12 +857,17 @@ foreach tap $::balance_taps {
   set tap_sinks($name) [sinks_below [$::block findInst $name]]
 }
 
-# The target is taken once, from the unpadded tree. Each pass rounds the shortfall to whole
-# buffers at the delay that the previous pass measured for one.
+# The target is taken once, from the unpadded tree. Each pass legalizes the padding of the
+# last one, since the legalizer spreads a stack of padding buffers over 100 um, and rounds the
+# shortfall to whole buffers at the delay that the previous pass measured for one. A tap that
+# the spread has made late loses a buffer.
 set ::padding_count 0
 set step_estimate $::padding_step
 array set padded {}
-for { set pass 0 } { $pass < 3 } { incr pass } {
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  if { $pass > 0 } {
+    detailed_placement
+  }
   estimate_parasitics -placement
   array unset arrival
   foreach tap $::balance_taps {
@@ -749,6 +896,10 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     lassign $tap name kind
     set target [expr { $kind == "macro" ? $latest - $::macro_lead : $latest }]
     set steps [expr { int(round(($target - $arrival($name)) / $step_estimate)) }]
+    if { $steps < 0 && [remove_padding [$::block findInst $name]] } {
+      incr added
+      continue
+    }
     if { $steps < 1 } {
       continue
     }
@@ -759,7 +910,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
       incr added
     }
   }
-  puts [format "clock trunk: pass %d, target %.3f ns from %s, step %.3f ns, %d padding buffers" \
+  puts [format "clock trunk: pass %d, target %.3f ns from %s, step %.3f ns, %d padding changes" \
     $pass $latest $latest_tap $step_estimate $added]
   if { !$added } {
     break

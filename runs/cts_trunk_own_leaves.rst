@@ -38,5 +38,26 @@ strips fed from the gap            2.406        2.290       0.385
 =================================  ===========  ==========  ==========
 
 The macro target was also moved from 0.3 to 0.2 ns ahead of the latest tap, which put the six
-SRAM clock pins just below the earliest registers rather than 0.2 ns under them. The flow run of
-this structure, with legalization, repair and the fast corner, is in the next note.
+SRAM clock pins just below the earliest registers rather than 0.2 ns under them.
+
+On the second placed database (9,174 sinks) three more steps followed, each after reading the
+latest taps:
+
+- The lowest band of the main region was the latest, since from the root its branch runs
+  south again over 800 um. It now leaves the trunk where the trunk enters the gap from strip 0.
+- A cluster whose hub stood within 100 um of the region hub got a buffer level of its own for
+  nothing. It now shares the region hub while the fanout allows.
+- The worst sink was a B2 copy register 550 um from its gate: clusters with fewer than 16 of a
+  gate's registers had joined the nearest copy. Four registers now earn a copy (180 copies).
+
+=================================  ===========  ==========  ==========
+step (slow, second database)       worst, ns    mean, ns    skew, ns
+=================================  ===========  ==========  ==========
+structure above                    2.506        2.327       0.390
+lowest band from the gap entry     2.392        2.230       0.425
+shared region hub                  2.392        2.195       0.448
+copies from four registers         2.324        2.212       0.380
+=================================  ===========  ==========  ==========
+
+The flow runs of this structure, with legalization, repair and the fast corner, are in the next
+note.

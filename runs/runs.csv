@@ -10,6 +10,15 @@ cts_stock (stock builder; place 1),clock tree,,,,,,2661953
 cts_trunk_builder_leaves (own trunk; builder leaves; place 1),clock tree,,,,,,2656102
 cts_trunk_builder_leaves (gate copies; place 1),clock tree,,,,,,2656134
 cts_trunk_flow (inverters copied by the flow; place 1),clock tree and post-tree repair,-0.160,-0.636,0.030,,,2570413
-cts_trunk_flow (final shape; inverters copied; place 2),clock tree and post-tree repair,0.028,0.000,0.022,,,2619389
-cts_trunk_flow (final; place 2),clock tree and post-tree repair,0.069,0.000,0.022,,,2619598
-cts_trunk_flow (final; balanced at Metal4 RC; place 2),clock tree and post-tree repair,0.027,0.000,0.028,,,2618357
+cts_trunk_flow (inverters copied; later shape; place 2),clock tree and post-tree repair,0.028,0.000,0.022,,,2619389
+cts_trunk_flow (inverters kept; place 2),clock tree and post-tree repair,0.069,0.000,0.022,,,2619598
+cts_trunk_flow (inverters kept; balanced at Metal4 RC; place 2),clock tree and post-tree repair,0.027,0.000,0.028,,,2618357
+cts_trunk_flow (last three steps; place 2),clock tree and post-tree repair,0.041,0.000,0.028,,,2621822
+cts_trunk_flow (legalized before balance; place 2),clock tree and post-tree repair,0.038,0.000,0.029,,,2623259
+cts_trunk_flow (final; crossing head; place 2),clock tree and post-tree repair,0.005,0.000,0.026,,,2623589
+cts_trunk_flow (final; balanced at Metal4 RC; place 2),clock tree and post-tree repair,0.005,0.000,0.028,,,2623163
+third_placement (new netlist; no fences),detailed placement and global route,0.829,0.0,-0.68,0,,2481636
+third_placement (fences),detailed placement and global route,0.359,0.0,-0.70,0,,2489365
+third_placement (fences; lane muxes and selects),detailed placement and global route,0.559,0.0,-0.69,0,,2475208
+cts_trunk_flow (final hook; place 2),clock tree and post-tree repair,0.005,0.000,0.026,,,2623159
+cts_trunk_flow (final hook; third placement),clock tree and post-tree repair,0.040,0.000,0.009,,,2577075
