@@ -2,7 +2,7 @@ Ipoh-TXF integration notes
 ==========================
 
 Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as an abstract.
-Its core is a rectangle of about 2,540 x 1,955 um, fixed at RTL freeze together with the edge assignment and the pin order below.
+Its die is 2,524.80 x 1,939.14 um with a core of 2,494.08 x 1,908.90 um, fixed at RTL freeze together with the edge assignment and the pin order below.
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
 
 Pins and edges
@@ -11,21 +11,22 @@ Pins and edges
 =====  =========================================================================================
 edge   pins, in order
 =====  =========================================================================================
-west   north to south: ``spe_data[383:256]`` in strip 2, ``spe_data[255:128]`` with
-       ``spe_valid``, ``spe_ready``, ``spe_fp`` in strip 1, ``spe_data[127:0]`` in strip 0
-east   north to south: ``line_data[383:256]`` in band 2, ``line_data[255:128]`` with ``line_fp``
-       in band 1, ``line_data[127:0]`` in band 0
-south  west to east: ``tx_clk``, ``tx_rst_n`` (both within 50 um of the southwest corner),
-       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, then below the main
-       region ``ohp_clk``, ``ohp_rst_n``, ``ohp_in_data[63:0]``, ``ohp_in_last``,
-       ``ohp_in_valid``, ``ohp_in_ready``, ``ohp_rd_data[31:0]``, ``ohp_rd_valid``,
-       ``ohp_rd_ready``
+west   north to south: ``spe_data[383:256]`` in strip 2, then in strip 1 ``spe_data[255:192]``,
+       ``spe_valid``, ``spe_ready``, ``spe_fp``, ``spe_data[191:128]``, then ``spe_data[127:0]``
+       in strip 0
+east   north to south: ``line_data[383:256]`` in band 2, then in band 1 ``line_data[255:192]``,
+       ``line_fp``, ``line_data[191:128]``, then ``line_data[127:0]`` in band 0
+south  west to east: ``tx_clk``, ``tx_rst_n`` (both 20 to 40 um from the southwest corner),
+       then below the macros ``test_mode``, ``scan_en`` and ``scan_in[i]``, ``scan_out[i]`` for
+       i = 0 to 15, then below the main region ``ohp_clk``, ``ohp_rst_n``, ``ohp_in_valid``,
+       ``ohp_in_ready``, ``ohp_in_last``, ``ohp_in_data[63:0]``, ``ohp_rd_valid``,
+       ``ohp_rd_ready``, ``ohp_rd_data[31:0]``
 north  none
 =====  =========================================================================================
 
 Within each bus the bits run from the highest at the north or west end to the lowest.
 The west pins lie only at strip heights, since the macros are flush with that edge.
-The LEF gives the pin layers and coordinates.
+The west and east pins are on Metal3 and the south pins on Metal2. The LEF gives their coordinates.
 
 The chip's side of the port budgets, in the functional mode, counted from the clock at the block's port registers:
 
@@ -43,10 +44,10 @@ Clocks
 ------
 
 ``tx_clk`` enters at the southwest corner and reaches the line registers on the east edge through the block's trunk.
-The derived insertion delay at slow is about 2.2 ns, the routed aim is 2.4 ns and the limit is 2.7 ns.
+The derived insertion delay at slow is about 2.1 ns, the routed aim is 2.4 ns and the limit is 2.7 ns.
+The latest estimate, with placement parasitics on the third placement, is 3.074 ns worst at slow and 1.763 ns at fast, so the limit is not met yet (``cts_trunk_flow``). The tree has not been routed.
 The gearbox clocks from the same source, and the top-level owner should therefore delay the gearbox's clock branch by the insertion that the block's Liberty model gives for ``line_*``.
 The model carries this insertion inside the clock-to-output arcs. Each corner's view is written in a separate session, which keeps the slow clock-to-output out of the fast view.
-The insertion at fast is not yet measured.
 
 ``ohp_clk`` enters on the south edge below the main region, and its insertion has no limit.
 The two clocks are asynchronous to each other, and every crossing between them is inside the block.
@@ -60,7 +61,7 @@ The block is fed only where the chip's TopMetal2 straps cross them, and it draws
 We ask the chip grid for the following:
 
 - horizontal TopMetal2 straps of ``VDD`` and ``VSS`` across the full width of the block, in pairs at a pitch of at most 200 um, with the first pair within 50 um of the south core edge, which gives at least 10 pairs
-- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net, which lie in pairs at a 100 um pitch
+- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net, which are 3.6 um wide and lie in pairs at a 75.6 um pitch
 - a static drop of at most 2.0% of each rail from the pads to those crossings
 
 The specification's 3% per rail covers the whole path, and the drops of the two levels add.
@@ -73,7 +74,7 @@ The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um
 Hand-off views
 --------------
 
-``make`` builds each view from a clean checkout:
+``make views`` builds each view from the routed database of a clean checkout. None has been built yet, since the design has not been routed.
 
 ==================  ==============================================================
 view                content

@@ -151,7 +151,7 @@ All other header bits are ignored.
 - A template write is the header and one or more data beats. Data beat i, counted from 0, goes to the (page, row, word, slice) of the header stepped i times. The first data beat therefore goes to the position in the header. A step adds 1 to the slice, after slice 5 goes to slice 0 of the next word, and after word 47 goes to word 0 of the next row.
 - A register write and a register read are one beat each.
 - Every register read header that the port accepts is answered by exactly one word on ``ohp_rd_*``, in the order of the reads.
-- Commands are executed in the order in which they were accepted. A register write is executed only after the template writes ahead of it have been taken by the template port.
+- Commands are executed in the order in which they were accepted. A register write or read is executed only after the template writes ahead of it have been taken by the template port, so a read that follows a template write is answered only once that write is in the template.
 - While ``ohp_rd_ready`` stays high, a command reaches the registers or the template port within 128 ``tx_clk`` cycles of the ``ohp_clk`` edge that accepted its last beat. This is the command latency.
 
 Errors set the sticky command error bit:
@@ -172,6 +172,7 @@ write to an unmapped or read-only index                     ignored
 
 The port accepts one beat per ``ohp_clk`` cycle while its FIFO has room.
 When the host offers a template write beat in every cycle while the line is transmitting and ``ohp_rd_ready`` is high, ``ohp_in_ready`` is low for at most 40 - ``OHP_FIFO_DEPTH`` cycles in any row, and at least 7,500 beats are accepted in each frame.
+``OHP_FIFO_DEPTH`` is 8 by default, which allows 32 cycles a row.
 While the timer is idle the template does not hold the port off.
 
 Registers

@@ -91,8 +91,8 @@ budget                             sky130 design                   ported RTL, b
 host write cycles a frame          12,960 on the write port        12,544, after 400 reads and 16 copies
 B2 copy                            on the write port               on port cycles without a read, row 9 words
                                                                    1429 to 1439 and row 1 words 0 to 4
-``ohp_in_ready`` low at full rate  never held off by the template  about 17 ``ohp_clk`` cycles in each of rows 2
-                                   (estimate, writes drain at      to 9 at a FIFO depth of 16
+``ohp_in_ready`` low at full rate  never held off by the template  at most 26 ``ohp_clk`` cycles in a row at the
+                                   (estimate, writes drain at      default FIFO depth of 8 (``test=backpressure``)
                                    103.68 M/s)
 =================================  ==============================  =============================================
 
@@ -104,18 +104,22 @@ budget                   sky130 reference                    IHP
 SRAM clock to read data  0.38 to 0.53 ns after the falling   7.35 ns after the rising edge at slow, so the
                          edge (estimate, typical view)       data goes into a capture register at the pin
 SRAM input hold          -0.06 ns (estimate, typical view),  0.99 ns on ``A_DIN`` at slow and 0.37 ns at
-                         no delay cells                      fast, about 900 delay cells, and the SRAM clock
-                                                             branch at the early side
-SRAM read slack at slow  not timed                           about 1.2 ns
-tie cells                not yet measured                    7,400 to 10,100 (estimate)
-placed cells             not placed                          32,700 to 35,400 before the clock tree
-                                                             (estimate)
-synthesized cells        not yet measured                    not yet measured
-clock insertion          no tree is built                    about 2.2 ns derived, 2.4 ns aim, 2.7 ns limit
+                         no delay cells                      fast, about 900 delay cells derived, and the
+                                                             SRAM clock branch at the early side
+SRAM read slack at slow  not timed                           about 1.2 ns derived, 0.906 ns with ideal
+                                                             clocks at ``third_placement``
+tie cells                not yet measured                    10,030 at ``third_placement``
+placed cells             not placed                          41,079 before the clock tree at
+                                                             ``third_placement``, against 34,000 planned
+synthesized cells        26,319 (``first_synthesis``)        28,376 at depth 16 (``first_synthesis``)
+clock gates              not recounted since the band gates  62 sg13g2_slgcp_1 at ``third_placement``
+clock insertion          no tree is built                    about 2.1 ns derived, 2.4 ns aim, 2.7 ns limit,
+                                                             3.074 ns estimated on the third placement
+                                                             (``cts_trunk_flow``)
 clock gate delay         not timed                           0.22 ns at slow
 static IR drop           not analysed                        1.0% for the block, 2.0% for the chip grid,
                                                              not yet measured
 =======================  ==================================  ===============================================
 
 The derivations of the IHP figures are in the specification.
-The measured figures will be recorded in the runs as they come in.
+The measured figures come from the run records named beside them. Routing, sign-off timing and the static IR drop have not been run.

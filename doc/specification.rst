@@ -37,13 +37,14 @@ module                 job
 ``txf_frame_timer``    word, row and page counters, transmit enable and start sequence,
                        slot type, ``spe_ready`` and ``spe_fp`` one cycle ahead,
                        template read-ahead address, frame set
-``txf_spe_in``         SPE input register, underrun detection
+``txf_spe_in``         SPE input register, fill flag, underrun detection
 ``txf_template_ctl``   one template access a cycle: insertion reads, then B2 copy and
                        start-sequence writes, then host writes
 ``txf_template_mem``   memory wrapper (kit-specific), six 64-bit slices
-``txf_inserter``       48 byte-lane muxes, A1/A2 generator, inserter register
+``txf_inserter``       48 byte-lane muxes, A1/A2 generator, underrun fill,
+                       inserter register
 ``txf_b2_array``       16 x 384 accumulators, 16-way group select, XOR and write-back
-                       in one cycle, copy-out
+                       in one cycle, copy register
 ``txf_b1``             384-to-8 XOR fold of the line word, B1 accumulator
 ``txf_scrambler``      384-bit keystream from the 7-bit state, XOR, line register,
                        ``line_fp``
@@ -62,8 +63,8 @@ Only ``txf_template_mem`` and ``txf_clock_gate`` differ between the kits.
 Both kit versions keep the same ports and the same cycle behaviour.
 
 The one size parameter is ``OHP_FIFO_DEPTH`` on ``ipoh_txf``.
-It is 16 by default and may take any even value from 8 to 24. The Gray pointers use a reflected code, which also works for depths that are not powers of two.
-Its effect on size and on the overhead port is derived under Size.
+It is 8 by default and may take any even value from 8 to 24. The Gray pointers use a reflected code, which also works for depths that are not powers of two.
+The default was set at the first synthesis as the depth nearest the planned size (``first_synthesis``). Its effect on size and on the overhead port is given under Size.
 
 Pipeline
 --------
@@ -86,6 +87,8 @@ E4    B1 fold accumulated
 An SPE word accepted at E1 is in the inserter register one edge later and on ``line_data`` two edges later. The latency is therefore a constant 2 cycles.
 Up to 3 transport stages may be added if the floorplan needs them, which keeps the latency within the specification's 5 cycles.
 A slot in which ``spe_ready`` is high and ``spe_valid`` is low is sent as all ones and sets the sticky underrun bit.
+The SPE register takes ``spe_data`` as it arrives, together with a registered fill flag, and the inserter applies the all-ones fill from that flag.
+This keeps ``spe_valid`` on two gates rather than 384, because the fill in the SPE register cost 1.3 ns at the first placement (``first_placement``).
 
 Each byte lane chooses one of five sources:
 
@@ -128,9 +131,12 @@ Each frame uses the template port as follows.
 - 16 B2 copy writes, in each frame and whatever the B2 source.
 - Host writes take all the remaining cycles, one 64-bit slice a cycle, in packet order. That leaves 12,960 - 400 - 16 = 12,544 cycles a frame, or 12,544 x 8,000 frames/s = 100.4 M slices/s.
 
+The ready for host writes (``tpl_wr_ready``) is a flop, set a cycle ahead from the reads, copies and start-sequence writes that are due in the next cycle.
+The frame timer and the B2 array give those a cycle early for this purpose. A ready decoded from the port schedule in the same cycle ran on into ``txf_cmd`` and missed the period by 1.1 ns at the first placement (``first_placement``).
+
 The last update of group g in a frame is the word 1424+g of row 9, since 1424 = 89 x 16.
-Its XOR result waits one cycle in a copy register beside the array and is then written into address 432+g.
-The copy register keeps the 16-way read and the buses to the strips in separate cycles, because together they missed the period by 4 ns at the first placement.
+Its XOR result waits one cycle in a clock-gated 384-bit copy register beside the array and is then written into address 432+g.
+The copy register keeps the 16-way read and the buses to the strips in separate cycles, because together they missed the period by 4.06 ns at the first placement (``first_placement``).
 The slot at E3 was at E0 three cycles earlier, and the write therefore uses the port cycle of slot 1429+g.
 For groups 0 to 10 that is row 9 words 1429 to 1439 (SPE slots), and for groups 11 to 15 it is row 1 words 0 to 4 of the next frame (A1 slots).
 None of these cycles carries an insertion read.
@@ -180,6 +186,7 @@ slack against 9.645 ns                                about 1.2
 ====================================================  =========
 
 The SRAM clock branch is planned at the early side of the skew window, which adds to this slack and also eases the input hold below.
+At the third placement, with ideal clocks and placement parasitics, the read into the capture registers has 0.906 ns of slack (``third_placement``).
 
 Each SRAM input is driven from a register in the wrapper's region, and the hold is met with delay cells.
 These registers take no asynchronous reset. A ``tx_rst_n`` then changes the macro inputs only at clock edges and cannot corrupt a word that is not being written.
@@ -193,32 +200,34 @@ At slow, with the clocks aligned:
 That is 64 x 2 + 10 x 2 + 3 = 151 cells a macro and about 900 for the six.
 Note that the slow corner binds here, not the fast one.
 The setup times of these pins are negative or below 0.5 ns, and the delay cells cost no setup margin that matters.
+Before any repair the worst hold is -0.691 ns on ``A_DIN`` at the third placement (``third_placement``). On that database the flow's repair after the clock tree adds 779 hold buffers over the whole design (``cts_trunk_flow``).
 
 B2 accumulators
 ~~~~~~~~~~~~~~~
 
 The B2 accumulators are 16 groups of 384 flops, 6,144 in all.
-Each group has a clock gate, and only one group of 384 is clocked in a cycle. All 16 groups take the same XOR result as D.
+Only one group is clocked in a cycle, and all 16 groups take the same XOR result as D.
 The first update of a group in each frame loads instead of accumulating, so the array needs no reset.
 The group select, XOR and write-back of one group close in one cycle at E3.
 
-The loop at slow, from the kit's Liberty with estimated loads:
+The array is cut into the three 128-bit bands of the datapath.
 
-====================================================  =========
-item                                                  ns
-====================================================  =========
-group flop clock to output                            0.32
-16-way select, two sg13g2_mux4_1                      0.81
-first-update gate, sg13g2_and2_1                      0.15
-XOR with the inserter word, sg13g2_xor2_1             0.18
-buffer to the 16 groups, sg13g2_buf_8 into 150 fF     0.23
-setup                                                 0.38
-wire allowance                                        0.30
-5% derate                                             0.10
-total                                                 about 2.5
-====================================================  =========
+- Each band has its own group-enable and read-select registers (16 bits each). They carry the keep attribute, so that synthesis does not merge the three copies again.
+- Each group is clocked through one clock gate for each band, 48 B2 group gates in all. The 128 flops behind a gate lie in that band's main fence.
+- A select bit then drives the 128 read gates of one band, where the one shared select of the plan drove all 384 across the die.
 
-Against 9.645 - 0.3 = 9.345 ns that leaves about 6.8 ns.
+At the second placement the shared selects spanned 1.6 mm, and the loop missed the period by 2.5 ns before repair (``second_placement``).
+With the selects by band and the datapath fenced by band, the third placement meets timing with ideal clocks, and the loop is no longer among its ten worst endpoints (``third_placement``).
+
+==============================  ==============  ===============  ===============
+placement (slow, ideal clocks)  ``first``       ``second``       ``third``
+==============================  ==============  ===============  ===============
+B2 structure                    copy in loop    copy registered  selects by band
+WNS before repair, ns           -4.061          -2.496           +0.559
+``tx_clk`` violating endpoints  3,407           2,196            0
+==============================  ==============  ===============  ===============
+
+A group's final value in each frame goes into a clock-gated 384-bit copy register beside the array, one cycle before it travels to the strips, as the template port schedule describes.
 The array is also the largest clock load, which the clock tree section covers.
 
 FIFOs
@@ -226,6 +235,12 @@ FIFOs
 
 The command FIFO (65 bits x ``OHP_FIFO_DEPTH``) and the response FIFO (32 bits x 4) are flop arrays in the writer's domain.
 The reader takes a word out of the array when the synchronized pointers qualify it.
+``ohp_in_valid`` arrives late from the port, so it is kept off the array's write enables and out of the full flag.
+
+- The entry under the write pointer takes the input word in every cycle in which the FIFO is ready, and a push only moves the pointer.
+- The full flag is computed for both outcomes from the stable pointers, and the push only selects between them.
+
+The path from ``ohp_in_valid`` through the pointer step to the ready had missed the period by 0.24 ns and 0.81 ns (``first_placement``, ``second_placement``).
 
 Overhead port
 -------------
@@ -236,13 +251,19 @@ Each read is answered by one 32-bit word on the ``ohp_rd_*`` stream, in command 
 Commands are executed in the order in which they were accepted.
 
 The port accepts up to 62.5 M beats/s, and host writes drain at up to 100.4 M slices/s.
-The only stalls come from the insertion reads.
+The only stalls come from the insertion reads and the B2 copies. At the default depth of 8:
 
 - A read burst of 48 cycles (rows 2 to 9, words 0 to 47) lasts 48 x 9.645 = 463 ns, in which 29 beats arrive at full rate.
-- The FIFO takes ``OHP_FIFO_DEPTH`` of them. At depth 16 ``ohp_in_ready`` is then low for about 29 - 16 = 13 ``ohp_clk`` cycles in each of those rows.
-- The pointer synchronizers delay the writer's view of freed entries by 2 to 3 cycles at each end of the burst, which adds about 4 cycles.
-- The other bursts (row 1 words 32 to 47, and the 16 copy cycles around the frame end) last 16 cycles, in which at most 10 beats arrive. A FIFO of 16 or more absorbs them, while at depth 8 they hold the port off for up to about 10 cycles in row 1.
+- The FIFO takes 8 of them, and the pointer synchronizers delay the writer's view of freed entries by 2 to 3 cycles at each end of the burst, which adds about 4 cycles. ``ohp_in_ready`` is then low for about 29 - 8 + 4 = 25 ``ohp_clk`` cycles in each of those rows.
+- The other bursts (row 1 words 32 to 47, and the 16 copy cycles around the frame end) last 16 cycles, in which at most 10 beats arrive. They hold the port off for about 10 - 8 + 4 = 6 cycles.
 - The line does not wait for the port.
+
+In a full-rate refresh the bench measures ``ohp_in_ready`` low for at most 26 cycles in a row and 7,592 beats accepted a frame (``test=backpressure``).
+That is 7,812 offered less about 8 x 26 + 2 x 6.
+The interface specification bounds these at 40 - ``OHP_FIFO_DEPTH`` cycles a row and at least 7,500 beats a frame.
+
+Register writes and reads wait in ``txf_cmd`` until the template write ahead of them has been taken by the template port, so every command takes effect in packet order.
+The bench run ``test=pages`` found an earlier RTL that executed a MASK write, and answered the ID read behind it, 32 cycles before the template write ahead of them reached the port.
 
 The packet format, the registers and the limits that the testbench checks are in the interface specification.
 
@@ -321,6 +342,7 @@ Only these signals cross between the clocks:
 - the four reset copies (``reset``)
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 9.6 ns with ``set_false_path -hold``.
+The scan lockup latch on ``ohp_clk`` reaches a ``tx_clk`` scan data pin, which ``scan_en`` holds off in the functional mode, and it is bounded in the same way (``first_placement``).
 The bound lies under the ``tx_clk`` period. All bits of one pointer update then arrive within one cycle of the faster clock, and a synchronized pointer is off by at most one step.
 
 Floorplan
@@ -330,27 +352,18 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle 1.3 times as wide as tall at 52% utilization, counting cells and macros over the core.
-It is fixed at RTL freeze.
+It was set from the first synthesis and is fixed at RTL freeze.
 
 The macros take 6 x 784.48 x 336.46 um = 1.584 mm2.
-We assume 1.0 mm2 of placed cells, built up as follows:
+``flow/outline.tcl`` sizes the cells from the first synthesized netlist (``first_synthesis``, depth 16).
+It counts the cells without the synthesis buffers, the scan flops in place of the plain ones, one tie cell for each tied pin, 1,000 SRAM hold cells and 1,200 repeaters, which gives 0.892 mm2.
 
-====================================================  ======  =============  ========
-cells                                                 count   um2 each       mm2
-====================================================  ======  =============  ========
-scan flops, sg13g2_sdfrbpq_1                          9,600   63.5           0.610
-tie cells, sg13g2_tiehi and sg13g2_tielo              7,400   7.3            0.054
-other logic                                           13,600  about 12       0.163
-hold cells, sg13g2_dlygate4sd3_1                      900     16.3           0.015
-repeaters, sg13g2_buf_4                               1,200   14.5           0.017
-clock tree and timing repair, 15%                                            0.129
-total                                                                        about 1.0
-====================================================  ======  =============  ========
+- The core is then (1.584 + 0.892) / 0.52 = 4.761 mm2.
+- The script holds the die, with pin margins of 15.36 um (32 sites) east and west and 15.12 um (4 rows) north and south, to the aspect ratio, and takes the nearest whole number of rows and sites.
+- The die is 2,524.80 x 1,939.14 um (aspect 1.302), and the core is 2,494.08 x 1,908.90 um.
 
-The core is then (1.584 + 1.0) / 0.52 = 4.969 mm2.
-Its height is the square root of 4.969 / 1.3, or 1.955 mm, and its width is 1.3 x 1.955 = 2.542 mm.
-We take 2,540 x 1,955 um (4.966 mm2, 52.0%), and the floorplan script rounds it to the placement grid (0.48 um sites, 3.78 um rows).
-Another 2,700 tie cells (see Size) would add 0.02 mm2 and move the utilization by less than half a point.
+At the third placement, with the FIFO depth at 8, the cells take 0.892 mm2 and the utilization is 51.99% (``third_placement``).
+After the clock tree and its repair the design area of that database is 2,577,075 um2, or 54.1% of the core (``cts_trunk_flow``).
 
 Bands and strips
 ~~~~~~~~~~~~~~~~
@@ -358,15 +371,24 @@ Bands and strips
 The datapath is cut into three horizontal bands of 128 bits, each with two macros.
 From south to north the core holds strip 0, macro row 0 (slices 4 and 5), strip 1, macro row 1 (slices 2 and 3), strip 2 and macro row 2 (slices 0 and 1) against the north core edge.
 
-- Each strip is (1,955 - 3 x 336.46) / 3 = 315 um tall.
-- A macro row is 2 x 784.48 + 20 = 1,589 um wide. The macros are placed R0 with their pins facing south into their band's strip, flush with the west core edge, 20 um apart, with a hard blockage between them.
-- East of the macros the main region is 2,540 - 1,589 = 951 um wide and full height (1.86 mm2).
-- Each strip holds its band's SPE input register at its west end, and the template capture and write registers under the macro pins.
-- The main region holds the byte-lane muxes, B2 accumulators, scrambler and line registers of each band at that band's height. The frame timer, template control and command logic sit in its middle, and the overhead port logic and FIFOs in its south part.
+- Each strip is (1,908.90 - 3 x 336.46) / 3 = 299.8 um tall.
+- A macro row is 2 x 784.48 + 20 = 1,589 um wide. The macros are placed R0 with their pins facing south into their band's strip, flush with the west core edge and 20 um apart.
+- Each macro has a halo of half the gap east and west and two rows (7.56 um) north and south. The rows are cut under the macros and their halos, so no cell can stand in the gaps between them. The halos are not placement blockages, because the placer counts every blockage against the free area of every fence, and global placement then diverged (``third_placement``).
+- East of the macros the main region is 2,494 - 1,589 = 905 um wide and full height (1.73 mm2).
 - The template buses do not cross the macros. The macros block Metal1 to Metal4, and only Metal5 passes over them, carrying the power grid there.
 
-The buses from a strip to the muxes run 1.6 to 2.2 mm and carry about 1,200 repeaters.
-About 0.86 mm2 of the cells sit in the main region (46% of it) and about 0.14 mm2 in the three strips (1.5 mm2).
+``flow/regions.tcl`` places the datapath in six exclusive fences, one main area and one strip register row for each band.
+It finds the registers by name with the band rules of ``flow/bands.tcl`` (a bit of the word, a slice or a 128-bit part gives the band).
+
+- A band's main area lies east of the macros at the band's height, behind a 40 um channel at the mouth of the strips. It holds the band's byte-lane muxes, B2 accumulators and selects, copy register, inserter, scrambler and line registers.
+- The main area is cut into columns of about 96 um with 14 um channels between them, free for repair, hold and clock buffers. It is sized to its cells at a fill of 0.58 and stands at the top of its band.
+- A strip's register row is 60 um deep, under the macro pins, with two rows left free below the halo for the hold cells of the SRAM inputs. It holds the band's SPE input register and the template capture and write registers.
+- Logic joins a fence when every register that bounds it lies in that fence, and logic between a band's strip and main registers (the byte-lane muxes) joins the main fence.
+- The logic that no fence holds fills the room below the main fences: the overhead port logic and FIFOs along the south edge under band 0, and the frame timer and template control under band 1, in the middle of the die.
+
+At the third placement every named register lies in its band, and the global route has no overflow (``third_placement``).
+The fences cost 0.27 ns of slack against the same netlist placed without them, and they give the band layout that the clock tree and the strip buses are planned for.
+The overhead port logic spills west under macro row 0.
 
 Pins
 ~~~~
@@ -378,73 +400,103 @@ west   ``spe_data[383:0]`` in three 128-bit groups, one per strip, lanes 0 to 15
        north strip, and ``spe_valid``, ``spe_ready``, ``spe_fp`` in the middle strip
 east   ``line_data[383:0]`` in the same grouping at each band's height, and ``line_fp`` in
        the middle band
-south  ``tx_clk``, ``tx_rst_n`` within 50 um of the southwest corner, then ``test_mode``,
-       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, and below the main region
+south  ``tx_clk``, ``tx_rst_n`` within 50 um of the southwest corner, then below the macros
+       ``test_mode``, ``scan_en`` and the scan ports, and below the main region
        ``ohp_clk``, ``ohp_rst_n``, ``ohp_in_*``, ``ohp_rd_*``
 north  none
 =====  ====================================================================================
 
 The west edge can take pins only at strip heights, since the macros are flush with it.
-That gives 128 pins in 315 um, a pitch of 2.4 um, against a 0.42 um track pitch.
-The east edge puts 128 pins in each 652 um band, and the 103 overhead pins share the 951 um below the main region.
-The exact order is given in the integration notes.
+With 10 um kept clear at each end of a strip, that gives 128 pins (131 in strip 1) in 280 um, a pitch of about 2.1 um on Metal3.
+The east edge puts 128 pins in each 636 um band on Metal3, and the 103 overhead pins share the south edge below the main region on Metal2.
+The exact order is given in the integration notes and kept in ``flow/pin_order.cfg``.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the chip.
 
 Clock tree
 ----------
 
-The ``tx_clk`` sinks span the whole die, and the path from the southwest pin to the farthest sink (the northeast line registers) is at least the corner-to-corner distance of 2,540 + 1,955 = 4,495 um.
+The ``tx_clk`` sinks span the whole die, and the path from the southwest pin to the farthest sink (the northeast line registers) is at least the corner-to-corner distance of 2,494 + 1,909 = 4,403 um.
 
 - A root anywhere in the southwest quarter, up to the die center, keeps the path at that length, because the pin-to-root and root-to-corner distances add up to the width plus the height.
 - A root moved a distance d east of the center makes the west sinks the farthest and adds 2d. The sink centroid lies some 450 um east of the center, and a root there would add about 0.9 mm.
 
 We put the root in strip 1 near the die center.
-The trunk and first branches are built by our script with sg13g2_buf_16 at 500 um or more, on Metal4 and Metal5 at double width and spacing.
 Leaf clusters hold at most 8 sinks, the IHP fanout limit.
-One sg13g2_buf_16 stage driving 500 um of such wire (about 110 fF) takes 0.15 ns at slow in the kit's Liberty, which gives about 0.3 ns/mm.
+One sg13g2_buf_16 stage driving 500 um of double-width wire (about 110 fF) takes 0.15 ns at slow in the kit's Liberty, which gives about 0.3 ns/mm.
 
-The insertion budget at slow:
+The insertion budget at slow, as planned:
 
 ====================================================  =========
 item                                                  ns
 ====================================================  =========
-trunk, 4.5 mm at 0.3 ns/mm                            1.35
+trunk, 4.4 mm at 0.3 ns/mm                            1.32
 three local levels                                    0.50
 clock gate, sg13g2_slgcp_1 into 16 fF                 0.22
 5% derate                                             0.10
-derived insertion                                     about 2.2
+derived insertion                                     about 2.1
 routed aim                                            2.4
 limit                                                 2.7
 ====================================================  =========
 
-The table adds the clock gate to the longest path, which is conservative, since the farthest sinks (line registers) are not gated.
-The stock builder's buffer distance of 50 to 200 um would need about 45 stages over 4.5 mm, at about 85 ps a stage 3.8 ns. It is not used for the trunk.
+The stock builder's buffer distance of 50 to 200 um would need about 45 stages over 4.4 mm, at about 85 ps a stage 3.8 ns.
+On the first placement it gave 4.130 ns worst and 0.906 ns of skew (``cts_stock``), so the ``tx_clk`` tree is ours.
 
-- The SRAM clock branch is kept at the early side of the skew window, as the SRAM timing section explains.
-- The port registers of each edge hang on separate leaf branches, to keep them close to their mean arrival.
-- The 16 B2 group gates sit in the main region middle, each driving its group's subtree. They carry the largest load but only one is open in a cycle.
-- ``ohp_clk`` has about 1,200 sinks in the south of the main region and gets a stock tree.
+Tree as built
+~~~~~~~~~~~~~
 
-The sign-off's clock figures count registers alone. Insertion delay and skew over all sinks, SRAM clock pins included, are measured by our clock script on the routed database at slow and fast.
+``flow/cts_trunk.tcl`` runs before the flow's tree step and builds the whole ``tx_clk`` tree. The stock builder builds ``ohp_clk`` alone (about 600 sinks at depth 8, in the south of the main region).
+
+- Each clock gate is copied for every cluster of at least four of its registers, with at most 64 registers a copy, and each copy drives one sg13g2_buf_16 beside it.
+- The trunk runs from the southwest pin through the gap between the macro columns to the root in strip 1, as pairs of sg13g2_inv_16 about 400 um apart. A lightly loaded sg13g2_buf_16 costs 0.13 ns, so inverter pairs replaced the planned buffers (``cts_trunk_own_leaves``).
+- The strips branch off where the trunk leaves the gap, and the lowest band where it enters the gap, so that no branch runs back west or south.
+- Leaves are built in groups of eight, and padding buffers in front of the early taps balance every tap to within one padding step of the latest. The six SRAM clock pins are balanced to the early edge of the window.
+- Leaves, gate copies and taps whose loads lie mostly in one fence join that fence. The trunk and the hubs stay free.
+- The trunk inverters are marked ``dont_touch``, because the flow's inverter repair otherwise moved them next to their loads (``cts_trunk_flow``).
+- The flow routes the clock nets on Metal4 and Metal5, whose lower resistance the insertion limit needs, and the tree is balanced at Metal4's resistance and capacitance.
+
+The clock gates are 62 sg13g2_slgcp_1: the 48 B2 group gates, the copy register's gate, the SPE register's gate and a write and a capture gate for each macro.
+
+Insertion and skew over every sink, SRAM clock pins included, are measured by ``flow/clock_report.tcl`` in one session a corner.
+None of the figures below comes from a routed database.
+
+=====================================  =============  ============  ==========  =====  ==========
+run                                    database       parasitics    slow worst  skew   fast worst
+=====================================  =============  ============  ==========  =====  ==========
+``cts_stock``                          first place    placement     4.130       0.906
+``cts_trunk_flow``, final hook         second place   placement     2.436       0.377  1.388
+``cts_trunk_flow``, Metal4 balance     second place   global route  2.126       0.390
+``cts_trunk_flow``, final hook         third place    placement     3.074       0.357  1.763
+=====================================  =============  ============  ==========  =====  ==========
+
+All figures are in ns. The Metal4 balance row is an earlier hook, routed globally with the clock nets on Metal4 and Metal5.
+
+On the third placement the insertion misses the specification's 2.7 ns, while the skew meets 0.6 ns.
+The fenced B2 array puts the deepest part of the tree (tap, gate, gate buffer and leaf, 1.0 to 1.1 ns at slow) in the northeast band, at the end of the longest trunk path.
+That path is 3.9 mm from the southwest pin, as short as a rectilinear path can be, and takes 1.83 ns at the platform's clock RC (``cts_trunk_flow``).
+On the second placement the B2 registers sat in the strips, nearer the pin.
+
+The sign-off's clock figures count registers alone, and the figures above are our own.
 
 Power grid
 ----------
 
 - Metal1 rails follow the cell rows.
-- TopMetal1 vertical straps, in ``VDD`` and ``VSS`` pairs at a 100 um pitch, are the block's supply pins. The rails reach them through via stacks at each crossing, since Metal1 and Metal5 run in the same direction.
-- Metal5 horizontal straps run over the macros, crossing their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and over the cells, joining TopMetal1 where they cross it. ``VDDARRAY!`` joins ``VDD``.
+- TopMetal1 vertical straps, 3.6 um wide, in ``VDD`` and ``VSS`` pairs at a 75.6 um pitch, are the block's supply pins. The rails reach them through via stacks at each crossing, since Metal1 and Metal5 run in the same direction.
+- Metal5 horizontal straps over the cells are 2.0 um wide at a 75.6 um pitch, sparse because the strips route their buses on Metal5. They lie between two rails, since a strap over a rail of the other net blocks that rail's via stacks.
+- Over each macro, Metal5 straps 4.0 um wide at a 40 um pitch cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. ``VDDARRAY!`` joins ``VDD``.
 - There is no TopMetal2 in the block.
 
 The static IR drop is held to the specification's 3% per rail.
 The block is fed at the crossings with the chip's TopMetal2 straps, and the integration notes state their pitch and the share of the drop budget that each level takes.
 The drop is computed at the typical corner. It rests on the macro's typical power view and its LEF abstract, and it is an estimate until the chip's grid is known.
+It has not been computed yet.
 
 Test
 ----
 
 Full scan uses 16 chains balanced within 10%.
-About 9,600 flops make some 600 a chain, and each chain holds 540 to 660.
+At the third placement 9,839 flops make chains of 614 and 615, with one lockup latch (``third_placement``).
 
 - The ports ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are in the RTL, with ``scan_out`` tied low until the flow stitches the chains.
 - In shift mode both clocks run at 25 MHz in phase, with ``scan_en`` = 1 and ``test_mode`` = 1. The resets follow their pins in test mode.
@@ -452,10 +504,11 @@ About 9,600 flops make some 600 a chain, and each chain holds 540 to 660.
 - An odb script of ours stitches the chains by location after global placement.
 - A chain stays in one clock domain, or changes once through a lockup latch (sg13g2_dllrq_1 with ``RESET_B`` tied high).
 - No chain ends on the first stage of a synchronizer.
-- The ``ohp_clk`` domain has about 1,200 flops at depth 16 (1,040 in the command FIFO array), which fill two chains.
+- The ``ohp_clk`` domain has 608 flops at depth 8, of which 520 are the command FIFO array. The stitch sorts the flops by name before it cuts the chains, so chain 0 always holds them and then continues into ``tx_clk`` through the one lockup latch.
 
 The scan ports have 40 - 0.3 - 16 = 23.7 ns inside the block in shift mode (23.5 ns on ``ohp_clk``).
-A scan shift simulation through each chain checks the stitching, since the sign-off does not trace chains.
+A scan shift simulation through each chain (``tests/scan_shift/run.sh``) checks the stitching, since the sign-off does not trace chains.
+It passed on the first placement's stitched database (16 chains of 619 and 620 flops). It has not yet been run on the third placement or on a routed database.
 
 Port budgets
 ------------
@@ -484,44 +537,68 @@ That path takes about 2.8 ns of 9.345 ns (0.3 ns from the register, about 1.5 ns
 Size
 ----
 
-The block is planned at about 34,000 instances as placed, before the clock tree.
-This is an estimate for the first synthesis.
+The block was planned at about 34,000 instances as placed, before the clock tree.
+That figure was an estimate, and the placed design measures 41,079 cells at depth 8 (``third_placement``, counted by ``flow/count_cells.tcl`` before the clock tree).
+We correct the planned size here to about 41,000, and the design is neither padded nor cut towards the estimate.
 
-=============================================================  ======  ====================
-unit                                                           flops   cells
-=============================================================  ======  ====================
-B2 accumulators                                                6,144   12,000
-inserter                                                       384     2,000
-scrambler and line register                                    384     2,000
-SPE input, template capture and write registers                1,150   3,000
-B1, frame timer, registers, command                            320     2,000
-command and response FIFOs, depth 16                           1,170   2,200
-total at synthesis                                             9,552   23,200
-tie cells for the tied SRAM inputs, 208 a macro                        1,248
-tie cells for the B2 flops, which have no reset                        6,144
-tie cells for other flops without reset                                0 to 2,700
-SRAM input hold cells                                                  900
-repeaters on the strip buses                                           1,200
-total as placed, before the clock tree                                 32,700 to 35,400
-=============================================================  ======  ====================
+==================================================  ================  ==================
+class                                               planned           ``third_placement``
+==================================================  ================  ==================
+logic, clock gates included                         13,650            14,870
+scan flops and the lockup latch                     9,550             9,840
+tie cells                                           7,400 to 10,100   10,030
+port buffers                                                          892
+repair buffers and repeaters                        1,200             5,441
+SRAM input hold cells                               900               after the tree
+macros                                                                6
+total                                               32,700 to 35,400  41,079
+==================================================  ================  ==================
 
-Each IHP flop has a reset pin, and a flop without reset needs a tie cell on it.
-The 2,700 are the inserter, SPE, capture, write and FIFO data flops (1,534 + 1,168), if the RTL builds them without reset.
-A flop that takes the reset net instead needs no tie cell, but about one reset buffer for every 8 such flops.
-The clock tree adds about 1,250 cells (9,600 / 8 leaves, the trunk and the 16 gates).
-Our cell-count script measures the placed count and reports it against 34,000.
+Tie cells and repair buffers drive the count, and the port buffers add to it:
+
+- Every IHP flop has a reset pin, and the floorplan gives every tied pin a tie cell of its own. The 8,780 flops without a reset (the B2 accumulators, the copy register, the inserter, SPE, template and FIFO data registers) take one each, and the 208 tied inputs of each macro take 1,248. That is about 10,000, at the top of the planned range.
+- ``repair_design`` builds the high-fanout nets (selects, enables, the reset tree) and the long strip buses from sg13g2_buf_1. At the third placement it adds 4,838 fanout buffers, 560 wire repeaters and 43 slew buffers, against the 1,200 repeaters of the plan.
+- The port buffers, on almost every port bit, were not in the plan.
+
+The logic and flops are within 10% of the plan. The B2 copy register (384 flops) and the band copies of the selects were added, and depth 8 takes 520 flops off the planned FIFO.
+The hold cells come after the tree, where the post-tree repair of the third placement adds 779 hold buffers (``cts_trunk_flow``).
+The tree itself adds about 2,060 cells on the second placement's database (1,440 sg13g2_buf_16, 280 sg13g2_buf_8, 150 padding sg13g2_buf_4, 14 sg13g2_inv_16 and 180 gate copies, ``cts_trunk_flow``).
+
+======================  =====  ============
+run                     depth  placed cells
+======================  =====  ============
+``first_placement``     16     43,465
+``second_placement``    16     44,772
+``third_placement``     8      41,079
+======================  =====  ============
 
 FIFO depth
 ~~~~~~~~~~
 
-One command FIFO entry holds 65 flops without reset.
-With their 65 tie cells and about 20 cells of write enable and read mux, an entry comes to about 150 placed cells.
-If the entry is written through a mux in front of each flop rather than one clock gate, it comes to about 215.
+``OHP_FIFO_DEPTH`` is 8. The first synthesis tried depths 8, 16 and 24 (``first_synthesis``). These three runs used an earlier RTL revision, whose depth-16 count is within 0.2% of the first synthesis itself.
 
-- Moving the depth from 16 to 8 or to 24 changes the count by about 8 x 150 = 1,200 cells (1,700 with muxes) and by 520 flops.
+=====  ===================  ======  ================================
+depth  cells at synthesis   flops   placed, by the plan's table
+=====  ===================  ======  ================================
+8      25,662               9,387   35,867
+16     28,427               9,915   38,841
+24     30,974               10,444  41,631
+=====  ===================  ======  ================================
+
+- Each entry costs about 370 placed cells (65 flops, their tie cells, the write enables and the read multiplexer), where the plan assumed 75. Depth 8 to 24 therefore moves the count by about 3,000 either way, not 1,200.
+- Depth 8 comes nearest 34,000 and is the default. Even there the planned size is not reached, which is why the size is corrected above.
 - The line throughput does not depend on the depth.
-- The overhead port's back-pressure depends on it. At full rate ``ohp_in_ready`` is low for about 33 minus the depth ``ohp_clk`` cycles in each of rows 2 to 9, which is 25 at depth 8 and 9 at depth 24.
-- At depths other than 16 the ``ohp_clk`` flops no longer fill two chains, and one ``ohp_clk`` chain continues into ``tx_clk`` through a lockup latch.
+- The overhead port's back-pressure does. At full rate ``ohp_in_ready`` is low for about 33 minus the depth ``ohp_clk`` cycles in each of rows 2 to 9, derived under Overhead port and measured as 26 at depth 8 (``test=backpressure``).
+- At depth 8 the ``ohp_clk`` flops fill one chain. A larger depth moves them into a second chain.
 
-The depth is set after the first synthesis to come nearest to 34,000 placed cells.
-If the first synthesis lands outside 34,000 plus or minus 1,200, the planned size is corrected here rather than padded or cut.
+Status
+------
+
+The run records hold every figure above. In short:
+
+- All twelve testbench runs pass on the RTL (``signoff run --only lock,design,bench``). The sustained workload gives 39.813 Gb/s, 12,960 cycles a frame and a constant latency of 2 cycles (``test=workload``).
+- The third placement meets timing with ideal clocks and placement parasitics (WNS +0.559 ns) and has no global-route overflow (``third_placement``).
+- On that database our tree gives 3.074 ns of insertion at slow, over the limit, with placement parasitics (``cts_trunk_flow``).
+- The kit comparison has passed on the RTL with each kit's wrappers and on trial synthesized netlists, not on final ones.
+
+Not yet run: detailed routing, extraction, sign-off timing at slow and fast with extracted parasitics, static IR drop, DRC, LVS, the gate-level runs, the kit comparison on the final netlists, the scan shift simulation on a routed database and the hand-off views.
