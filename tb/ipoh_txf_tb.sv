@@ -1018,6 +1018,8 @@ module ipoh_txf_tb;
     end
   endfunction
 
+  // B2 leaves the accumulators only through the copy at each group's last update, after 800 reads of the
+  // group in every frame. An accumulator bit inverted on every read cancels over that even count, so no input can show it.
   function automatic void toh_expect(int c, int row, int column, output logic [383:0] expect_word, output logic [383:0] other_word, output logic [5:0] other_chunks);
     logic [5:0] control;
     logic [7:0] a_mask;
@@ -1246,6 +1248,9 @@ module ipoh_txf_tb;
     first = spe_fp;
     t = tx_cycle;
     if (judge && first && !ready) fail("spe_fp high without spe_ready");
+
+    // The timer's first slot stage reloads from reset registers in every cycle and feeds only a stage held in
+    // reset, so after the first tx_clk edge of a reset no output depends on whether that stage is reset itself.
     if (!tx_rst_n) begin
       if (judge && (word != '0 || pulse || ready || first)) fail("line or SPE output high in tx_rst_n");
       spe_drive(t, 1'b0, 1'b0);
@@ -1635,40 +1640,62 @@ module ipoh_txf_tb;
       refresh_pages();
     join_none
 
-    // new data for page 0 while frame 0 sends page 1
+    // NEW DATA IN THE PAGE NOT IN USE
+    // Frame 0 sends page 1 while page 0 gets new data, and frame 1 sends page 0 while page 1 gets new data.
+    // Rows 1 to 8 of the page are each sent as one packet that straddles the TOH burst of frame rows 2 to 9,
+    // so beats arrive while a slice write is held off by the insertion reads. The bursts meet the beats at
+    // an ohp_clk phase that moves 0.8 ns a row and 7.2 ns a frame, so the two frames cover every phase.
+    // No refresh runs until frames 1 and 2 have sent the new pages, because a refresh with the same data would repair a lost write.
     wait_frame(0, 100);
     refresh_on = 1'b0;
     host_drain();
-    for (int row = 0; row < ROWS; row++) host.send_row(0, row, 1);
-    host.send_write(REG_MASK, 32'h0);
-    host.send_read(REG_ID);
+    for (int page = 0; page < 2; page++) begin
+      wait_frame(page, 100);
+      host.send_row(page, 0, 1);
+      for (int row = 1; row < ROWS; row++) begin
+        longint target;
+        target = last_fp_cycle + row * ROW_WORDS - 240;
+        while (host.beats.size() != 0 || host_presenting) @(posedge ohp_clk);
+        host_hold = 1'b1;
+        host.send_row(page, row, 1);
+        while (tx_cycle < target) @(posedge tx_clk);
+        host_hold = 1'b0;
+      end
+      host.send_write(REG_MASK, 32'h0);
+      host.send_read(REG_ID);
+      host_drain();
+      page_generation[page] = 1;
+      if (line_state != LINE_FRAME || frames_started != page + 1) fail($sformatf("bench: page %0d rewrite did not finish inside frame %0d", page, page));
+      if (pending_writes.size() != 0) fail($sformatf("bench: page %0d rewrite not confirmed before frame %0d", page, page + 1));
+    end
+
+    wait_frame(2, 3000);
+    host.send_write(REG_CONTROL, 32'h03);
+    host.send_read(REG_CONTROL);
     host_drain();
-    page_generation[0] = 1;
-    if (line_state != LINE_FRAME || frames_started != 1) fail("bench: page 0 rewrite did not finish inside frame 0");
+
+    // refresh across the ends of frames 2 and 3
+    wait_frame(2, (ROWS - 1) * ROW_WORDS + TOH_WORDS);
     refresh_on = 1'b1;
     fork
       refresh_pages();
     join_none
-
-    wait_frame(1, 3000);
-    host.send_write(REG_CONTROL, 32'h03);
-    host.send_read(REG_CONTROL);
-    wait_frame(2, 3000);
+    wait_frame(3, 3000);
     host.send_write(REG_CONTROL, 32'h07);
     host.send_read(REG_CONTROL);
-    wait_frame(3, 100);
+    wait_frame(4, 100);
     refresh_on = 1'b0;
     host_drain();
 
-    // Each write lands in the TOH burst of its row, followed by a register write and a read. The register
+    // Each write of word 47 lands in the TOH burst of its row, followed by a register write and a read. The register
     // write waits until the template write is taken, so once the read is answered the line must show the new word 47.
     for (int row = 2; row < ROWS - 1; row++) begin
       longint target;
       target = last_fp_cycle + row * ROW_WORDS - 6 + 4 * (row - 2);
       while (host.beats.size() != 0 || host_presenting) @(posedge ohp_clk);
       host_hold = 1'b1;
-      host.push_beat(template_header(0, row, 47, row % SLICES), 1'b0);
-      host.push_beat(generation_slice(0, row, 47, row % SLICES, 2), 1'b1);
+      host.push_beat(template_header(0, row, 47, 0), 1'b0);
+      for (int slice = 0; slice < SLICES; slice++) host.push_beat(generation_slice(0, row, 47, slice, 2), slice == SLICES - 1);
       host.send_write(REG_MASK, 32'h0);
       host.send_read(REG_ID);
       while (tx_cycle < target - 3) @(posedge tx_clk);
@@ -1677,7 +1704,7 @@ module ipoh_txf_tb;
     host.send_write(REG_CONTROL, 32'h03);
     host.send_read(REG_CONTROL);
     host_drain();
-    wait_frame(5, 0);
+    wait_frame(6, 0);
   endtask
 
   task automatic test_noscramble();
