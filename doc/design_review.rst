@@ -108,7 +108,7 @@ Changes after the reviews
 -------------------------
 
 Placement and testing found the cases below after the reviews.
-C1 to C4 leave what is seen at the ports as it was, and C5 brings the RTL back to the interface's rule. None has had a review of its own yet.
+C1 to C4 leave what is seen at the ports as it was, and C5 brings the RTL back to the interface's rule. They were then reviewed as the last section below records.
 
 ==  ================================================  ==============================================  ====================
 id  failing case                                      fix                                             covered by
@@ -143,3 +143,75 @@ Covered by
 - The gate-level runs are the sign-off's testbench runs on the synthesized and final netlists from random starts.
 - ``make compare-kits`` (tests/compare_kits/run.sh) runs the sustained workload on the final IHP netlist and on the sky130 reference netlist and compares their line output bit for bit. It has passed on the RTL with each kit's wrappers and on trial synthesized netlists.
 - ``make xcheck`` (tests/xcheck/run.sh) is the four-state simulation in which no control output is unknown after reset, and tests/scan_shift/run.sh shifts a pattern through every chain.
+
+Review of the later changes
+---------------------------
+
+This review was made by a reviewer who had only the requirements and the specification.
+It covers C1 to C5 and the clock tree as built. We worked each case cycle by cycle from the pipeline and the port schedule.
+F is the port cycle that row 1 word 0 of a frame uses, or would use after a stop.
+
+===  ================================================  ========  ==============================================  ======================
+id   failing case                                      severity  proposed fix, or reason for none                test or run
+===  ================================================  ========  ==============================================  ======================
+V1   A stop at a frame end followed at once by a       medium    The start sequence begins no earlier than F+5,  test=enable, with the
+     start. The clear is taken at the frame start                once the copy register and the B1 fold have     set 1 to 20 cycles
+     and the set reaches CONTROL in the next cycle.              drained, and the specification says so.         after the stop's
+     The copies of groups 11 to 15 still use F to                Dropping the copies once the timer is idle is   frame start, B1 and
+     F+4, and the last B1 fold lands at F+3. Nothing             the other choice.                               all 16 B2 words of
+     keeps the zero writes from starting at F+1, and                                                             the first frame
+     copies and zero writes share one priority with                                                              checked
+     no rule for a shared cycle. If the copies take
+     F+1 to F+4 and the sequence runs on, words 432
+     to 435 keep the old groups 0 to 3. If the zero
+     writes count down from 447, the copy at F+4
+     lands after its zero. The first frame then sends
+     old B2 bytes where the interface promises 0x00
+     XOR the mask. B1 fares the same if it is
+     cleared before F+3.
+V2   The band 2 B2 groups against the insertion        high      Route the 15 trunk nets (the pin net and the    flow/clock_report.tcl
+     limit. The 3.9 mm trunk path takes 1.83 ns, or              14 inverter outputs) with a double-width rule   after global route
+     0.47 ns/mm against the planned 0.3. Tap, gate               on Metal4 and Metal5. At 0.3 ns/mm the path is  and on the routed
+     copy, gate buffer and leaf add 1.0 to 1.1 ns,               (1.17 + 1.1) x 1.05 = 2.38 ns. If that is not   database, slow and
+     where the plan had 0.72 ns for the gate and                 enough, the miss is listed with its best        fast
+     three levels. That is 2.83 to 2.93 ns before                figure and cause.
+     derate and 2.97 to 3.08 ns with 5%, against
+     2.7 ns (3.074 measured). The limit needs the
+     trunk at 0.38 to 0.40 ns/mm, and the tree as
+     built names no double-width wire.
+V3   Start from idle at full rate. The host sends      low       The interface states the exception. The start   test=enable, with
+     CONTROL with tx_enable = 1 and then a template              sequence can hold the port off once, for at     beats in every cycle
+     beat in every ohp_clk cycle. The 16 zero writes             most 16 tx_clk cycles after tx_enable is set.   across the start
+     take the port for 154 ns, in which about 10
+     beats arrive, and at depth 8 ohp_in_ready falls
+     for about 10 - 8 + 4 = 6 cycles while the timer
+     is idle. The interface says that the template
+     does not hold the port off while the timer is
+     idle.
+V4   A clear and a set of tx_enable in one frame.      low       Keep the frame set rule, and restate the other  test=enable, with the
+     The clear reaches CONTROL 16 cycles before the              as a clear that is set again before the frame   clear 16 and the set
+     next line_fp and the set 8 cycles later, both               set is taken.                                   8 cycles before a
+     before the frame in progress ends. By the frame                                                             line_fp
+     set rule the clear applies from the next frame,
+     so the timer stops and runs a start sequence.
+     By the rule for a clear and set before the end
+     of a frame, the next frame starts on time. The
+     interface gives both outcomes for one case.
+===  ================================================  ========  ==============================================  ======================
+
+V3 and V4 lie outside C1 to C5. We met them while working the start and stop cases.
+
+We found no fault in these, beyond the rows above:
+
+- C1: the copy cycles of slots 1429 to 1444 carry no insertion read, and row 5 reads word 432+g a whole frame later.
+- C2: the 96 select and enable flops, the 48 gates and the six fences fit the third placement, and we found no case against the cell counts.
+- C3: an underrun at row 1 word 48 of the first frame after a start is filled at E2, seen by the first B2 load, the scrambler and B1, with the latency still 2.
+- C4: the ready flop holds through the 48-read bursts, the copies and the start sequence, and a read dropped at a stop only loses a free cycle.
+- C5: a register command behind a write held by a 48-read burst waits about 24 + 48 + 8 = 80 cycles at depth 24, inside the 128-cycle command latency, and order holds.
+- Gate copies: each keeps its test enable on ``scan_en``, its clock pin leads its registers by about 0.8 ns and leaves over 8 ns for the local enable, and we could not build an equivalence case from the documents.
+
+Outcome of the later review:
+
+- V1: the RTL already keeps the cases apart. The start sequence lasts 32 cycles, its zero writes take cycles 16 to 31 and B1 is held clear throughout, so the copies and the last B1 fold of a stopped frame (at most 6 cycles after its last word) are always overwritten. The specification now says so, and test=enable restarts at once after a stop.
+- V2: open. The clock tree on the fenced placement misses the 2.7 ns insertion limit at the placement estimate, and the clock nets now route on Metal4 and Metal5. The README's targets table carries the figure.
+- V3 and V4: the interface now states the start sequence's 16 cycles on the port and restricts the "no effect" rule to a set that comes before the next frame set is taken.

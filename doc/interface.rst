@@ -101,7 +101,7 @@ This lets the host load the template first.
 - The first ``line_fp`` comes at most 64 ``tx_clk`` cycles after ``tx_enable`` reaches the register, and seen from the port at most 128 + 64 = 192 ``tx_clk`` cycles after the ``ohp_clk`` edge that accepted the write.
 - The first frame after each enable therefore sends B1 = 0x00 and all B2 bytes = 0x00, each XOR its mask when its source is computed.
 - No frame depends on the power-up contents of the SRAM, provided that the host has loaded all template words that the frame reads.
-- ``tx_enable`` cleared and set again before the frame in progress ends has no effect.
+- ``tx_enable`` cleared and set again while the frame in progress runs, and before the next frame set is taken, has no effect.
 
 Frame set
 ---------
@@ -173,7 +173,7 @@ write to an unmapped or read-only index                     ignored
 The port accepts one beat per ``ohp_clk`` cycle while its FIFO has room.
 When the host offers a template write beat in every cycle while the line is transmitting and ``ohp_rd_ready`` is high, ``ohp_in_ready`` is low for at most 40 - ``OHP_FIFO_DEPTH`` cycles in any row, and at least 7,500 beats are accepted in each frame.
 ``OHP_FIFO_DEPTH`` is 8 by default, which allows 32 cycles a row.
-While the timer is idle the template does not hold the port off.
+While the timer is idle the template does not hold the port off, except that the 16 zero writes of a start sequence take the port for 16 ``tx_clk`` cycles once.
 
 Registers
 ---------

@@ -146,6 +146,7 @@ The page, the scrambler enable, the B1 and B2 sources, the masks and the transmi
 A frame therefore cannot mix two settings. Host writes and the copy cannot meet either, because their addresses are disjoint.
 
 When transmission starts, the start sequence writes zero into all six slices of the 16 B2 words and clears the computed B1 before the first frame.
+The sequence lasts 32 cycles. Its zero writes take cycles 16 to 31 and B1 is held clear throughout, so the copies and the last B1 fold of a frame that has just ended (at most 6 cycles after its last word) are always overwritten, even when ``tx_enable`` is set again at once.
 These 16 writes run while the timer is idle and no reads are issued.
 
 SRAM timing
