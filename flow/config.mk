@@ -76,9 +76,19 @@ export CTS_CLOCK_LAYER = Metal4
 # ROUTING AND FILL
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/post_global_route.tcl
+
+# The flow's own antenna repair at global route has no ratio margin, so the
+# post-route hook repairs instead. The flow still repairs after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
+
+# Decap cells placed after routing break the kit's Metal1 spacing (M1.b), so
+# the rows are filled with plain fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # SUPPLIES
 # Placement repair adds buffers after the grid is built, so their supply
-# pins are connected again before the database is written.
+# pins are connected again before each database is written.
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ROOT)/flow/connect_supplies.tcl
