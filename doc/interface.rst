@@ -173,7 +173,7 @@ write to an unmapped or read-only index                     ignored
 The port accepts one beat per ``ohp_clk`` cycle while its FIFO has room.
 When the host offers a template write beat in every cycle while the line is transmitting and ``ohp_rd_ready`` is high, ``ohp_in_ready`` is low for at most 40 - ``OHP_FIFO_DEPTH`` cycles in any row, and at least 7,500 beats are accepted in each frame.
 ``OHP_FIFO_DEPTH`` is 8 by default, which allows 32 cycles a row.
-While the timer is idle the template does not hold the port off, except that the 16 zero writes of a start sequence take the port for 16 ``tx_clk`` cycles once.
+While the timer is idle the template does not hold the port off, except that the 16 zero writes of a start sequence take the port for 16 ``tx_clk`` cycles once. A host that offers a beat in every cycle then sees ``ohp_in_ready`` low for at most 13 ``ohp_clk`` cycles (10 cycles of the hold, 11 of synchronizer margin as in the row rule, less the 8 entries at the default depth).
 
 Registers
 ---------

@@ -237,6 +237,13 @@ module ipoh_txf_tb;
   realtime release_time = 0;
   realtime tx_reset_time = 0;
   string released = "";
+  bit start_watch = 1'b0;
+  longint start_watch_frames = 0;
+  int start_run = 0;
+  int start_longest = 0;
+  int start_episodes = 0;
+  int start_gaps = 0;
+  longint control_accepted = 0;
 
   // SPE SOURCE
   typedef struct {
@@ -477,6 +484,7 @@ module ipoh_txf_tb;
     if (index == REG_CONTROL || index == REG_MASK || index == REG_STATUS) fences.push_back(beat_sequence);
     case (index)
       REG_CONTROL: begin
+        control_accepted = now;
         add_setting(index, {26'h0, value[5:0]}, now);
         shadow_control = value[5:0];
         control_has_other = 1'b0;
@@ -791,6 +799,19 @@ module ipoh_txf_tb;
       end else begin
         ready_low_cycles++;
         row_low++;
+      end
+    end
+
+    // ready-low runs across a start
+    if (start_watch) begin
+      if (!host_presenting) start_gaps++;
+      if (!ohp_in_ready) begin
+        start_run++;
+        if (start_run == 1) start_episodes++;
+        if (start_run > start_longest) start_longest = start_run;
+      end else begin
+        start_run = 0;
+        if (frames_started > start_watch_frames) start_watch = 1'b0;
       end
     end
 
@@ -1929,23 +1950,124 @@ module ipoh_txf_tb;
     wait_frame(3, 6 * ROW_WORDS);
   endtask
 
+  function automatic string relative(longint cycles);
+    return (cycles < 0) ? $sformatf("-%0d", -cycles) : $sformatf("+%0d", cycles);
+  endfunction
+
+  // Stop at the end of the frame in progress and set tx_enable again, accepted offset cycles after F, the
+  // line_fp position that the stop skips. A set accepted after F must not apply to the frame at F.
+  task automatic restart_at(int offset, logic [5:0] control, logic [23:0] mask);
+    longint boundary;
+    longint current;
+    current = frames_started - 1;
+    wait_frame(current, FRAME_WORDS - 1800);
+    boundary = last_fp_cycle + FRAME_WORDS;
+    timed_write(REG_CONTROL, {26'h0, control & ~6'h01}, boundary - 1500);
+    host.send_write(REG_MASK, {8'h0, mask});
+    host.send_read(REG_MASK);
+    host_drain();
+    timed_write(REG_CONTROL, {26'h0, control}, boundary + offset);
+    host_drain();
+    wait_frame(current + 1, 4 * ROW_WORDS + GROUPS);
+    if (last_fp_cycle == boundary) begin
+      $display("enable: set accepted at F%s runs on without a stop", relative(control_accepted - boundary));
+      if (control_accepted >= boundary) fail($sformatf("set accepted at F%s applied to the frame at F", relative(control_accepted - boundary)));
+    end else begin
+      $display("enable: set accepted at F%s, restart line_fp at F+%0d, mask %06h", relative(control_accepted - boundary), last_fp_cycle - boundary, mask);
+    end
+  endtask
+
+  // Clear and set again in the frame in progress, each accepted lead cycles before the next line_fp.
+  task automatic clear_and_set(int clear_lead, int set_lead, bit must_run_on);
+    longint boundary;
+    longint current;
+    current = frames_started - 1;
+    wait_frame(current, FRAME_WORDS - clear_lead - 300);
+    boundary = last_fp_cycle + FRAME_WORDS;
+    timed_write(REG_CONTROL, 32'h02, boundary - clear_lead);
+    timed_write(REG_CONTROL, 32'h03, boundary - set_lead);
+    host_drain();
+    wait_frame(current + 1, 100);
+    if (last_fp_cycle == boundary) begin
+      $display("enable: clear at F-%0d and set at F-%0d, next frame on time", clear_lead, set_lead);
+    end else begin
+      $display("enable: clear at F-%0d and set at F-%0d, restart line_fp at F+%0d", clear_lead, set_lead, last_fp_cycle - boundary);
+      if (must_run_on) fail($sformatf("clear and set accepted by F-%0d stopped the timer", set_lead));
+    end
+  endtask
+
   task automatic test_enable();
+    int hold_limit;
     wait_tx(2000);
     host.load_page(0);
     host_drain();
     wait_tx(500);
-    set_control(6'h03);
-    wait_frame(0, 4000);
+
+    // START UNDER FULL-RATE TEMPLATE WRITES
+    // The start sequence takes the template port for 16 tx_clk cycles once. The row limit covers a 48-read
+    // burst plus a crossing margin, and the same margin is allowed on top of the 16-cycle hold.
+    hold_limit = int'($ceil(16.0 * tx_period / ohp_period)) + READY_LOW_ROW_BASE - int'($ceil(48.0 * tx_period / ohp_period)) - FIFO_DEPTH;
+    host.send_write(REG_CONTROL, 32'h03);
+    for (int row = 0; row < ROWS; row++) host.send_row(0, row, 3);
+    host.send_row(0, 0, 4);
+    host.send_row(0, 1, 4);
+    host.send_write(REG_MASK, 32'h0);
+    host.send_read(REG_ID);
+    start_watch_frames = frames_started;
+    start_watch = 1'b1;
+    wait_frame(0, 0);
+    while (start_watch) @(posedge ohp_clk);
+    $display("enable: start under full-rate writes, ohp_in_ready low %0d times, longest %0d cycles, limit %0d", start_episodes, start_longest, hold_limit);
+    if (start_gaps != 0) fail($sformatf("bench: %0d cycles without a beat across the start", start_gaps));
+    if (start_episodes > 1) fail($sformatf("ohp_in_ready fell %0d times across a start from idle", start_episodes));
+    if (start_longest > hold_limit) fail($sformatf("ohp_in_ready low %0d cycles across a start from idle, limit %0d", start_longest, hold_limit));
+    host_drain();
+    if (frames_started != 1 || pending_writes.size() != 0) fail("bench: template writes of the start not confirmed inside frame 0");
+
+    // STOP AT A FRAME END AND SET AGAIN
+    // Acceptances from F-16 to F+10 bring the set to the registers from before the frame set is taken
+    // to more than 20 cycles after it. The port shows where the frame set lies: the last offset that runs on.
+    for (int offset = -16; offset <= 10; offset++) begin
+      logic [23:0] mask;
+      logic [5:0] control;
+      mask = (offset % 6 == 0) ? 24'h0 : {8'h3C ^ 8'(offset), 8'hA5 ^ 8'(offset), 8'(offset & 8'h0F)};
+      control = (offset % 8 == 4) ? 6'h01 : 6'h03;
+      restart_at(offset, control, mask);
+    end
+
+    // CLEAR AND SET INSIDE ONE FRAME
+    clear_and_set(2000, 1000, 1'b1);
+    clear_and_set(400, COMMAND_LATENCY + SETTING_LEAD + 6, 1'b1);
+    clear_and_set(40, 30, 1'b0);
+    clear_and_set(24, 14, 1'b0);
+
+    // LONG IDLE, THEN A RESTART WITH MASKS
+    wait_frame(frames_started - 1, 3000);
     set_control(6'h02);
     wait_idle();
     wait_tx(1500);
     host.send_write(REG_MASK, 32'h0044_2211);
     set_control(6'h03);
-    wait_frame(1, 3000);
+    wait_frame(frames_started, 6 * ROW_WORDS);
+
+    // SET AND CLEAR BEFORE THE FIRST FRAME
+    // Both writes can reach the registers inside the start sequence, and from the port either outcome is allowed.
     set_control(6'h02);
-    wait_tx(1000);
+    wait_idle();
+    wait_tx(200);
+    host.send_write(REG_CONTROL, 32'h03);
+    host.send_write(REG_CONTROL, 32'h02);
+    host.send_read(REG_CONTROL);
+    host_drain();
+    wait_tx(300);
+    if (line_state == LINE_IDLE) begin
+      $display("enable: set and clear from idle, no frame");
+    end else begin
+      $display("enable: set and clear from idle, one frame");
+      wait_idle();
+    end
     set_control(6'h03);
-    wait_frame(2, 6 * ROW_WORDS);
+    wait_frame(frames_started, 6 * ROW_WORDS);
   endtask
 
   // WATCHDOG
@@ -2019,6 +2141,7 @@ module ipoh_txf_tb;
     case (test_name)
       "workload": watchdog_us = 1000.0;
       "reset_min": watchdog_us = 1500.0;
+      "enable": watchdog_us = 6000.0;
       default: watchdog_us = 1200.0;
     endcase
 
