@@ -10,13 +10,12 @@ set ::trunk_master sg13g2_buf_16
 set ::macro_buffer_master sg13g2_buf_8
 set ::trunk_prefix clock_trunk_
 set ::chain_master sg13g2_inv_16
-set ::trunk_step 400.0 ;# microns between trunk inverters
+set ::trunk_step 800.0 ;# microns between trunk inverters, on Metal4 and Metal5
 set ::tap_span 800.0 ;# microns, widest cluster of one region
 set ::tap_fanout 8
 set ::hub_merge 100.0 ;# microns, a cluster this near the region hub shares it
 set ::macro_clearance 3.0 ;# microns outside a macro halo
 set ::gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
-set ::clone_minimum 4 ;# registers that earn a gate its own copy
 set ::clone_size 64 ;# registers at most on one copy
 set ::leaf_master sg13g2_buf_8
 set ::leaf_span 150.0 ;# microns of box half perimeter above which a leaf takes the trunk buffer
@@ -181,16 +180,21 @@ proc add_buffer { name master x y input_net } {
 # Places a chain of trunk inverters along a rectilinear path, with a buffer at its end unless
 # told otherwise, no further apart than the trunk step, in an even count so that the chain
 # keeps the clock's polarity. The net at its start drives it directly, or through a head cell
-# at the start if one is named. Inverters at half the spacing of buffers
-# take a third less delay at the platform's clock RC. They are kept from the flow's inverter
-# repair, which would move a copy of each next to its load and drop the wire rule. An inverter
-# never lands in a macro halo, so it steps back along the path until it is free.
+# at the start if one is named, and a head inverter counts towards the even count. On Metal4
+# and Metal5 a stage at 800 um costs little more wire delay than at 400 um, so the longer step
+# halves the inverters on every path, which took 0.13 ns off the insertion on the global
+# route. The inverters are kept from the flow's inverter repair, which would move a copy of
+# each next to its load and drop the wire rule. An inverter never lands in a macro halo, so it
+# steps back along the path until it is free.
 proc add_chain { name points input_net { end_master "" } { head_master "" } } {
   if { $end_master == "" } {
     set end_master $::trunk_master
   }
   if { $head_master != "" } {
     set input_net [add_buffer ${::trunk_prefix}${name}_head $head_master {*}[lindex $points 0] $input_net]
+    if { $head_master == $::chain_master } {
+      set_dont_touch [get_cells ${::trunk_prefix}${name}_head]
+    }
   }
   set positions {}
   set walked 0.0
@@ -230,6 +234,9 @@ proc add_chain { name points input_net { end_master "" } { head_master "" } } {
   # The last place takes the end cell, a buffer unless the chain ends on an inverter, and the
   # inverters come in an even count: an odd one gets one more halfway along its longest step.
   set inverters [expr { $end_master == $::chain_master ? [llength $positions] : [llength $positions] - 1 }]
+  if { $head_master == $::chain_master } {
+    incr inverters
+  }
   if { $inverters % 2 } {
     set longest 0
     set longest_length -1.0
@@ -321,9 +328,10 @@ proc distance { a b } {
 
 # GATE CLONES
 # The placer spreads the registers of one clock gate over several regions, so each gate is
-# copied for every cluster that holds enough of its registers, and once more for every copy
-# size in that cluster, so that a copy drives two buffer levels at most. A copy has the same
-# inputs as its gate. A cluster with fewer registers gives them to the nearest copy.
+# copied for every cluster that holds any of its registers, and once more for every copy size
+# in that cluster, so that a copy drives two buffer levels at most. A copy has the same inputs
+# as its gate. A lone register that joined the nearest copy instead (the SPE fill flag, 720 um
+# from its leaf in strip 2) had a clock slew of 0.24 ns at typical.
 set port [$::block findBTerm $clock_port]
 set port_net [$port getNet]
 set ::trunk_nets {}
@@ -337,31 +345,6 @@ foreach iterm [$port_net getITerms] {
   array unset members
   foreach load [gate_loads $inst] {
     lappend members([cluster_of {*}[iterm_xy $load]]) $load
-  }
-  set kept {}
-  foreach cluster [array names members] {
-    if { [llength $members($cluster)] >= $::clone_minimum } {
-      lappend kept $cluster
-    }
-  }
-  if { ![llength $kept] } {
-    set kept [list [lindex [array names members] 0]]
-  }
-  foreach cluster [array names members] {
-    if { [lsearch $kept $cluster] >= 0 } {
-      continue
-    }
-    set here [centroid [lmap load $members($cluster) { iterm_xy $load }]]
-    set nearest ""
-    foreach other $kept {
-      set there [centroid [lmap load $members($other) { iterm_xy $load }]]
-      if { $nearest == "" || [distance $here $there] < $nearest_distance } {
-        set nearest $other
-        set nearest_distance [distance $here $there]
-      }
-    }
-    lappend members($nearest) {*}$members($cluster)
-    unset members($cluster)
   }
 
   # Each cluster's share is cut into copies of at most the copy size
@@ -435,9 +418,12 @@ set clusters [lsort -unique \
 # ROOT
 # The port sits at the southwest corner. The input chain runs east along strip 0 to the gap
 # between the macro columns, north through it and east again to the root in strip 1 below the
-# die centre, which feeds the upper two bands of the main region. The strips and the lowest
-# band branch off where the chain enters or leaves the gap, since from the root their
-# branches would run back west or south.
+# die centre, which feeds the middle band of the main region. The strips and the lowest band
+# branch off where the chain enters or leaves the gap, since from the root their branches
+# would run back west or south. The north-east band holds the deepest taps (B2 gate, gate
+# buffer and leaf) at the far end of the die, so its branch leaves the chain at the gap entry
+# and runs north through both gaps and then east, on inverters alone, without the crossing and
+# root buffers on its way.
 set port_box [$port getBBox]
 set port_x [to_um [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
 set entry_y [expr { $::core_y0 + 5.0 }]
@@ -446,8 +432,9 @@ set ::gap_north [expr { [lindex $::strip_y0 1] + $::txf_halo_y + $::macro_cleara
 set ::root_x $die_cx
 set ::root_y [expr { ([lindex $::strip_y0 1] + [lindex $::strip_y1 1]) / 2 }]
 
+# The chain starts on an inverter at the pin, so that the port's driver takes no trunk wire.
 set south_net [add_chain input [list [list $port_x $entry_y] [list $::gap_x $entry_y] \
-  [list $::gap_x $::gap_south]] $port_net $::chain_master]
+  [list $::gap_x $::gap_south]] $port_net $::chain_master $::chain_master]
 # The crossing starts on a buffer of its own, so that the net through the gap has no other
 # load. With the strip 0 and band 0 branches on it, the global router took it east and over
 # the macro row instead (0.35 ns).
@@ -457,18 +444,22 @@ set root_net [add_chain root [list \
   [list $::gap_x $::gap_north] [list $::gap_x $::root_y] [list $::root_x $::root_y]] $gap_net]
 
 # Where each region's branch leaves the trunk, and the net there
-foreach region {strip0 main0} {
+foreach region {strip0 main0 main2} {
   set ::entry($region) [list $::gap_x $::gap_south]
   set feed($region) $south_net
+  set head($region) ""
 }
 foreach region {strip1 strip2} {
   set ::entry($region) [list $::gap_x $::gap_north]
   set feed($region) $gap_net
+  set head($region) ""
 }
-foreach region {main1 main2} {
-  set ::entry($region) [list $::root_x $::root_y]
-  set feed($region) $root_net
-}
+set ::entry(main1) [list $::root_x $::root_y]
+set feed(main1) $root_net
+set head(main1) ""
+
+# Like the crossing, the north-east branch starts on a buffer of its own at the gap entry.
+set head(main2) $::trunk_master
 
 # FIRST BRANCHES
 # One chain a region from where it leaves the trunk to the region's hub.
@@ -479,7 +470,7 @@ proc branch_path { region hub_x hub_y } {
     set gap_b [expr { [lindex $::strip_y0 2] + $::txf_halo_y + $::macro_clearance }]
     return [list [list $x $y] [list $x $gap_a] [list $x $gap_b] [list $x $hub_y] [list $hub_x $hub_y]]
   }
-  if { [string match strip* $region] } {
+  if { [string match strip* $region] || $region == "main2" } {
     return [list [list $x $y] [list $x $hub_y] [list $hub_x $hub_y]]
   }
   return [list [list $x $y] [list $hub_x $y] [list $hub_x $hub_y]]
@@ -518,7 +509,7 @@ foreach region [lsort -unique [lmap cluster $clusters { lindex [split $cluster _
   set hub_x [expr { min(max($entry_x, [lindex $xs 0]), [lindex $xs end]) }]
   set hub_y [expr { min(max($entry_y, [lindex $ys 0]), [lindex $ys end]) }]
   lassign [free_point $hub_x $hub_y] hub_x hub_y
-  set hub_net [add_chain $region [branch_path $region $hub_x $hub_y] $feed($region)]
+  set hub_net [add_chain $region [branch_path $region $hub_x $hub_y] $feed($region) "" $head($region)]
 
   # A cluster whose hub would stand near the region hub hangs its taps there, if the fanout
   # allows.
@@ -845,10 +836,21 @@ foreach inst [$::block getInsts] {
   }
 }
 
-# A flow that routes its clock nets on the upper layers names one in CTS_CLOCK_LAYER, and the
-# tree is balanced at that layer's RC instead of the platform's clock RC.
+# A flow that routes its clock nets on the upper layers names the lowest in CTS_CLOCK_LAYER,
+# and the tree is balanced at the RC of that layer and the next one above it, each direction at
+# its own layer, instead of the platform's clock RC. Balanced at Metal4 alone, the horizontal
+# wires of the long branches were taken at twice the capacitance of Metal5, which carries
+# them, and the padded taps near the pin came out 0.15 ns late on the global route.
 if { [info exists ::env(CTS_CLOCK_LAYER)] } {
-  set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+  array unset clock_layer
+  set layer [[ord::get_db_tech] findLayer $::env(CTS_CLOCK_LAYER)]
+  while { $layer != "NULL" && [array size clock_layer] < 2 } {
+    if { [$layer getType] == "ROUTING" && ![info exists clock_layer([$layer getDirection])] } {
+      set clock_layer([$layer getDirection]) [$layer getName]
+    }
+    set layer [$layer getUpperLayer]
+  }
+  set_wire_rc -clock -layers [lmap direction [array names clock_layer] { set clock_layer($direction) }]
 }
 set_propagated_clock [all_clocks]
 array set tap_sinks {}
