@@ -14,6 +14,7 @@ SKY130_RESULTS = $(BUILD)/orfs/results/sky130hd/ipoh_txf_sky130/base
 
 PLACED_ODB = $(IHP_RESULTS)/3_place.odb
 ROUTED_ODB = $(IHP_RESULTS)/6_final.odb
+VIEWS = $(BUILD)/views
 SKY130_NETLIST = $(SKY130_RESULTS)/1_2_yosys.v
 
 ORFS_ARGS = WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -35,17 +36,28 @@ FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl
                    flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc \
                    constraints/shift.sdc
 PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl)
+CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
+ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl)
+VIEWS_INPUTS = flow/views.tcl flow/scale_spef.tcl constraints/func.sdc constraints/shift.sdc
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
                 constraints/func.sdc
 
 SYNTH_KEY := $(call hash,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,$(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(CTS_KEY) $(call hash,$(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
+FINAL_KEY := $(shell echo $(ROUTE_KEY) | sha256sum | cut -c1-16)
+VIEWS_KEY := $(shell echo $(FINAL_KEY) $(call hash,$(VIEWS_INPUTS)) | sha256sum | cut -c1-16)
 SKY130_KEY := $(call hash,$(SKY130_INPUTS))
 
 SYNTH_STAMP = $(STAMPS)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 PLACE_STAMP = $(STAMPS)/place.$(PLACE_KEY)
+CTS_STAMP = $(STAMPS)/cts.$(CTS_KEY)
+ROUTE_STAMP = $(STAMPS)/route.$(ROUTE_KEY)
+FINAL_STAMP = $(STAMPS)/final.$(FINAL_KEY)
+VIEWS_STAMP = $(STAMPS)/views.$(VIEWS_KEY)
 SKY130_STAMP = $(STAMPS)/synth-sky130.$(SKY130_KEY)
 
 define new_stamp
@@ -55,7 +67,8 @@ touch $@
 endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
-        ci mutants model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2
+        ci mutants coverage model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2 \
+        cts route final views power-sources
 
 # FUNCTION
 bench:
@@ -69,6 +82,9 @@ model-selftest:
 
 mutants:
 	signoff run signoff/ipoh_txf.toml --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run signoff/ipoh_txf.toml --only coverage --out $(BUILD)/signoff/coverage
 
 xcheck:
 	tests/xcheck/run.sh
@@ -102,6 +118,47 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	$(IHP_FLOW) do-place
 	$(call new_stamp,place)
 
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(IHP_FLOW) clean_cts
+	$(IHP_FLOW) do-cts
+	$(call new_stamp,cts)
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	$(IHP_FLOW) clean_route
+	$(IHP_FLOW) do-route
+	$(call new_stamp,route)
+
+final: $(FINAL_STAMP)
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	$(IHP_FLOW) clean_finish
+	$(IHP_FLOW) do-finish
+	$(IHP_FLOW) do-gds
+	$(call new_stamp,final)
+
+# HAND-OFF VIEWS
+# One session a corner for the timing models, and one a mode for the constraints.
+views: $(VIEWS_STAMP)
+
+$(VIEWS_STAMP): | $(FINAL_STAMP)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/gds $(VIEWS)/logs
+	for view in abstract shift slow fast; do \
+	  ODB=$(ROUTED_ODB) VIEW=$$view VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_init -no_splash -exit -threads $(CORES) flow/views.tcl > $(VIEWS)/logs/$$view.log 2>&1 || \
+	    { tail -n 20 $(VIEWS)/logs/$$view.log; exit 1; }; \
+	done
+	cp $(IHP_RESULTS)/6_final.gds $(VIEWS)/gds/ipoh_txf.gds
+	$(call new_stamp,views)
+
+# Prints the [power] sources of the sign-off configuration from the routed grid.
+power-sources: $(FINAL_STAMP)
+	ODB=$(ROUTED_ODB) openroad -no_init -no_splash -exit flow/power_sources.tcl
+
 cells: $(PLACE_STAMP)
 	ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit flow/count_cells.tcl
 
@@ -133,7 +190,6 @@ early-sky130: $(SKY130_STAMP)
 	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) --early $(SKY130_NETLIST)
 
 # SIGN-OFF
-# Sign-off judges the routed database alone, so a missing one stops the run.
-signoff:
-	@test -f $(ROUTED_ODB) || { echo "make signoff: $(ROUTED_ODB) does not exist; route the design first" >&2; exit 1; }
+# The whole flow is rebuilt up to the GDS and the views before the command judges it.
+signoff: $(FINAL_STAMP) $(VIEWS_STAMP)
 	signoff run signoff/ipoh_txf.toml -j $(CORES)

@@ -106,3 +106,32 @@ set_output_delay {*}$ohp_outside -min 0.0 $ohp_outputs
 set reset_inputs [get_ports {tx_rst_n ohp_rst_n}]
 set_max_delay 9.6 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# CROSSINGS BETWEEN THE FUNCTIONAL DOMAINS
+# In shift the scan enable selects every flop's scan input, so no functional
+# D pin captures, and the two clock trees keep their functional insertion
+# delays (about 1.2 ns on ohp_clk against 2.1 ns on tx_clk). The FIFO
+# pointers and words therefore keep the functional mode's bound and have no
+# hold check here either.
+set command_code_sync [get_pins {u_cmd_fifo.u_write_code_sync.stage_first*/D}]
+set command_code_back [get_pins {u_cmd_fifo.u_read_code_sync.stage_first*/D}]
+set_max_delay 9.6 -ignore_clock_latency -from [get_cells {u_cmd_fifo.wr_code*}] -to $command_code_sync
+set_false_path -hold -from [get_cells {u_cmd_fifo.wr_code*}] -to $command_code_sync
+set_max_delay 9.6 -ignore_clock_latency -from [get_cells {u_cmd_fifo.rd_code*}] -to $command_code_back
+set_false_path -hold -from [get_cells {u_cmd_fifo.rd_code*}] -to $command_code_back
+
+# Command words, bounded as above
+set_max_delay 9.6 -ignore_clock_latency -from [get_cells {u_cmd_fifo.storage*}] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_cells {u_cmd_fifo.storage*}] -to [get_clocks tx_clk]
+
+# Response pointers, bounded as above
+set response_code_sync [get_pins {u_resp_fifo.u_write_code_sync.stage_first*/D}]
+set response_code_back [get_pins {u_resp_fifo.u_read_code_sync.stage_first*/D}]
+set_max_delay 9.6 -ignore_clock_latency -from [get_cells {u_resp_fifo.wr_code*}] -to $response_code_sync
+set_false_path -hold -from [get_cells {u_resp_fifo.wr_code*}] -to $response_code_sync
+set_max_delay 9.6 -ignore_clock_latency -from [get_cells {u_resp_fifo.rd_code*}] -to $response_code_back
+set_false_path -hold -from [get_cells {u_resp_fifo.rd_code*}] -to $response_code_back
+
+# Response words, bounded as above
+set_max_delay 9.6 -ignore_clock_latency -from [get_cells {u_resp_fifo.storage*}] -to [get_clocks ohp_clk]
+set_false_path -hold -from [get_cells {u_resp_fifo.storage*}] -to [get_clocks ohp_clk]

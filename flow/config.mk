@@ -70,7 +70,7 @@ export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
 
 # The clock nets route on Metal4 and Metal5, so the tree is balanced at
-# Metal4's resistance and capacitance.
+# Metal4's resistance and capacitance upright and Metal5's across.
 export CTS_CLOCK_LAYER = Metal4
 
 # ROUTING AND FILL
@@ -86,6 +86,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Decap cells placed after routing break the kit's Metal1 spacing (M1.b), so
 # the rows are filled with plain fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISH AND VIEWS
+# The stream-out merges the macro's own layout, and stops on an empty cell
+# without it.
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 
 # SUPPLIES
 # Placement repair adds buffers after the grid is built, so their supply

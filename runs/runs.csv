@@ -22,3 +22,13 @@ third_placement (fences),detailed placement and global route,0.359,0.0,-0.70,0,,
 third_placement (fences; lane muxes and selects),detailed placement and global route,0.559,0.0,-0.69,0,,2475208
 cts_trunk_flow (final hook; place 2),clock tree and post-tree repair,0.005,0.000,0.026,,,2623159
 cts_trunk_flow (final hook; third placement),clock tree and post-tree repair,0.040,0.000,0.009,,,2577075
+cts_fenced (before; third placement),clock tree and post-tree repair,0.863,0.000,-0.018,,,2558485
+cts_fenced (gate copies of eight; tree alone),clock tree,,,,,,
+cts_fenced (trunk step 800 um; tree alone),clock tree,,,,,,
+cts_fenced (north-east branch from the gap entry),clock tree and post-tree repair,0.745,0.000,0.024,,,2554796
+cts_fenced (final; a gate copy for every cluster),clock tree and post-tree repair,0.745,0.000,0.024,,,2554900
+first_route (tree of the third placement; earlier netlist),global route and repair,-0.298,-0.440,0.021,0,,2581720
+first_route (fourth placement),global route and repair,0.553,0.000,-0.014,0,,2563140
+first_route (fourth placement),detailed route and final report,0.215,0.000,-0.146,0,0,2567200
+first_route (fourth placement; sign-off at slow),sign-off,-0.522,-0.708,-0.139,0,0,2567200
+first_route (route repair 1),route repair and final report,-0.742,-3.648,-0.050,0,0,2572480

@@ -28,6 +28,7 @@ step() {
 # FUNCTION
 step bench make bench
 step mutants make mutants
+step coverage make coverage
 step bench-sky130 signoff run signoff/ipoh_txf_sky130.toml --only lock,design,bench --out build/signoff/bench-sky130
 step model-selftest make model-selftest
 step model-check make model-check
