@@ -32,3 +32,4 @@ first_route (fourth placement),global route and repair,0.553,0.000,-0.014,0,,256
 first_route (fourth placement),detailed route and final report,0.215,0.000,-0.146,0,0,2567200
 first_route (fourth placement; sign-off at slow),sign-off,-0.522,-0.708,-0.139,0,0,2567200
 first_route (route repair 1),route repair and final report,-0.742,-3.648,-0.050,0,0,2572480
+sky130_reference (whole sign-off),synthesis,,,,,,
