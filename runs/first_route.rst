@@ -177,5 +177,28 @@ Metal5   0.086                0.195                0.68                0.71
 
 Metal5, where the strip buses cross the macros, has 2.3 times the platform's capacitance.
 ``flow/layer_rc.tcl`` now holds the fitted values, and ``flow/global_route.tcl`` reads them.
-``flow/post_global_route.tcl`` also repairs slew, capacitance and hold (margin 0.1 ns) again
-after the antenna repair.
+With them the flow's repair at global route finds the nets that it missed before:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 110 slew violations.
+   [INFO RSZ-0036] Found 237 capacitance violations.
+   [INFO RSZ-0038] Inserted 340 buffers in 341 nets.
+
+against 83 buffers on the platform's values. The flow's own figures at the end of that global
+route (on the fitted values): setup +0.044 ns, TNS 0, hold +0.030 ns, 7 slew pins over by
+0.013 ns at most, one capacitance pin, no overflow, 610 diodes and 2 nets with antenna
+violations left for the repair after detailed routing. A second repair after the antenna repair, in
+``flow/post_global_route.tcl``, stopped on ``[ERROR EST-0104] inconsistent parasitics state``
+and was taken out again, so nets that the diodes lift with jumpers are still estimated as
+before. The route with the fitted values, its finish and its sign-off
+(``build/signoff/layer_rc``) had not ended when this note was written.
+
+Not run
+-------
+
+- Sign-off of the route with the fitted layer values.
+- The clock engineer's own report (``flow/clock_report.tcl``) on the routed database; the
+  sign-off's figures above stand in for it.
+- The tree of the fourth placement is that of the hook before its rebalance for the fenced
+  placement.

@@ -33,3 +33,5 @@ first_route (fourth placement),detailed route and final report,0.215,0.000,-0.14
 first_route (fourth placement; sign-off at slow),sign-off,-0.522,-0.708,-0.139,0,0,2567200
 first_route (route repair 1),route repair and final report,-0.742,-3.648,-0.050,0,0,2572480
 sky130_reference (whole sign-off),synthesis,,,,,,
+first_route (route repair 1; sign-off at slow),sign-off without DRC,-1.522,-17.54,-0.034,0,0,2572480
+first_route (fitted layer RC; fourth placement),global route and repair,0.044,0.000,0.030,0,,2568150
