@@ -60,13 +60,13 @@ The block is fed only where the chip's TopMetal2 straps cross them, and it draws
 
 We ask the chip grid for the following:
 
-- horizontal TopMetal2 straps of ``VDD`` and ``VSS`` across the full width of the block, in pairs at a pitch of at most 200 um, with the first pair within 50 um of the south core edge, which gives at least 10 pairs
-- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net, which are 3.6 um wide and lie in pairs at a 75.6 um pitch
+- horizontal TopMetal2 straps of ``VDD`` and ``VSS`` across the full width of the block, in pairs at a pitch of at most 200 um, with the first pair within 50 um of the south core edge, which gives at least 10 pairs (our IR run assumes 20 um between the two straps of a pair)
+- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net, which are 3.6 um wide, each net at a 75.6 um pitch with ``VDD`` and ``VSS`` 37.8 um apart
 - a static drop of at most 2.0% of each rail from the pads to those crossings
 
 The specification's 3% per rail covers the whole path, and the drops of the two levels add.
 The block keeps the other 1.0% for its grid, measured from the crossings above as feed points.
-The block's figure is not yet measured, and it will remain an estimate, since it rests on the macro's typical power view.
+At the first route the block's own drop was 0.08% of each rail (0.95 mV), fed at 330 such crossings a rail (run ``first_route``). It is an estimate, since it rests on the macro's typical power view.
 
 TopMetal2 belongs to the chip over the whole block.
 The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
