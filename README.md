@@ -47,8 +47,9 @@ Open, each in `signoff/pending` with its figure:
 
 - setup at slow, four endpoints from the B2 copy select to the strip write registers
 - hold on a few SRAM data inputs at every corner, and on the FIFO crossings in shift
-- slew and capacitance on the strip buses, whose antenna repair after global routing adds
-  detours that no later repair sees
+- slew and capacitance on the strip buses, where the platform's Metal5 capacitance was half
+  the extracted one (a fitted layer RC now feeds the global route, not yet signed off), and
+  the missing input buffers of 11 `scan_in` ports
 - the run record (`runs/signoff.csv`) until a whole run passes
 - the size estimate: the specification now plans about 41,000 cells, mostly tie cells
 - the kit comparison on the final netlists, and the hand-off views, which are built by
