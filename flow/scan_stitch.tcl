@@ -301,8 +301,13 @@ foreach chain $chain_order port $ports_by_x {
     lset pieces($chain) end 1 $members
   }
 
+  # The port reaches its first flop through a buffer of its own, as every other input does.
+  set first_flop [lindex [lindex $pieces($chain) 0 1] 0]
+  set input_buffer [new_cell $buffer_master scan_in_buffer [center $first_flop]]
+  attach $input_buffer A $scan_in_net
+
   set previous ""
-  set source_net $scan_in_net
+  set source_net [output_net $input_buffer X]
   set summary {}
   set lines {}
   foreach piece $pieces($chain) {
