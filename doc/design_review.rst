@@ -213,5 +213,5 @@ We found no fault in these, beyond the rows above:
 Outcome of the later review:
 
 - V1: the RTL already keeps the cases apart. The start sequence lasts 32 cycles, its zero writes take cycles 16 to 31 and B1 is held clear throughout, so the copies and the last B1 fold of a stopped frame (at most 6 cycles after its last word) are always overwritten. The specification now says so, and test=enable restarts at once after a stop.
-- V2: open. The clock tree on the fenced placement misses the 2.7 ns insertion limit at the placement estimate, and the clock nets now route on Metal4 and Metal5. The README's targets table carries the figure.
+- V2: met on the routed database. With the clock nets on Metal4 and Metal5 and the tree rebalanced for the fenced placement, ``flow/clock_report.tcl`` reads 2.565 ns worst insertion and 0.410 ns skew at slow over every ``tx_clk`` sink (run ``second_route``), inside the 2.7 ns limit and over the 2.4 ns aim.
 - V3 and V4: the interface now states the start sequence's 16 cycles on the port and restricts the "no effect" rule to a set that comes before the next frame set is taken.

@@ -35,3 +35,4 @@ first_route (route repair 1),route repair and final report,-0.742,-3.648,-0.050,
 sky130_reference (whole sign-off),synthesis,,,,,,
 first_route (route repair 1; sign-off at slow),sign-off without DRC,-1.522,-17.54,-0.034,0,0,2572480
 first_route (fitted layer RC; fourth placement),global route and repair,0.044,0.000,0.030,0,,2568150
+second_route (fitted layer RC; rebalanced tree; sign-off without decks),sign-off,-0.601,-2.118,-0.024,0,,2569000

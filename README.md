@@ -9,54 +9,60 @@ template and the registers through a 64-bit overhead port on its own clock.
 This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky130 build stays as
 a synthesis-only reference from the same RTL.
 
-![placement](runs/layout.png)
+![routed layout, run first_route](runs/layout.png)
 
 ## Status
 
-Not signed off. The block has been taken once through every stage to GDS and through a whole
-`signoff` run in both modes (run `first_route`, verdict FAIL). Its RTL is that of commit
-`bc1523e`, unchanged since. The clock tree of that run predates commit `14ae3a7`, which
-rebalanced it for the fenced placement. RTL freeze is not declared yet.
+Not signed off. The block has been taken through every stage to GDS and through one whole
+`signoff` run in both modes (run `first_route`, verdict FAIL). A second route with a fitted
+layer RC and a rebalanced clock tree (run `second_route`) was signed off without the decks
+(DRC, LVS), the gate-level runs and the RTL comparison, for lack of time; its verdict was
+PARTIAL with slack and electrical open. Both runs use the RTL of commit `bc1523e`, which is
+unchanged at the head. RTL freeze is not declared yet. Figures below are from the run named
+in each row.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | line throughput | 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | frame length | 12,960 cycles | 12,960 | bench `test=workload` |
 | SPE to east edge latency | fixed, at most 5 cycles | 2, constant | bench `test=workload` |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | -0.522 ns on 4 endpoints | `first_route` sign-off |
-| hold, functional, slow and fast | 0 | -0.139 ns slow, -0.046 ns fast (SRAM `A_DIN`) | `first_route` sign-off |
-| hold, shift | 0 | -1.23 ns slow on the FIFO crossings (shift exceptions added since, not rerun) | `first_route` sign-off |
-| setup, typical and fast; shift setup | 0 | +3.37, +3.84 ns; +0.69 ns | `first_route` sign-off |
-| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.581 ns, 1.246 ns at fast | `flow/clock_report.tcl` on `first_route` |
-| tx_clk skew at slow | 0.6 ns | 0.438 ns, 0.264 ns at fast | `flow/clock_report.tcl` on `first_route` |
-| slew, capacitance | Liberty limits | 545 pins over slew, 293 over capacitance at slow | `first_route` sign-off |
-| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302); 51.99% placed, 53.92% routed | `third_placement`, `first_route` |
-| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5 | `first_route` sign-off |
-| static IR drop | 3% per rail | 0.08% (block alone, at the chip feed points) | `first_route` sign-off |
-| scan | 16 chains within 10% | 16 chains of 614 and 615, shift simulation passes | `third_placement`, `tests/scan_shift` |
-| size | about 34,000 cells | 44,741 placed (10,030 tie cells) | `first_route` sign-off |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | -0.601 ns on 8 endpoints (-0.522 on 4 at `first_route`) | `second_route` sign-off |
+| hold, functional, slow and fast | 0 | -0.019 ns slow, -0.024 ns fast (SRAM `A_DIN`) | `second_route` sign-off |
+| hold, shift | 0 | -0.019 ns slow, the same SRAM pins | `second_route` sign-off |
+| setup, typical and fast; shift setup | 0 | met; +1.09 ns in shift at slow | `second_route` sign-off |
+| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.565 ns, 1.254 ns at fast | `flow/clock_report.tcl` on `second_route` |
+| tx_clk skew at slow | 0.6 ns | 0.410 ns, 0.262 ns at fast | `flow/clock_report.tcl` on `second_route` |
+| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `second_route` sign-off |
+| slew, capacitance | Liberty limits | 217 pins over slew, 117 over capacitance at slow | `second_route` sign-off |
+| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302); 52.00% placed, 54.03% routed | `check_floorplan`, `second_route` |
+| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5 | `second_route` sign-off |
+| static IR drop | 3% per rail | 0.066% (block alone, at the chip feed points) | `second_route` sign-off |
+| scan | 16 chains within 10% | 16 chains of 614 and 615, shift simulation passes | `check_floorplan`, `tests/scan_shift` on the placement of commit `7efa1d9` |
+| size | about 34,000 cells | 44,942 placed (10,030 tie cells) | `second_route` sign-off |
 | DRC, LVS | no marker | 0 markers, LVS clean | `first_route` sign-off |
 | IHP and sky130 line output | bit-identical over 3 frames | equal on RTL and on synthesized netlists; final netlists not compared | `make compare-kits` |
 
-Closed: function (twelve bench runs on RTL and on both netlists, coverage 100% of lines and
-99.5% of branches, 29 of 30 and 19 of 20 mutants caught), equivalence and RTL against the final
-netlist, crossings, placement, grid, routing, antennas, power (49.7 mW), IR drop, DRC, LVS, port
-budgets and clock arrival.
+Closed: function (twelve bench runs on RTL and, at `first_route`, on the synthesized and final
+netlists; coverage 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught),
+equivalence and the RTL comparison of the final netlist, crossings, structure, placement, grid,
+routing, antennas, power (49.8 mW), IR drop, DRC, LVS, clocks, port budgets and exceptions.
 
 Open, each in `signoff/pending` with its figure:
 
-- setup at slow, four endpoints from the B2 copy select to the strip write registers
-- hold on a few SRAM data inputs at every corner, and on the FIFO crossings in shift
-- slew and capacitance on the strip buses, where the platform's Metal5 capacitance was half
-  the extracted one (a fitted layer RC now feeds the global route, not yet signed off), and
-  the missing input buffers of 11 `scan_in` ports
+- setup at slow on the B2 copy select, one flop that steers the write data of all six strips
+  (the next RTL change replicates it per strip)
+- hold on a few SRAM data inputs, under 0.025 ns at every corner
+- slew and capacitance on the strip buses from the SPE and template registers to the main
+  region
+- the `scan_in` port buffers, added to the stitch and checked at placement, not yet routed
 - the run record (`runs/signoff.csv`) until a whole run passes
-- the size estimate: the specification now plans about 41,000 cells, mostly tie cells
-- the kit comparison on the final netlists, and the hand-off views, which are built by
-  `make views` but not yet checked against a run
+- the kit comparison on the final netlists, and the hand-off views (`make views`), which were
+  built once from `first_route`
 
-The sky130 reference is synthesis only, so every check of its routed database is pending by
-the requirements.
+The planned size of 34,000 cells was an estimate. The placed design has about 44,900, of which
+10,030 are tie cells (one per flop without reset and per tied SRAM input), and the
+specification now plans about 41,000 before the tree. The sky130 reference is synthesis only, so
+every check of its routed database is pending by the requirements.
 
 ## Documents
 
