@@ -599,7 +599,8 @@ The run records hold every figure above. In short:
 
 - All twelve testbench runs pass on the RTL (``signoff run --only lock,design,bench``). The sustained workload gives 39.813 Gb/s, 12,960 cycles a frame and a constant latency of 2 cycles (``test=workload``).
 - The third placement meets timing with ideal clocks and placement parasitics (WNS +0.559 ns) and has no global-route overflow (``third_placement``).
-- On that database our tree gives 3.074 ns of insertion at slow, over the limit, with placement parasitics (``cts_trunk_flow``).
+- The first route went through a whole sign-off run in both modes (``first_route``). Function, gate-level runs, equivalence, crossings, layout, IR drop, DRC and LVS passed. Slack and electrical failed on the strip buses.
+- The second route, with a layer RC fitted to the first route's extraction and the tree rebalanced for the fences, gives 2.565 ns of insertion and 0.410 ns of skew at slow, setup -0.601 ns at slow on the B2 copy select and hold misses under 0.025 ns (``second_route``, signed off without the decks).
 - The kit comparison has passed on the RTL with each kit's wrappers and on trial synthesized netlists, not on final ones.
 
-Not yet run: detailed routing, extraction, sign-off timing at slow and fast with extracted parasitics, static IR drop, DRC, LVS, the gate-level runs, the kit comparison on the final netlists, the scan shift simulation on a routed database and the hand-off views.
+Not yet run on the second route: DRC, LVS, the gate-level runs and the RTL comparison. Not yet run at all: the kit comparison on the final netlists and the scan shift simulation on a routed database.
