@@ -9,7 +9,7 @@ placement (``cts_fenced``). The run is the flow's variant ``place4g`` on the RTL
 reached zero violations, and the antenna loop ended with none.
 
 We ran the sign-off on it without the decks (``--only timing,layout,structure,crossings,equiv``),
-because DRC alone took 38 minutes on the first route and the session had no room left for it.
+because DRC alone took 38 minutes on the first route, and that time was not left before this record was written.
 DRC, LVS, the gate-level runs and the RTL comparison were therefore not run on this database.
 
 .. code-block:: text
