@@ -10,6 +10,8 @@ BUILD = build
 STAMPS = $(BUILD)/stamps
 ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
 IHP_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/ipoh_txf/base
+IHP_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/ipoh_txf/base
+PYTHON_EXE ?= python3
 SKY130_RESULTS = $(BUILD)/orfs/results/sky130hd/ipoh_txf_sky130/base
 
 PLACED_ODB = $(IHP_RESULTS)/3_place.odb
@@ -67,7 +69,7 @@ touch $@
 endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
-        ci mutants coverage model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2 \
+        ci mutants coverage clock-report model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2 \
         cts route final views power-sources
 
 # FUNCTION
@@ -191,5 +193,24 @@ early-sky130: $(SKY130_STAMP)
 
 # SIGN-OFF
 # The whole flow is rebuilt up to the GDS and the views before the command judges it.
+# The command first, then the project's own checks; every one runs, and any failure fails the target.
 signoff: $(FINAL_STAMP) $(VIEWS_STAMP)
-	signoff run signoff/ipoh_txf.toml -j $(CORES)
+	status=0; \
+	signoff run signoff/ipoh_txf.toml -j $(CORES) || status=1; \
+	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) || status=1; \
+	for check in scan-shift xcheck clock-report check-tm2 compare-kits; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+scan-shift: $(FINAL_STAMP)
+	tests/scan_shift/run.sh $(ROUTED_ODB) $(IHP_REPORTS)/scan_chains.rpt
+
+clock-report: $(FINAL_STAMP)
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(ROUTED_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(IHP_RESULTS)/6_final.spef \
+	    openroad -no_init -no_splash -exit flow/clock_report.tcl || exit 1; \
+	done
+
+check-tm2: $(FINAL_STAMP)
+	$(PYTHON_EXE) tests/check_tm2.py $(IHP_RESULTS)/6_final.gds
