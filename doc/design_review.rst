@@ -1,11 +1,11 @@
 Ipoh-TXF design review
 ======================
 
-Before any design work the plan was reviewed by reviewers who had only the requirements and the plan.
-They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case.
+Before any design work the plan was reviewed with only the requirements and the plan at hand.
+The review worked concrete cases through it step by step, recomputed its budgets, and reported only faults that could be shown with a failing case.
 The plan was then fixed as the table states, and each finding names the testbench run or the script that covers it.
 
-The reviewers also checked and found sound the frame, column and B2 group mapping, the A1, A2, J0/Z0, B1 and B2 positions, the scrambler coverage, the 400 reads against the 16 copy cycles, the 2-cycle latency, the SRAM read path, the B2 loop, the port budgets, the SRAM input hold, the outline and band fit, the pins per edge, the strip routing, the scan balance, the even FIFO depths and the template port bandwidth.
+The review also checked and found sound the frame, column and B2 group mapping, the A1, A2, J0/Z0, B1 and B2 positions, the scrambler coverage, the 400 reads against the 16 copy cycles, the 2-cycle latency, the SRAM read path, the B2 loop, the port budgets, the SRAM input hold, the outline and band fit, the pins per edge, the strip routing, the scan balance, the even FIFO depths and the template port bandwidth.
 
 Findings
 --------
@@ -147,7 +147,7 @@ Covered by
 Review of the later changes
 ---------------------------
 
-This review was made by a reviewer who had only the requirements and the specification.
+This review was made with only the requirements and the specification at hand.
 It covers C1 to C5 and the clock tree as built. We worked each case cycle by cycle from the pipeline and the port schedule.
 F is the port cycle that row 1 word 0 of a frame uses, or would use after a stop.
 

@@ -137,6 +137,8 @@ The frame timer and the B2 array give those a cycle early for this purpose. A re
 The last update of group g in a frame is the word 1424+g of row 9, since 1424 = 89 x 16.
 Its XOR result waits one cycle in a clock-gated 384-bit copy register beside the array and is then written into address 432+g.
 The copy register keeps the 16-way read and the buses to the strips in separate cycles, because together they missed the period by 4.06 ns at the first placement (``first_placement``).
+Each slice of the write data has its own copy and zero select flops in ``txf_template_ctl``, set from the same early flags as the shared copy and zero valids.
+A single copy select steered all 384 write-data gates across the die and missed setup by 0.601 ns at the second route (``second_route``).
 The slot at E3 was at E0 three cycles earlier, and the write therefore uses the port cycle of slot 1429+g.
 For groups 0 to 10 that is row 9 words 1429 to 1439 (SPE slots), and for groups 11 to 15 it is row 1 words 0 to 4 of the next frame (A1 slots).
 None of these cycles carries an insertion read.

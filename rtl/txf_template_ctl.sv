@@ -65,7 +65,26 @@ module txf_template_ctl (
     end
 
     // WRITE DATA
-    // Host data is repeated across the slices and only the enabled slice takes it.
-    assign mem_write_data = copy_valid ? copy_data : {6{tpl_wr_data & {64{!zero_valid}}}};
+    // Host data is repeated across the slices and only the enabled slice takes it. Each slice has its
+    // own copy and zero selects, registered from the same flags as copy_valid and zero_valid, so no
+    // select drives more than one slice's 64 gates. The keep attribute stops synthesis from merging them.
+    for (genvar s = 0; s < 6; s++) begin : g_slice
+        logic copy_select;
+        logic zero_select;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                copy_select <= 1'b0;
+                zero_select <= 1'b0;
+            end else begin
+                copy_select <= copy_next;
+                zero_select <= zero_next;
+            end
+        end
+
+        assign mem_write_data[383-64*s -: 64] = copy_select ? copy_data[383-64*s -: 64]
+                                                            : tpl_wr_data & {64{!zero_select}};
+    end
 
 endmodule
