@@ -40,6 +40,7 @@ FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl)
 CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl)
+ECO_INPUTS = flow/eco.tcl flow/scale_spef.tcl
 VIEWS_INPUTS = flow/views.tcl flow/scale_spef.tcl constraints/func.sdc constraints/shift.sdc
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
                 constraints/func.sdc
@@ -49,7 +50,8 @@ FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call hash,$(FLOORPLAN_INPUTS)) | sh
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(CTS_KEY) $(call hash,$(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
-FINAL_KEY := $(shell echo $(ROUTE_KEY) | sha256sum | cut -c1-16)
+ECO_KEY := $(shell echo $(ROUTE_KEY) $(call hash,$(ECO_INPUTS)) | sha256sum | cut -c1-16)
+FINAL_KEY := $(shell echo $(ECO_KEY) | sha256sum | cut -c1-16)
 VIEWS_KEY := $(shell echo $(FINAL_KEY) $(call hash,$(VIEWS_INPUTS)) | sha256sum | cut -c1-16)
 SKY130_KEY := $(call hash,$(SKY130_INPUTS))
 
@@ -58,6 +60,7 @@ FLOORPLAN_STAMP = $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 PLACE_STAMP = $(STAMPS)/place.$(PLACE_KEY)
 CTS_STAMP = $(STAMPS)/cts.$(CTS_KEY)
 ROUTE_STAMP = $(STAMPS)/route.$(ROUTE_KEY)
+ECO_STAMP = $(STAMPS)/eco.$(ECO_KEY)
 FINAL_STAMP = $(STAMPS)/final.$(FINAL_KEY)
 VIEWS_STAMP = $(STAMPS)/views.$(VIEWS_KEY)
 SKY130_STAMP = $(STAMPS)/synth-sky130.$(SKY130_KEY)
@@ -70,7 +73,7 @@ endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
         ci mutants coverage clock-report model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2 \
-        cts route final views power-sources
+        cts route eco final views power-sources
 
 # FUNCTION
 bench:
@@ -134,9 +137,20 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(IHP_FLOW) do-route
 	$(call new_stamp,route)
 
+# The repair on the routed block reads the router's own result, kept as 5_4_routed.odb, so that
+# a change to the script alone repeats it from there.
+eco: $(ECO_STAMP)
+
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	test -f $(IHP_RESULTS)/5_4_routed.odb || cp $(IHP_RESULTS)/5_route.odb $(IHP_RESULTS)/5_4_routed.odb
+	rm -f $(IHP_RESULTS)/5_4_eco.done
+	$(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(IHP_RESULTS)/5_4_eco.done
+	$(call new_stamp,eco)
+
 final: $(FINAL_STAMP)
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+$(FINAL_STAMP): | $(ECO_STAMP)
 	$(IHP_FLOW) clean_finish
 	$(IHP_FLOW) do-finish
 	$(IHP_FLOW) do-gds

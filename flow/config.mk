@@ -67,7 +67,19 @@ export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+
+# Sign-off read the routed block 0.6 ns worse in setup and 0.05 ns worse in hold than the flow's
+# last estimate at global route, and found some 200 slew limits broken on the strip buses that
+# the repairs had passed. The repairs therefore aim inside every limit.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# The platform lets the repairs swap a cell only for one of the same footprint, so a buffer or
+# gate never grows past its first size. The misses of the third route were sg13g2_buf_1 and
+# nor2_1 drivers on nets of 0.8 to 1.3 mm, which the repairs buffered but could not upsize.
+override export MATCH_CELL_FOOTPRINT = 0
 
 # The clock nets route on Metal4 and Metal5, so the tree is balanced at
 # Metal4's resistance and capacitance upright and Metal5's across.
