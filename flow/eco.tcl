@@ -163,9 +163,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract
-eco_report "after repair"
-
+# The database is written before the last extraction, because a database written after
+# extract_parasitics had shorts and minimum-area errors on thousands of wires at sign-off.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+eco_extract
+eco_report "after repair"
 close [open $::env(RESULTS_DIR)/5_4_eco.done w]

@@ -36,3 +36,6 @@ sky130_reference (whole sign-off),synthesis,,,,,,
 first_route (route repair 1; sign-off at slow),sign-off without DRC,-1.522,-17.54,-0.034,0,0,2572480
 first_route (fitted layer RC; fourth placement),global route and repair,0.044,0.000,0.030,0,,2568150
 second_route (fitted layer RC; rebalanced tree; sign-off without decks),sign-off,-0.601,-2.118,-0.024,0,,2569000
+third_route (per-slice copy selects; global route),global route and repair,0.79,0.000,,0,,
+third_route (ECO with repair_design; own extraction),route repair,0.721,0.000,0.069,0,,
+third_route (ECO with repair_design; sign-off stopped in DRC),sign-off,met,0.000,met,0,9809 routing markers,
