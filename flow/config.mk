@@ -76,11 +76,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# The platform lets the repairs swap a cell only for one of the same footprint, so a buffer or
-# gate never grows past its first size. The misses of the third route were sg13g2_buf_1 and
-# nor2_1 drivers on nets of 0.8 to 1.3 mm, which the repairs buffered but could not upsize.
-override export MATCH_CELL_FOOTPRINT = 0
-
 # The clock nets route on Metal4 and Metal5, so the tree is balanced at
 # Metal4's resistance and capacitance upright and Metal5's across.
 export CTS_CLOCK_LAYER = Metal4

@@ -62,10 +62,12 @@ Causes and fixes:
   (``fanout19038`` and the rest did not exist before it). With the extracted parasitics read,
   it estimates the nets that it creates with no wire (EST-0027). The slew misses were nor2_1
   drivers of the B2 group enables, 0.8 mm across the three bands, which no repair had upsized,
-  because the platform sets ``MATCH_CELL_FOOTPRINT``. The stage now upsizes the driver of every
-  net over a limit on its extracted wires, and buffers a macro output at its pin. Tried on this
-  database, that left 2 of 31 lines, both macro outputs whose new short nets were not yet
-  extracted. The flow also clears ``MATCH_CELL_FOOTPRINT``.
+  in any stage. The stage now upsizes the driver of every net over a limit on its extracted
+  wires, and buffers a macro output at its pin. Tried on this database, that left 2 of 31 lines,
+  both macro outputs whose new short nets were not yet extracted.
+- We also cleared the platform's ``MATCH_CELL_FOOTPRINT`` and ran the flow again from the
+  floorplan in a separate folder. Every database up to global route had the same checksum as in
+  this run, so the setting changed nothing here and was taken out again.
 - The routing markers (shorts, spacing and minimum area on thousands of wires) came from the
   ECO stage writing its database after ``extract_parasitics``. The router's checker read 0
   markers in a 60 um box of the routed database from before the ECO as loaded, and 2,154 after
