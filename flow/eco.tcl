@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
 # The repairs see the routed wires as sign-off does, from the platform's extraction rules scaled
-# to each corner. New and moved nets are estimated from the fitted layer values of the global route.
+# to each corner. Nets that the repairs make are timed with no wire until the next extraction.
 source $flow_dir/scale_spef.tcl
 source $flow_dir/global_route.tcl
 define_process_corner -ext_model_index 0 X
@@ -40,11 +40,18 @@ proc eco_report { title } {
 }
 eco_report "before repair"
 
+# REPAIR
+# The global router follows every net that the repairs make or change from here on, and gives it guides.
+remove_fillers
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+
 # SLEW AND CAPACITANCE
 # repair_design estimates the nets that it creates with no wire at all once the extracted
-# parasitics are read (EST-0027), and its buffers of the first round came back over the limit.
+# parasitics are read (EST-0027), and its buffers came back over the limit at the third route.
 # Each net over a limit therefore keeps its wires: its driver is upsized one step at a time and
-# timed on the extracted net, and a macro output gets a buffer at the pin instead.
+# timed on the extracted net. A macro output, or a driver that no size fixes, gets a buffer beside it.
 proc limit_drivers { } {
   set report $::env(REPORTS_DIR)/5_4_eco_limits.rpt
   sta::redirect_file_begin $report
@@ -87,29 +94,36 @@ set upsized 0
 dict for {driver net} [limit_drivers] {
   set pin [get_pins $driver]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+    continue
+  }
   if { [[$inst getMaster] isBlock] } {
     set location [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_name $net] -buffer_name eco_macro_buffer_$buffered \
-      -net_name eco_macro_net_$buffered -location [list [expr { [$location xCenter] / 1000.0 }] [expr { [$location yMin] / 1000.0 - 5.0 }]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_name $net] -buffer_name eco_limit_buffer_$buffered \
+      -net_name eco_limit_net_$buffered -location [list [expr { [$location xCenter] / 1000.0 }] [expr { [$location yMin] / 1000.0 - 5.0 }]]
     incr buffered
     continue
   }
+  set fixed 0
   foreach cell [stronger_cells [[$inst getMaster] getName]] {
     replace_cell [$inst getName] $cell
     incr upsized
     if { ![dict exists [limit_drivers] $driver] } {
+      set fixed 1
       break
     }
   }
+  if { !$fixed } {
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_name $net] -buffer_name eco_limit_buffer_$buffered \
+      -net_name eco_limit_net_$buffered -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]]
+    incr buffered
+  }
 }
-puts "eco: $upsized upsizing steps, $buffered macro outputs buffered"
+puts "eco: $upsized upsizing steps, $buffered drivers buffered"
 eco_report "after upsizing"
 
 # TIMING
-remove_fillers
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -154,7 +168,7 @@ for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
   error "eco: nets are left unrouted"
 }
 
