@@ -73,7 +73,7 @@ endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
         ci mutants coverage clock-report model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2 \
-        cts route eco final views power-sources
+        cts route eco final views picture power-sources
 
 # FUNCTION
 bench:
@@ -170,6 +170,12 @@ $(VIEWS_STAMP): | $(FINAL_STAMP)
 	done
 	cp $(IHP_RESULTS)/6_final.gds $(VIEWS)/gds/ipoh_txf.gds
 	$(call new_stamp,views)
+
+# Writes runs/layout.png, the routing view of the final database.
+picture: $(FINAL_STAMP)
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ROUTED_ODB) PICTURE_PNG=runs/layout.png \
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
+	test -s runs/layout.png
 
 # Prints the [power] sources of the sign-off configuration from the routed grid.
 power-sources: $(FINAL_STAMP)

@@ -45,7 +45,7 @@ Clocks
 
 ``tx_clk`` enters at the southwest corner and reaches the line registers on the east edge through the block's trunk.
 The derived insertion delay at slow is about 2.1 ns, the routed aim is 2.4 ns and the limit is 2.7 ns.
-The latest estimate, with placement parasitics on the third placement, is 3.074 ns worst at slow and 1.763 ns at fast, so the limit is not met yet (``cts_trunk_flow``). The tree has not been routed.
+On the routed block the worst insertion is 2.261 ns at slow and 1.110 ns at fast, with 0.456 ns and 0.232 ns of skew over every ``tx_clk`` sink, the SRAM clock pins included (``flow/clock_report.tcl``, run ``third_route_eco``).
 The gearbox clocks from the same source, and the top-level owner should therefore delay the gearbox's clock branch by the insertion that the block's Liberty model gives for ``line_*``.
 The model carries this insertion inside the clock-to-output arcs. Each corner's view is written in a separate session, which keeps the slow clock-to-output out of the fast view.
 
@@ -74,7 +74,7 @@ The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um
 Hand-off views
 --------------
 
-``make views`` builds each view from the routed database of a clean checkout. None has been built yet, since the design has not been routed.
+``make views`` builds each view from the routed database of a clean checkout. The views of run ``third_route_eco`` were built so from commit ``6925557``, and they are not signed off while its electrical item is open.
 
 ==================  ==============================================================
 view                content

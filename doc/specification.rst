@@ -601,8 +601,6 @@ The run records hold every figure above. In short:
 
 - All twelve testbench runs pass on the RTL (``signoff run --only lock,design,bench``). The sustained workload gives 39.813 Gb/s, 12,960 cycles a frame and a constant latency of 2 cycles (``test=workload``).
 - The third placement meets timing with ideal clocks and placement parasitics (WNS +0.559 ns) and has no global-route overflow (``third_placement``).
-- The first route went through a whole sign-off run in both modes (``first_route``). Function, gate-level runs, equivalence, crossings, layout, IR drop, DRC and LVS passed. Slack and electrical failed on the strip buses.
-- The second route, with a layer RC fitted to the first route's extraction and the tree rebalanced for the fences, gives 2.565 ns of insertion and 0.410 ns of skew at slow, setup -0.601 ns at slow on the B2 copy select and hold misses under 0.025 ns (``second_route``, signed off without the decks).
-- The kit comparison has passed on the RTL with each kit's wrappers and on trial synthesized netlists, not on final ones.
-
-Not yet run on the second route: DRC, LVS, the gate-level runs and the RTL comparison. Not yet run at all: the kit comparison on the final netlists and the scan shift simulation on a routed database.
+- The first route went through a whole sign-off run in both modes (``first_route``). Slack and electrical failed on the strip buses and on the one B2 copy select.
+- With a copy and zero select for each template slice, the repair margins and the ECO stage on the routed block, setup and hold are met in both modes at every corner, and 1 slew pin and 3 capacitance pins stay just over their limits at slow (``third_route_eco``).
+- The kit comparison passes on the final IHP netlist against the sky130 reference netlist, and the scan shift simulation on the routed database (``third_route_eco``).

@@ -39,3 +39,5 @@ second_route (fitted layer RC; rebalanced tree; sign-off without decks),sign-off
 third_route (per-slice copy selects; global route),global route and repair,0.79,0.000,,0,,
 third_route (ECO with repair_design; own extraction),route repair,0.721,0.000,0.069,0,,
 third_route (ECO with repair_design; sign-off stopped in DRC),sign-off,met,0.000,met,0,9809 routing markers,
+third_route_eco (ECO upsizes and buffers; own extraction),route repair,0.761,0.000,0.050,0,,
+third_route_eco (whole sign-off; OPEN on electrical),sign-off,0.761,0.000,0.050,0,0,1021543

@@ -73,3 +73,65 @@ Causes and fixes:
   markers in a 60 um box of the routed database from before the ECO as loaded, and 2,154 after
   an extraction in the same session. The stage now writes the database first, as the flow's
   final report does.
+
+ECO stage as committed (``third_route_eco``)
+--------------------------------------------
+
+We ran the ECO stage again on the router's database of the third route, with the upsizing and
+buffering in place of ``repair_design`` and the database written before the last extraction. The
+first try stopped at the end (``design_is_routed``), because the buffers were made before the
+incremental global route had started, and their nets had no guides. With the incremental route
+started first, the stage ran through in 29 minutes on 8 threads.
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max 0.795
+   worst slack min 0.053
+   eco: 31 slew and capacitance lines over their limits
+   eco: 16 upsizing steps, 8 drivers buffered
+   [INFO RSZ-0032] Inserted 219 hold buffers.
+   eco: after repair
+   worst slack max 0.761
+   worst slack min 0.050
+   eco: 4 slew and capacitance lines over their limits
+
+Sign-off on this database read the same four pins as the stage's own check:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst wire12744/A 2.509 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_spe_in.spe_word[259]$_DFF_P_/Q 316.8 fF (at most 300)
+   PASS  slack        39 of 39 items passed
+   PASS  routing
+   PASS  drc          3 of 3 items passed, 2487 s
+   SIGNOFF OPEN ipoh_txf (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The stage routes the whole block again after its repairs, which changes every net's wires a
+little, and these four ended just over their limits.
+
+A trial second round mended the four again on their extracted wires and routed only the 186 nets
+on changed cells, keeping every other wire (no extraction in that session, so the router read the
+old wires without fault). It left one other capacitance pin over (``u_spe_in.spe_word[264]``,
+0.01 pF) and hold at -0.006 ns on three SPE input registers, since it had no hold repair. We did
+not take it into the flow. The stage needs its own check to work to a margin inside each limit,
+as the repairs before routing do, so that the route that follows does not push a net over.
+
+=====================================  ================  ================
+sign-off figure                        third_route       third_route_eco
+=====================================  ================  ================
+setup WNS, slow                        met               +0.761 ns
+hold WNS                               met               +0.050 ns
+slew / capacitance pins over, slow     20 / 10           1 / 3
+routing rules, DRC                     9,809 markers     0, 0
+tx_clk insertion / skew, slow          2.250 / 0.465     2.261 / 0.456
+tx_clk insertion / skew, fast          1.097 / 0.222     1.110 / 0.232
+IR drop, VDD                           0.08%             0.081%
+power (typical, workload)                                50.5 mW
+placed cells                                             46,957
+=====================================  ================  ================
+
+The whole run took 41 minutes on 8 cores, 38 of them in DRC, and its figures are in
+``runs/signoff.csv``. The scan shift simulation, the four-state check, the clock report, the
+TopMetal2 check and the kit comparison passed on the same database.

@@ -9,60 +9,59 @@ template and the registers through a 64-bit overhead port on its own clock.
 This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky130 build stays as
 a synthesis-only reference from the same RTL.
 
-![routed layout, run first_route](runs/layout.png)
+![routed layout, run third_route_eco](runs/layout.png)
 
 ## Status
 
-Not signed off. The block has been taken through every stage to GDS and through one whole
-`signoff` run in both modes (run `first_route`, verdict FAIL). A second route with a fitted
-layer RC and a rebalanced clock tree (run `second_route`) was signed off without the decks
-(DRC, LVS), the gate-level runs and the RTL comparison, for lack of time; its verdict was
-PARTIAL with slack and electrical open. Both runs use the RTL of commit `bc1523e`, which is
-unchanged at the head. RTL freeze is not declared yet. Figures below are from the run named
-in each row.
+Not signed off. The block has been taken through every stage to GDS and through whole `signoff`
+runs in both modes. The last one, run `third_route_eco` on the build of commit `6925557`, ended OPEN: every
+check passed except electrical, which is pending with 1 slew pin and 3 capacitance pins over at
+slow by at most 0.002 ns and 16.8 fF. Setup and hold are met in both modes at every corner.
+Figures below are from the run named in each row, on the RTL of commit `35cb546`.
+
+RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
+15.36,15.12 to 2,509.44,1,924.02 um, from 52% utilization at an aspect of 1.3) and the pin order
+(`flow/pin_order.cfg`) are frozen with it. Later RTL changes need a reason from a report, a
+review or a failing test, and coverage (at least 90% of lines and branches) runs in CI.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | line throughput | 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | frame length | 12,960 cycles | 12,960 | bench `test=workload` |
 | SPE to east edge latency | fixed, at most 5 cycles | 2, constant | bench `test=workload` |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | -0.601 ns on 8 endpoints (-0.522 on 4 at `first_route`) | `second_route` sign-off |
-| hold, functional, slow and fast | 0 | -0.019 ns slow, -0.024 ns fast (SRAM `A_DIN`) | `second_route` sign-off |
-| hold, shift | 0 | -0.019 ns slow, the same SRAM pins | `second_route` sign-off |
-| setup, typical and fast; shift setup | 0 | met; +1.09 ns in shift at slow | `second_route` sign-off |
-| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.565 ns, 1.254 ns at fast | `flow/clock_report.tcl` on `second_route` |
-| tx_clk skew at slow | 0.6 ns | 0.410 ns, 0.262 ns at fast | `flow/clock_report.tcl` on `second_route` |
-| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `second_route` sign-off |
-| slew, capacitance | Liberty limits | 217 pins over slew, 117 over capacitance at slow | `second_route` sign-off |
-| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302); 52.00% placed, 54.03% routed | `check_floorplan`, `second_route` |
-| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5 | `second_route` sign-off |
-| static IR drop | 3% per rail | 0.066% (block alone, at the chip feed points) | `second_route` sign-off |
-| scan | 16 chains within 10% | 16 chains of 614 and 615, shift simulation passes | `check_floorplan`, `tests/scan_shift` on the placement of commit `7efa1d9` |
-| size | about 34,000 cells | 44,942 placed (10,030 tie cells) | `second_route` sign-off |
-| DRC, LVS | no marker | 0 markers, LVS clean | `first_route` sign-off |
-| IHP and sky130 line output | bit-identical over 3 frames | equal on RTL and on synthesized netlists; final netlists not compared | `make compare-kits` |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met (+0.761 ns on the stage's own extraction) | `third_route_eco` sign-off |
+| hold, functional and shift, every corner | 0 | met (+0.050 ns on the stage's own extraction) | `third_route_eco` sign-off |
+| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.261 ns, 1.110 ns at fast | `flow/clock_report.tcl` on `third_route_eco` |
+| tx_clk skew at slow | 0.6 ns | 0.456 ns, 0.232 ns at fast | `flow/clock_report.tcl` on `third_route_eco` |
+| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `third_route_eco` sign-off |
+| slew, capacitance | Liberty limits | 1 pin over slew (2.509 ns, limit 2.507), 3 over capacitance (at most 316.8 fF, limit 300), at slow | `third_route_eco` sign-off |
+| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302); 52.00% at synthesis, 54.7% routed | `flow/outline.mk`, `third_route_eco` sign-off |
+| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | `third_route_eco` sign-off, `tests/check_tm2.py` |
+| static IR drop | 3% per rail | 0.081% VDD, 0.065% VSS (block alone, at the chip feed points) | `third_route_eco` sign-off |
+| scan | 16 chains within 10% | 16 chains of 614 and 615, shift simulation passes on the routed database | `tests/scan_shift` on `third_route_eco` |
+| size | about 34,000 cells | 46,957 placed cells (about 10,000 tie cells) | `third_route_eco` sign-off |
+| DRC, LVS | no marker | 0 markers of 862 deck rules (density not checked), LVS clean | `third_route_eco` sign-off |
+| IHP and sky130 line output | bit-identical over 3 frames | 38,880 line words equal, final IHP netlist against the sky130 netlist | `make compare-kits` on `third_route_eco` |
 
-Closed: function (twelve bench runs on RTL and, at `first_route`, on the synthesized and final
-netlists; coverage 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught),
-equivalence and the RTL comparison of the final netlist, crossings, structure, placement, grid,
-routing, antennas, power (49.8 mW), IR drop, DRC, LVS, clocks, port budgets and exceptions.
+Closed: function (twelve bench runs on RTL and on the synthesized and final netlists; coverage
+100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught), equivalence and the
+RTL comparison of the final netlist, crossings, structure, placement, macros, grid, routing,
+antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, port budgets and
+exceptions, the run record (`runs/signoff.csv`), and the project's own checks (scan shift,
+four-state simulation, insertion and skew, TopMetal2 spacing, kit comparison).
 
 Open, each in `signoff/pending` with its figure:
 
-- setup at slow on the B2 copy select, one flop that steers the write data of all six strips
-  (the next RTL change replicates it per strip)
-- hold on a few SRAM data inputs, under 0.025 ns at every corner
-- slew and capacitance on the strip buses from the SPE and template registers to the main
-  region
-- the `scan_in` port buffers, added to the stitch and checked at placement, not yet routed
-- the run record (`runs/signoff.csv`) until a whole run passes
-- the kit comparison on the final netlists, and the hand-off views (`make views`), which were
-  built once from `first_route`
+- slew and capacitance on four nets at slow (an SPE capture register's strip bus, a wire
+  repeater and an SRAM output). The ECO stage mends every net over a limit once, on the
+  extracted wires, and the route that follows puts a few others just over. A trial second round
+  that mended them again left one capacitance pin over and hold misses of 0.006 ns
+  (`runs/third_route.rst`), so the stage still needs a margin in its own check.
+- the sky130 reference's routed-database checks, since the requirements keep it to synthesis.
 
-The planned size of 34,000 cells was an estimate. The placed design has about 44,900, of which
-10,030 are tie cells (one per flop without reset and per tied SRAM input), and the
-specification now plans about 41,000 before the tree. The sky130 reference is synthesis only, so
-every check of its routed database is pending by the requirements.
+The planned size of 34,000 cells was an estimate. The routed design has 46,957 cells, of
+which about 10,000 are tie cells (one per flop without reset and per tied SRAM input), and the
+specification plans about 41,000 before the tree.
 
 ## Documents
 
@@ -88,6 +87,8 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make ci` | the test command: bench, mutants, model and four-state checks, sky130 synthesis, IHP flow through placement, early sign-off and the floorplan checks; ends with `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | IHP synthesis, floorplan and placement |
-| `make signoff` | every stage to GDS and the whole sign-off with the project's own checks |
+| `make final` | every stage to GDS, with the ECO stage on the routed block (`make eco`) |
+| `make views` | the hand-off views: LEF, Liberty at slow and fast, netlist, SDC by mode, GDS |
+| `make signoff` | every stage to GDS, the views, and the whole sign-off with the project's own checks |
 
 `.ci/run` installs what is missing and runs `make ci`.
