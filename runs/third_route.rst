@@ -133,5 +133,5 @@ placed cells                                             46,957
 =====================================  ================  ================
 
 The whole run took 41 minutes on 8 cores, 38 of them in DRC, and its figures are in
-``runs/signoff.csv``. The scan shift simulation, the four-state check, the clock report, the
-TopMetal2 check and the kit comparison passed on the same database.
+``runs/signoff.csv``. The scan shift simulation, the clock report, the TopMetal2 check and the
+kit comparison passed on the same database, and the four-state check on the RTL.
