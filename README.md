@@ -89,6 +89,7 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make place` | IHP synthesis, floorplan and placement |
 | `make final` | every stage to GDS, with the ECO stage on the routed block (`make eco`) |
 | `make views` | the hand-off views: LEF, Liberty at slow and fast, netlist, SDC by mode, GDS |
+| `make picture` | `runs/layout.png`, the routing view of the final database |
 | `make signoff` | every stage to GDS, the views, and the whole sign-off with the project's own checks |
 
 `.ci/run` installs what is missing and runs `make ci`.
