@@ -135,3 +135,34 @@ placed cells                                             46,957
 The whole run took 41 minutes on 8 cores, 38 of them in DRC, and its figures are in
 ``runs/signoff.csv``. The scan shift simulation, the clock report, the TopMetal2 check and the
 kit comparison passed on the same database, and the four-state check on the RTL.
+
+Trial with a margin in the stage's own check
+--------------------------------------------
+
+In a separate build folder we ran the stage again from the same router database, judging the
+nets with 10% more capacitance than extracted before mending them, and timing them on the
+extraction afterwards. The check then flagged more nets, and took them all inside the margin:
+
+.. code-block:: text
+
+   eco: 31 slew and capacitance lines over their limits
+   eco: 35 upsizing steps, 20 drivers buffered
+   eco: after upsizing
+   eco: 0 slew and capacitance lines over their limits
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The incremental global route stopped on the overflow that the 20 buffers made. Allowed to
+finish with congestion, it gave guides that the detailed router routed to 0 violations, but the
+antenna repair after it (61 nets) could not route again on those guides:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 91 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+We did not take the margin into the flow. Four attempts have now missed the slew and capacitance
+limits on a few nets: ``repair_design`` on the extraction (20 and 10 pins over), one round of
+upsizing and buffering (1 and 3, the committed stage), a second such round (1 capacitance pin
+and a hold miss) and the margin (no route). The item stays open with the committed stage's
+figures. What limits it is that every repair after routing moves other nets, and the buffers it
+places beside a driver must go where the global router still has room.

@@ -54,9 +54,12 @@ Open, each in `signoff/pending` with its figure:
 
 - slew and capacitance on four nets at slow (an SPE capture register's strip bus, a wire
   repeater and an SRAM output). The ECO stage mends every net over a limit once, on the
-  extracted wires, and the route that follows puts a few others just over. A trial second round
-  that mended them again left one capacitance pin over and hold misses of 0.006 ns
-  (`runs/third_route.rst`), so the stage still needs a margin in its own check.
+  extracted wires, and the route that follows puts a few others just over. Four attempts have
+  missed this item (`runs/third_route.rst`): `repair_design` on the extraction, the committed
+  round of upsizing and buffering (best, 1 and 3 pins), a second such round (one capacitance pin
+  over and hold misses of 0.006 ns) and a 10% margin in the stage's check, whose 20 buffers
+  overflowed the incremental global route. Every repair after routing moves other nets, and its
+  buffers need room that the global router still has.
 - the sky130 reference's routed-database checks, since the requirements keep it to synthesis.
 
 The planned size of 34,000 cells was an estimate. The routed design has 46,957 cells, of
