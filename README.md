@@ -29,8 +29,8 @@ review or a failing test, and coverage (at least 90% of lines and branches) runs
 | line throughput | 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | frame length | 12,960 cycles | 12,960 | bench `test=workload` |
 | SPE to east edge latency | fixed, at most 5 cycles | 2, constant | bench `test=workload` |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met (+0.761 ns on the stage's own extraction) | `third_route_eco` sign-off |
-| hold, functional and shift, every corner | 0 | met (+0.050 ns on the stage's own extraction) | `third_route_eco` sign-off |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.761 ns worst | `third_route_eco` sign-off |
+| hold, functional and shift, every corner | 0 | met, +0.050 ns worst | `third_route_eco` sign-off |
 | tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.261 ns, 1.110 ns at fast | `flow/clock_report.tcl` on `third_route_eco` |
 | tx_clk skew at slow | 0.6 ns | 0.456 ns, 0.232 ns at fast | `flow/clock_report.tcl` on `third_route_eco` |
 | ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `third_route_eco` sign-off |
@@ -47,13 +47,13 @@ Closed: function (twelve bench runs on RTL and on the synthesized and final netl
 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught), equivalence and the
 RTL comparison of the final netlist, crossings, structure, placement, macros, grid, routing,
 antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, port budgets and
-exceptions, the run record (`runs/signoff.csv`), and the project's own checks (scan shift,
+exceptions, the run record (written to `runs/signoff.csv` by that run), and the project's own checks (scan shift,
 four-state simulation, insertion and skew, TopMetal2 spacing, kit comparison).
 
 Open, each in `signoff/pending` with its figure:
 
-- slew and capacitance on four nets at slow (an SPE capture register's strip bus, a wire
-  repeater and an SRAM output). The ECO stage mends every net over a limit once, on the
+- slew and capacitance on four nets at slow (two SPE capture registers' strip buses, the net
+  into a wire repeater and an SRAM output). The ECO stage mends every net over a limit once, on the
   extracted wires, and the route that follows puts a few others just over. Four attempts have
   missed this item (`runs/third_route.rst`): `repair_design` on the extraction, the committed
   round of upsizing and buffering (best, 1 and 3 pins), a second such round (one capacitance pin
