@@ -66,7 +66,7 @@ We ask the chip grid for the following:
 
 The specification's 3% per rail covers the whole path, and the drops of the two levels add.
 The block keeps the other 1.0% for its grid, measured from the crossings above as feed points.
-At the first route the block's own drop was 0.08% of each rail (0.95 mV), fed at 330 such crossings a rail (run ``first_route``). It is an estimate, since it rests on the macro's typical power view.
+On the routed block its own drop is 0.081% of VDD (0.971 mV) and 0.065% of VSS, fed at 330 such crossings a rail (run ``third_route_eco``). It is an estimate, since it rests on the macro's typical power view.
 
 TopMetal2 belongs to the chip over the whole block.
 The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
