@@ -162,8 +162,9 @@ antenna repair after it (61 nets) could not route again on those guides:
 
 At the margin the check flags 55 drivers on this database: the SPE and template capture
 registers on the strip buses (sg13g2_sdfrbpq_1), the write-data muxes (sg13g2_o21ai_1), a few
-XOR and NOR gates, and one SRAM output. Most have no larger size, so they get buffers in the
-strips' register rows, which are already full. We did not take the margin into the flow. Four attempts have now missed the slew and capacitance
+XOR and NOR gates, and one SRAM output. The registers grow to sg13g2_sdfrbpq_2, but the muxes
+and XOR gates have no larger size, so they get the 20 buffers that came with the overflow. We did
+not take the margin into the flow. Four attempts have now missed the slew and capacitance
 limits on a few nets: ``repair_design`` on the extraction (20 and 10 pins over), one round of
 upsizing and buffering (1 and 3, the committed stage), a second such round (1 capacitance pin
 and a hold miss) and the margin (no route). The item stays open with the committed stage's
