@@ -133,7 +133,9 @@ placed cells                                             46,957
 =====================================  ================  ================
 
 The whole run took 41 minutes on 8 cores, 38 of them in DRC, and its figures are in
-``runs/signoff.csv``. The scan shift simulation, the clock report, the TopMetal2 check and the
+``runs/signoff.csv``. A second whole run without ``--record``, from commit ``15060d0``, ended
+``SIGNOFF OPEN ipoh_txf (not signed off): 29 passed; open: electrical`` with ``PASS record 21
+of 21 items passed``. The scan shift simulation, the clock report, the TopMetal2 check and the
 kit comparison passed on the same database, and the four-state check on the RTL.
 
 Trial with a margin in the stage's own check

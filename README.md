@@ -17,6 +17,8 @@ Not signed off. The block has been taken through every stage to GDS and through 
 runs in both modes. The last one, run `third_route_eco` on the build of commit `6925557`, ended OPEN: every
 check passed except electrical, which is pending with 1 slew pin and 3 capacitance pins over at
 slow by at most 0.002 ns and 16.8 fF. Setup and hold are met in both modes at every corner.
+A second whole run on the same database from commit `15060d0` ended OPEN the same way, with its
+figures within 2% of the record (29 checks passed, the record check among them).
 Figures below are from the run named in each row, on the RTL of commit `35cb546`.
 
 RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
