@@ -2,90 +2,231 @@ Ipoh-TXF integration notes
 ==========================
 
 Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as an abstract.
-Its die is 2,524.80 x 1,939.14 um with a core of 2,494.08 x 1,908.90 um, fixed at RTL freeze together with the edge assignment and the pin order below.
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
+The outline, the edge assignment and the pin order were frozen at RTL freeze and have not changed since.
+
+The block is not yet signed off.
+The whole sign-off of run ``third_route_eco`` ended OPEN on electrical, with 1 slew pin and 3 capacitance pins just over their limits at slow.
+A closure run is under way, and the figures here will be brought up to it.
+Each figure names the run that gave it, and the run column of each table is the one to change.
+
+Outline
+-------
+
+The outline is set in ``flow/outline.mk`` from the first synthesis, at 52% utilization and an aspect of 1.3.
+
+============  ==============================================  ==================================
+item          figure                                          run
+============  ==============================================  ==================================
+die           0, 0 to 2,524.80, 1,939.14 um (aspect 1.302)    ``flow/outline.mk``, frozen
+core          15.36, 15.12 to 2,509.44, 1,924.02 um           ``flow/outline.mk``, frozen
+utilization   52.00% at synthesis, 54.7% routed               ``first_synthesis``,
+                                                              ``third_route_eco``
+============  ==============================================  ==================================
+
+The LEF's origin is the die's lower left corner.
 
 Pins and edges
 --------------
 
-=====  =========================================================================================
-edge   pins, in order
-=====  =========================================================================================
-west   north to south: ``spe_data[383:256]`` in strip 2, then in strip 1 ``spe_data[255:192]``,
-       ``spe_valid``, ``spe_ready``, ``spe_fp``, ``spe_data[191:128]``, then ``spe_data[127:0]``
-       in strip 0
-east   north to south: ``line_data[383:256]`` in band 2, then in band 1 ``line_data[255:192]``,
-       ``line_fp``, ``line_data[191:128]``, then ``line_data[127:0]`` in band 0
-south  west to east: ``tx_clk``, ``tx_rst_n`` (both 20 to 40 um from the southwest corner),
-       then below the macros ``test_mode``, ``scan_en`` and ``scan_in[i]``, ``scan_out[i]`` for
-       i = 0 to 15, then below the main region ``ohp_clk``, ``ohp_rst_n``, ``ohp_in_valid``,
-       ``ohp_in_ready``, ``ohp_in_last``, ``ohp_in_data[63:0]``, ``ohp_rd_valid``,
-       ``ohp_rd_ready``, ``ohp_rd_data[31:0]``
-north  none
-=====  =========================================================================================
+The order is kept in ``flow/pin_order.cfg`` and placed by ``flow/pins.tcl``.
+
+======  ========================================================================================
+edge    pins, in order
+======  ========================================================================================
+west    north to south: ``spe_data[383:256]`` in strip 2, then in strip 1 ``spe_data[255:192]``,
+        ``spe_valid``, ``spe_ready``, ``spe_fp``, ``spe_data[191:128]``, then
+        ``spe_data[127:0]`` in strip 0
+east    north to south: ``line_data[383:256]`` in band 2, then in band 1 ``line_data[255:192]``,
+        ``line_fp``, ``line_data[191:128]``, then ``line_data[127:0]`` in band 0
+south   west to east: ``tx_clk``, ``tx_rst_n`` (20 to 40 um from the southwest corner), then
+        below the macros ``test_mode``, ``scan_en`` and ``scan_in[i]``, ``scan_out[i]`` for i =
+        0 to 15, then below the main region ``ohp_clk``, ``ohp_rst_n``, ``ohp_in_valid``,
+        ``ohp_in_ready``, ``ohp_in_last``, ``ohp_in_data[63:0]``, ``ohp_rd_valid``,
+        ``ohp_rd_ready``, ``ohp_rd_data[31:0]``
+north   none
+======  ========================================================================================
 
 Within each bus the bits run from the highest at the north or west end to the lowest.
 The west pins lie only at strip heights, since the macros are flush with that edge.
-The west and east pins are on Metal3 and the south pins on Metal2. The LEF gives their coordinates.
+Each pin is 0.2 x 1.0 um on the die edge, on a routing track. The west and east pins are on Metal3 and the south pins on Metal2.
+The LEF gives every coordinate. The spans below are pin centres in the views of ``third_route_eco``, and the pitch is the even spacing that ``flow/pins.tcl`` aims at before it snaps each pin to a track.
 
-The chip's side of the port budgets, in the functional mode, counted from the clock at the block's port registers:
+==============  =======  =====  ========================================  ==========
+group           layer    pins   span, um                                  pitch, um
+==============  =======  =====  ========================================  ==========
+west strip 2    Metal3   128    y 1,300 to 1,577                          2.18
+west strip 1    Metal3   131    y 662 to 942 (``spe_valid``,              2.16
+                                ``spe_ready``, ``spe_fp`` at 803.88,
+                                801.78, 799.26)
+west strip 0    Metal3   128    y 26 to 303                               2.18
+east band 2     Metal3   128    y 1,302 to 1,912                          4.80
+east band 1     Metal3   129    y 663 to 1,277 (``line_fp`` at 969.78)    4.80
+east band 0     Metal3   128    y 28 to 638                               4.81
+south corner    Metal2   2      ``tx_clk`` at x 25.44, ``tx_rst_n`` at x  10.0
+                                35.04
+south, macros   Metal2   34     x 83 to 1,572 (``test_mode`` first)       45.1
+south, main     Metal2   103    x 1,629 (``ohp_clk``) to 2,496            8.50
+==============  =======  =====  ========================================  ==========
 
-=====================================  ===============================================
-ports                                  chip's share
-=====================================  ===============================================
-``spe_*`` inputs                       3.9 ns
-``spe_ready``, ``spe_fp``              4.3 ns
-``line_*``                             4.8 ns
-``ohp_in_*``, ``ohp_rd_*``             8.0 ns into the block, 7.2 ns out of it
-``scan_*`` (shift, 40 ns)              16 ns each way
-=====================================  ===============================================
+Port budgets
+------------
+
+The budgets are those of the specification, in the functional mode.
+Each is counted from the clock edge at the block's port registers, taken at the register nearest the mean arrival, so the block's insertion delay does not use up the chip's share.
+The minimum delay outside is 0 on every port, and the block meets hold with it.
+The chip's share therefore holds when the mapper's, the gearbox's and the host's registers are clocked at the same time as the block's port registers, whose arrivals are given under Clocks.
+
+===================================================  ==================  ====================  =============
+ports                                                chip's share        left in the block     clock
+===================================================  ==================  ====================  =============
+``spe_data``, ``spe_valid``                          3.9 ns              5.45 ns               ``tx_clk``
+``spe_ready``, ``spe_fp``                            4.3 ns              5.05 ns               ``tx_clk``
+``line_data``, ``line_fp``                           4.8 ns              4.55 ns               ``tx_clk``
+``ohp_in_data``, ``ohp_in_last``, ``ohp_in_valid``   8.0 ns              7.5 ns                ``ohp_clk``
+``ohp_rd_ready``                                     8.0 ns              7.5 ns                ``ohp_clk``
+``ohp_in_ready``, ``ohp_rd_data``, ``ohp_rd_valid``  7.2 ns              8.3 ns                ``ohp_clk``
+``scan_in``, ``scan_out`` (shift, 40 ns)             16 ns each way      23.7 ns (23.5 ns on   chain's clock
+                                                                         ``ohp_clk``)
+``scan_in``, ``scan_out`` (functional)               3.9 ns on           the rest of the       chain's clock
+                                                     ``tx_clk``, 6.4 ns  period
+                                                     on ``ohp_clk``
+===================================================  ==================  ====================  =============
+
+The block's share is the period less the setup uncertainty and the chip's share.
+Every port path met setup and hold at both corners in both modes, with +0.761 ns and +0.050 ns worst over the block (``third_route_eco`` sign-off).
+
+- The block was timed with sg13g2_buf_4 driving every input and 20 fF on every output.
+- ``spe_ready`` and ``spe_fp`` are driven by sg13g2_buf_8 and the other functional outputs by sg13g2_buf_1 port buffers (``third_route_eco`` netlist). A chip wire much above 20 fF needs a buffer near the pin.
+- ``tx_rst_n`` and ``ohp_rst_n`` have no budget. They are asynchronous, and each reaches its synchronizers within 9.6 ns inside the block.
+- ``test_mode`` is held at 0 and ``scan_en`` at 0 in the functional mode, and both at 1 in shift. ``scan_en`` has 16 ns in shift.
 
 Clocks
 ------
 
-``tx_clk`` enters at the southwest corner and reaches the line registers on the east edge through the block's trunk.
-The derived insertion delay at slow is about 2.1 ns, the routed aim is 2.4 ns and the limit is 2.7 ns.
-On the routed block the worst insertion is 2.261 ns at slow and 1.110 ns at fast, with 0.456 ns and 0.232 ns of skew over every ``tx_clk`` sink, the SRAM clock pins included (``flow/clock_report.tcl``, run ``third_route_eco``).
-The gearbox clocks from the same source, and the top-level owner should therefore delay the gearbox's clock branch by the insertion that the block's Liberty model gives for ``line_*``.
-The model carries this insertion inside the clock-to-output arcs. Each corner's view is written in a separate session, which keeps the slow clock-to-output out of the fast view.
+``tx_clk`` enters at the southwest corner and reaches the line registers on the east edge through the block's own trunk.
+The gearbox clocks from the same source, so the chip's branch to the gearbox should carry the block's insertion at its port registers in addition to the chip's own route to the ``tx_clk`` pin.
+The Liberty views time every port from the clock pin with the block's insertion inside the arc (source latency 0).
+Each corner's view is written in its own session, which keeps the slow clock-to-output out of the fast view.
+Note that the arcs carry no OCV derate. Against the flat sign-off the model is optimistic at the input ports, by up to 0.23 ns in setup and 0.19 ns in hold at slow (``view_checks``). Until the view script derates them, the input ports' slack should be taken from the flat run.
+
+==================================================  =========  =========  ========================================
+figure                                              slow       fast       run
+==================================================  =========  =========  ========================================
+``tx_clk`` mean arrival at its 800 port registers   2.055 ns   0.945 ns   ``third_route_eco`` sign-off, clocks
+``tx_clk`` port register farthest from that mean    0.288 ns   0.124 ns   ``third_route_eco`` sign-off, clocks
+``tx_clk`` worst insertion over every sink          2.261 ns   1.110 ns   ``flow/clock_report.tcl``,
+                                                                          ``third_route_eco``
+``tx_clk`` skew over every sink                     0.456 ns   0.232 ns   ``flow/clock_report.tcl``,
+                                                                          ``third_route_eco``
+``ohp_clk`` mean arrival at its 586 port registers  0.857 ns   0.379 ns   ``third_route_eco`` sign-off, clocks
+``ohp_clk`` port register farthest from that mean   0.127 ns   0.055 ns   ``third_route_eco`` sign-off, clocks
+==================================================  =========  =========  ========================================
+
+The farthest ``tx_clk`` port register is the SPE fill flag (``u_spe_in.spe_fill``), 1.767 ns at slow.
+The specification limits ``tx_clk`` to 2.7 ns of insertion and 0.6 ns of skew at slow, measured over every sink with the SRAM clock pins included.
+The derived insertion is about 2.1 ns and the routed aim 2.4 ns.
 
 ``ohp_clk`` enters on the south edge below the main region, and its insertion has no limit.
-The two clocks are asynchronous to each other, and every crossing between them is inside the block.
+The two clocks are asynchronous in the functional mode, and every crossing between them is inside the block.
+In shift mode the tester drives both at 25 MHz in phase.
+
+Resets
+------
+
+``tx_rst_n`` and ``ohp_rst_n`` are active low and are asserted asynchronously.
+Each is released through a two-flop synchronizer in its own domain, and reaches the other domain through a synchronizer that both asserts and releases on that domain's clock.
+The chip therefore needs no timing relation between a reset and either clock.
+
+- Each reset must be held low for at least 32 ``tx_clk`` cycles and 16 ``ohp_clk`` cycles with both clocks running, which is 309 ns at the functional rates.
+- Either reset may be asserted alone or both together. What each does alone is given in the interface specification, Resets.
+- No port accepts a transfer while the logic behind it is in reset. ``spe_ready`` is low, and ``ohp_in_ready`` and ``ohp_rd_valid`` are low and change only on ``ohp_clk`` edges.
+- ``ohp_in_ready`` rises at most 4 ``ohp_clk`` cycles after either reset is released.
+- After ``tx_rst_n`` the line stays idle (``line_data`` 0, ``line_fp`` low) until the host sets ``tx_enable``. The first ``line_fp`` then comes at most 192 ``tx_clk`` cycles after the ``ohp_clk`` edge that accepted the write.
+- In ``test_mode`` the resets bypass the synchronizers and follow their pins. The tester holds both released while it shifts.
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, ``VDD`` and ``VSS``, over the whole block, macros included.
-The block is fed only where the chip's TopMetal2 straps cross them, and it draws no TopMetal2 and no TopVia2.
+The block's supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS`` over the whole block, macros included.
+The block has no ring, draws no TopMetal2 and no TopVia2, and is fed only where the chip's TopMetal2 straps cross its straps.
+
+==================  ============================================================================
+item                figure
+==================  ============================================================================
+strap width         3.6 um
+straps              33 a net, each net at a 75.6 um pitch
+VSS strap centres   x = 34.26 + 75.6 k um, k = 0 to 32
+VDD strap centres   x = 72.06 + 75.6 k um, 37.8 um east of each VSS strap
+strap extent        from y = 14.49 um (VSS) or 14.90 um (VDD) to y = 1,924.24 um or above
+supply              1.20 V typical, 1.08 V slow, 1.32 V fast
+power               50.5 mW at typical on the sustained workload, about 42 mA
+                    (``third_route_eco`` sign-off)
+==================  ============================================================================
 
 We ask the chip grid for the following:
 
-- horizontal TopMetal2 straps of ``VDD`` and ``VSS`` across the full width of the block, in pairs at a pitch of at most 200 um, with the first pair within 50 um of the south core edge, which gives at least 10 pairs (our IR run assumes 20 um between the two straps of a pair)
-- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net, which are 3.6 um wide, each net at a 75.6 um pitch with ``VDD`` and ``VSS`` 37.8 um apart
+- horizontal TopMetal2 straps of ``VDD`` and ``VSS`` across the full width of the block, in pairs at a pitch of at most 200 um, with the first pair within 50 um of the south core edge, which gives at least 10 pairs
+- a TopVia2 array at every crossing with the block's TopMetal1 straps of the same net
 - a static drop of at most 2.0% of each rail from the pads to those crossings
 
 The specification's 3% per rail covers the whole path, and the drops of the two levels add.
-The block keeps the other 1.0% for its grid, measured from the crossings above as feed points.
-On the routed block its own drop is 0.081% of VDD (0.971 mV) and 0.065% of VSS, fed at 330 such crossings a rail (run ``third_route_eco``). It is an estimate, since it rests on the macro's typical power view.
+The block keeps the other 1.0% for its own grid.
+Its IR run took the sparsest grid that the list above allows, with ideal sources at the crossings (``flow/power_sources.tcl``, the ``[power]`` table of ``signoff/ipoh_txf.toml``):
 
-TopMetal2 belongs to the chip over the whole block.
-The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
+- ``VDD`` straps at y = 65.12 + 200 k um and ``VSS`` straps 20 um north of each, k = 0 to 9
+- 330 feed points a rail, one at each crossing with a strap of the same net
+
+=====  ===================  ======  ==========================
+rail   drop                 share   run
+=====  ===================  ======  ==========================
+VDD    0.081% (0.971 mV)    1.0%    ``third_route_eco``
+                                    sign-off
+VSS    0.065% (0.775 mV)    1.0%    ``third_route_eco``
+                                    sign-off
+=====  ===================  ======  ==========================
+
+The figures are static, at typical, with the workload's activity.
+They are estimates, because they rest on the macro's typical power view and LEF abstract and on feed points that the chip has not yet fixed.
+A chip grid with other strap positions needs the IR run again with its own feed points in ``[power]``.
+The spacing within a pair is the chip's choice, and 20 um is only what the run assumed.
+
+Keep-outs and free layers
+-------------------------
+
+- Metal1 to TopMetal1 belong to the block over the whole die. The LEF obstructs them from y = 0 to 1,924.65 um over the full width, and the block's wires reach the die edge on Metal2 to Metal5 where they run to the pins (GDS of ``third_route_eco``). The 14.49 um along the north edge, above the obstruction, holds no shape of the block.
+- TopMetal2 and TopVia2 stay free for the chip over the whole block. The block holds no TopMetal2 shape (``tests/check_tm2.py`` and the sign-off's routing check, ``third_route_eco``).
+- The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
+- The block asks for no halo around its die. Its macro halos and blockages are inside the core and are not part of the abstract.
+
+Not checked at block level
+--------------------------
+
+- Metal density and fill. The GDS holds no metal fill, and the sign-off's DRC did not check density (``third_route_eco``). Fill over the block and the density check are left to the chip.
+- The SRAM macros inside. DRC and LVS took them as the kit's black boxes.
+- The chip's grid. The IR run fed the block from ideal sources at assumed crossings, and the chip's 2.0% is not analysed.
+- Dynamic drop, electromigration and crosstalk. The sign-off has no check for them, and none was run.
+- Antennas on the chip's wires into the pins. The block's own wires pass the antenna check, and the LEF carries no antenna figures for the pins.
+- The block against its neighbours. No check of spacing or of shapes across the die edge was run.
+- Timing against the real mapper, gearbox and host. The block meets the budgets above, and the chip's side of each is the chip's.
+- The shift mode in the Liberty views. No shift model is written, so the scan ports are timed only in the flat sign-off.
 
 Hand-off views
 --------------
 
-``make views`` builds each view from the routed database of a clean checkout. The views of run ``third_route_eco`` were built so from commit ``6925557``, and they are not signed off while its electrical item is open.
+``make views`` builds each view from the routed database of a clean checkout.
+The views of run ``third_route_eco`` were built so from commit ``6925557``. They are not signed off while its electrical item is open.
 
 ==================  ==============================================================
 view                content
 ==================  ==============================================================
-GDS                 the routed block
+GDS                 the routed block, with the macros' own layout merged
 LEF                 abstract with pins, obstructions and TopMetal1 supply pins
-Liberty, slow       1.08 V, 125 C
-Liberty, fast       1.32 V, -40 C cells with the macros' -55 C view
-netlist             the signed-off gate-level netlist
+Liberty, slow       1.08 V, 125 C, maximum RC
+Liberty, fast       1.32 V, -40 C cells with the macros' -55 C view, minimum RC
+netlist             the final gate-level netlist, without fill cells
 SPEF                parasitics at slow and fast
 SDC                 constraints for the functional and shift modes
-pin order           the edge and order table above, with coordinates
+pin order           the edge and order tables above, with coordinates in the LEF
 port note           the sky130 to IHP mapping and the changed budgets
 ==================  ==============================================================
