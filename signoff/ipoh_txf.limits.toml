@@ -95,3 +95,9 @@ max = 12960
 [[goal]]
 figure = "bench_latency_cycles"
 max = 5
+
+# OUTLINE FROZEN WITH THE RTL, 2524.80 x 1939.14 UM
+[[goal]]
+figure = "die_area_um2"
+min = 4895900
+max = 4895990
