@@ -37,7 +37,7 @@ SYNTH_INPUTS = design.json $(call design_files,design.json) flow/config.mk const
 FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/bands.tcl flow/macros.tcl flow/pdn.tcl \
                    flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc \
                    constraints/shift.sdc
-PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl)
+PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/ties.tcl flow/connect_supplies.tcl)
 CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl)
 ECO_INPUTS = flow/eco.tcl flow/scale_spef.tcl

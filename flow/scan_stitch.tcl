@@ -373,3 +373,6 @@ foreach line $report_lines {
   }
 }
 puts "scan_stitch: $flop_count flops in $chain_count chains, domains $domains, chain list in $report_file"
+
+# TIES
+source [file join [file dirname [info script]] ties.tcl]
