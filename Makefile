@@ -39,8 +39,8 @@ FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl
                    constraints/shift.sdc
 PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/ties.tcl flow/connect_supplies.tcl)
 CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
-ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl)
-ECO_INPUTS = flow/eco.tcl flow/scale_spef.tcl
+ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl flow/limits.tcl)
+ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/limits.tcl flow/scale_spef.tcl
 VIEWS_INPUTS = flow/views.tcl flow/scale_spef.tcl constraints/func.sdc constraints/shift.sdc
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
                 constraints/func.sdc
@@ -138,14 +138,19 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(call new_stamp,route)
 
 # The repair on the routed block reads the router's own result, kept as 5_4_routed.odb, so that
-# a change to the script alone repeats it from there.
+# a change to the script alone repeats it from there. Each extraction has a session of its own,
+# before the repair and after it.
 eco: $(ECO_STAMP)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	test -f $(IHP_RESULTS)/5_4_routed.odb || cp $(IHP_RESULTS)/5_route.odb $(IHP_RESULTS)/5_4_routed.odb
 	rm -f $(IHP_RESULTS)/5_4_eco.done
+	ECO_ODB=5_4_routed.odb ECO_STEM=5_4_routed \
+	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(IHP_RESULTS)/5_4_eco.done
+	ECO_ODB=5_route.odb ECO_STEM=5_4_eco \
+	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	$(call new_stamp,eco)
 
 final: $(FINAL_STAMP)
@@ -234,3 +239,4 @@ clock-report: $(FINAL_STAMP)
 
 check-tm2: $(FINAL_STAMP)
 	$(PYTHON_EXE) tests/check_tm2.py $(IHP_RESULTS)/6_final.gds
+

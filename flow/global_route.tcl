@@ -13,3 +13,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # PARASITICS
 # The repairs at global route estimate each net from these layer values.
 source [file join [file dirname [info script]] layer_rc.tcl]
+
+# LIMIT REPAIR
+# On the third route, a net's wire capacitance at sign-off was up to 1.52 times its estimate at
+# global route from the values above (2,711 nets estimated over 100 fF at slow, 1.41 at the 99th
+# percentile), from detours and coupling that the guides do not show. The flow's slew and
+# capacitance repair at global route therefore sees every wire 1.5 times as heavy, and detailed
+# routing starts only when the check after global routing finds every pin inside its limit so.
+# Timing repair sees the wires as estimated.
+set ::wire_cap_factor 1.5
+if { [info commands repair_design_helper] ne "" && [info commands flow_repair_design_helper] eq "" } {
+  rename repair_design_helper flow_repair_design_helper
+  proc repair_design_helper { } {
+    set_signal_layer_rc $::wire_cap_factor
+    estimate_parasitics -global_routing
+    flow_repair_design_helper
+    set_signal_layer_rc 1.0
+    estimate_parasitics -global_routing
+  }
+}
