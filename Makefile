@@ -73,7 +73,7 @@ endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
         ci mutants coverage clock-report model-selftest xcheck check-placed early-sky130 compare-kits scan-shift check-tm2 \
-        cts route eco final views picture power-sources
+        cts route eco final views picture power-sources check-lef check-abstract
 
 # FUNCTION
 bench:
@@ -223,7 +223,7 @@ signoff: $(FINAL_STAMP) $(VIEWS_STAMP)
 	status=0; \
 	signoff run signoff/ipoh_txf.toml -j $(CORES) || status=1; \
 	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) || status=1; \
-	for check in scan-shift xcheck clock-report check-tm2 compare-kits; do \
+	for check in scan-shift xcheck clock-report check-tm2 compare-kits check-lef check-abstract; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -240,3 +240,22 @@ clock-report: $(FINAL_STAMP)
 check-tm2: $(FINAL_STAMP)
 	$(PYTHON_EXE) tests/check_tm2.py $(IHP_RESULTS)/6_final.gds
 
+# The abstract against the routed block, and the timing models at the top against the flat
+# sign-off, whose reports the second check reads.
+check-lef: $(VIEWS_STAMP)
+	LEF_ODB=$(ROUTED_ODB) BLOCK_LEF=$(VIEWS)/lef/ipoh_txf.lef \
+	  openroad -no_init -no_splash -exit tests/check_lef.tcl
+
+check-abstract: $(VIEWS_STAMP)
+	status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac; \
+	  CORNER=$$corner TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    BLOCK_LEF=$(VIEWS)/lef/ipoh_txf.lef BLOCK_LIB=$(VIEWS)/lib/ipoh_txf_$$corner.lib \
+	    CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$pvt.lib \
+	    BLOCK_SDC=$(VIEWS)/sdc/ipoh_txf_func.sdc \
+	    FLAT_FACTS=$(BUILD)/signoff/ipoh_txf/timing/func/$$pvt/sta.tsv \
+	    ABSTRACT_DIR=$(BUILD)/view_checks/$$corner \
+	    openroad -no_init -no_splash -exit tests/check_abstract.tcl || status=1; \
+	done; \
+	exit $$status

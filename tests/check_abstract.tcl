@@ -1,0 +1,319 @@
+# Usage: CORNER=slow|fast TECH_LEF=... BLOCK_LEF=... BLOCK_LIB=... CELL_LIB=... BLOCK_SDC=... FLAT_FACTS=...
+#        [ABSTRACT_DIR=...] openroad -no_init -no_splash -exit tests/check_abstract.tcl
+# BLOCK_SDC is the hand-off functional SDC and FLAT_FACTS the sta.tsv of the flat sign-off at the same corner.
+
+set design ipoh_txf
+set instance u_block
+set driver sg13g2_buf_4
+set load_pf 0.020
+set derate 0.05
+
+set failures 0
+proc result { name passed message } {
+  global failures
+  if { $passed } {
+    puts "PASS $name: $message"
+  } else {
+    puts "FAIL $name: $message"
+    incr failures
+  }
+}
+
+proc stop { message } {
+  puts "FAIL load: $message"
+  puts "ABSTRACT FAIL"
+  exit 1
+}
+
+# INPUTS
+foreach name {CORNER TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    stop "set $name"
+  }
+}
+set corner $::env(CORNER)
+if { $corner ni {slow fast} } {
+  stop "CORNER is slow or fast, not $corner"
+}
+foreach name {TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS} {
+  if { ![file readable $::env($name)] || [file size $::env($name)] == 0 } {
+    stop "$name $::env($name) is missing or empty"
+  }
+}
+set work_dir /tmp/check_abstract.[pid]
+if { [info exists ::env(ABSTRACT_DIR)] } {
+  set work_dir $::env(ABSTRACT_DIR)
+}
+file mkdir $work_dir
+puts "check_abstract: $corner corner, block $::env(BLOCK_LIB)"
+
+# PORT BUDGETS OF THE SPECIFICATION
+# group {ports clock direction outside_ns}
+set groups {
+  spe_in   {{spe_data[*] spe_valid} tx_clk input 3.9}
+  spe_out  {{spe_ready spe_fp} tx_clk output 4.3}
+  line_out {{line_data[*] line_fp} tx_clk output 4.8}
+  ohp_in   {{ohp_in_data[*] ohp_in_last ohp_in_valid ohp_rd_ready} ohp_clk input 8.0}
+  ohp_out  {{ohp_in_ready ohp_rd_data[*] ohp_rd_valid} ohp_clk output 7.2}
+}
+array set period {tx_clk 9.645 ohp_clk 16.0}
+array set setup_uncertainty {tx_clk 0.3 ohp_clk 0.5}
+set hold_uncertainty 0.05
+
+proc group_of { port } {
+  foreach {group spec} $::groups {
+    foreach pattern [lindex $spec 0] {
+      if { [string match [string map {\[ \\\[ \] \\\]} $pattern] $port] } {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+# FLAT SIGN-OFF FACTS
+# Worst slack a port in each direction, and the mean clock arrival at the register that the
+# flat run's port delays refer to.
+set facts [open $::env(FLAT_FACTS)]
+while { [gets $facts line] >= 0 } {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    reference {
+      set reference([lindex $fields 1]) [lindex $fields 3]
+    }
+    slack {
+      lassign $fields - side role on_port slack endpoint startpoint
+      if { $on_port && $role in {"output setup" "output hold"} } {
+        set port $endpoint
+      } elseif { $role in {setup hold} && [group_of $startpoint] ne "" } {
+        set port $startpoint
+      } else {
+        continue
+      }
+      if { ![info exists flat($side,$port)] || $slack < $flat($side,$port) } {
+        set flat($side,$port) $slack
+      }
+    }
+  }
+}
+close $facts
+foreach clock {tx_clk ohp_clk} {
+  if { ![info exists reference($clock)] } {
+    stop "$::env(FLAT_FACTS) gives no reference arrival for $clock"
+  }
+}
+if { [array size flat] == 0 } {
+  stop "$::env(FLAT_FACTS) holds no port slacks"
+}
+
+# VIEWS
+if { [catch {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(BLOCK_LEF)
+  read_liberty $::env(CELL_LIB)
+  read_liberty $::env(BLOCK_LIB)
+} message] } {
+  stop "cannot read the views: $message"
+}
+set master [[ord::get_db] findMaster $design]
+if { $master eq "NULL" } {
+  stop "$::env(BLOCK_LEF) has no macro $design"
+}
+if { [llength [get_lib_cells -quiet */$design]] != 1 } {
+  stop "$::env(BLOCK_LIB) has no cell $design"
+}
+if { [llength [get_lib_cells -quiet */$driver]] != 1 } {
+  stop "$::env(CELL_LIB) has no cell $driver"
+}
+
+# SCRATCH TOP
+# Every signal pin of the abstract becomes a top port of the same name, so the only paths
+# outside the block are the port drivers and loads.
+set signals {}
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$mterm getName]
+  if { [regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] } {
+    lappend bits($bus) $bit
+  } else {
+    lappend signals $name
+  }
+  set direction($name) [string tolower [$mterm getIoType]]
+}
+set top [open $work_dir/scratch_top.v w]
+set ports [concat $signals [array names bits]]
+puts $top "module scratch_top ([join $ports {, }]);"
+foreach name $signals {
+  puts $top "  $direction($name) $name;"
+}
+foreach bus [array names bits] {
+  set high [tcl::mathfunc::max {*}$bits($bus)]
+  set low [tcl::mathfunc::min {*}$bits($bus)]
+  puts $top "  $direction(${bus}\[$low\]) \[$high:$low\] $bus;"
+}
+set connections [lmap name $ports { format ".%s(%s)" $name $name }]
+puts $top "  $design $instance ([join $connections {, }]);"
+puts $top "endmodule"
+close $top
+if { [catch {
+  read_verilog $work_dir/scratch_top.v
+  link_design scratch_top
+} message] } {
+  stop "cannot link the abstract in a scratch top: $message"
+}
+
+# CONSTRAINTS
+# The budgets count from the clock at the block's port registers. The flat run refers every port
+# delay to the register nearest the mean arrival, at its late arrival in setup and its early
+# arrival in hold, which the 5% derate puts at 1.05 and 0.95 of the mean.
+set sdc [open $work_dir/scratch_top_$corner.sdc w]
+foreach clock {tx_clk ohp_clk} {
+  puts $sdc "create_clock -name $clock -period $period($clock) \[get_ports $clock\]"
+  puts $sdc "set_clock_uncertainty -setup $setup_uncertainty($clock) \[get_clocks $clock\]"
+  puts $sdc "set_clock_uncertainty -hold $hold_uncertainty \[get_clocks $clock\]"
+}
+puts $sdc "set_propagated_clock \[all_clocks\]"
+puts $sdc "set_case_analysis 0 \[get_ports test_mode\]"
+puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
+puts $sdc "set_driving_cell -lib_cell $driver \[all_inputs\]"
+puts $sdc "set_load $load_pf \[all_outputs\]"
+
+# The model's arcs carry no derate of their own, so the block is derated with the top's cells.
+puts $sdc "set_timing_derate -early [expr { 1 - $derate }] -cell_delay"
+puts $sdc "set_timing_derate -late [expr { 1 + $derate }] -cell_delay"
+
+foreach {group spec} $groups {
+  lassign $spec patterns clock kind outside
+  set late [expr { $reference($clock) * (1 + $derate) }]
+  set early [expr { $reference($clock) * (1 - $derate) }]
+  set objects "\[get_ports {$patterns}\]"
+  if { $kind eq "input" } {
+    puts $sdc "set_input_delay -clock $clock -max [expr { $outside + $late }] $objects"
+    puts $sdc "set_input_delay -clock $clock -min $early $objects"
+  } else {
+    puts $sdc "set_output_delay -clock $clock -max [expr { $outside - $late }] $objects"
+    puts $sdc "set_output_delay -clock $clock -min [expr { -$early }] $objects"
+  }
+}
+close $sdc
+if { [catch { read_sdc $work_dir/scratch_top_$corner.sdc } message] } {
+  stop "cannot read the scratch top's constraints: $message"
+}
+
+# HAND-OFF SDC BUDGETS
+# Every budgeted port of the block's own constraints carries the specification's figure.
+set wrong {}
+set budgeted 0
+set constraints [open $::env(BLOCK_SDC)]
+while { [gets $constraints line] >= 0 } {
+  if { ![regexp {^set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks \{(\w+)\}\]\s+-(max|min).*\[get_ports \{(\S+)\}\]$} \
+          $line -> kind value clock side port] } {
+    continue
+  }
+  set group [group_of $port]
+  if { $group eq "" } {
+    continue
+  }
+  lassign [dict get $groups $group] - expected_clock expected_kind outside
+  set expected [expr { $side eq "max" ? $outside : 0.0 }]
+  incr budgeted
+  if { $clock ne $expected_clock || $kind ne $expected_kind || abs($value - $expected) > 1e-4 } {
+    lappend wrong "$port $kind $side $value on $clock"
+  }
+}
+close $constraints
+result sdc [expr { $budgeted > 0 && [llength $wrong] == 0 }] \
+  "$budgeted port delays in [file tail $::env(BLOCK_SDC)], [llength $wrong] off the budget [join [lrange $wrong 0 4] {, }]"
+
+# MODEL SLACKS
+foreach side {max min} {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint] {
+    set pin [$end pin]
+    set port [sta::get_full_name $pin]
+    if { ![$pin is_top_level_port] } {
+      set port [string range $port [string length $instance/] end]
+    }
+    set slack [expr { [$end slack] * 1e9 }]
+    if { ![info exists model($side,$port)] || $slack < $model($side,$port) } {
+      set model($side,$port) $slack
+    }
+  }
+}
+
+# COMPARISON
+# The model comes from the same netlist, extraction and libraries as the flat run. What is left
+# between them is the model's own approximation: tables over the output load alone, taken at one
+# input slew, with the derate applied to whole arcs. On port paths of two or three cells that
+# stays within a few ps, so 25 ps is allowed, about a quarter of a gate delay at slow.
+# The flat run lists the worst path of each endpoint. An output port is an endpoint, so its figure
+# is exact. An input port may have a worse path to an endpoint whose own worst path starts
+# elsewhere, so its listed figure only bounds its slack from above, and the model may not exceed it.
+set tolerance_ps 25.0
+puts [format "%-9s %-5s %6s %9s %9s %8s %8s %5s  %s" group check ports model flat "group d" "port d" over "worst port"]
+foreach {group spec} $groups {
+  set kind [lindex $spec 2]
+  set members {}
+  foreach name [array names direction] {
+    if { [group_of $name] eq $group } {
+      lappend members $name
+    }
+  }
+  foreach side {max min} {
+    set model_worst ""
+    set flat_worst ""
+    set port_difference ""
+    set worst_port ""
+    set over {}
+    set unconstrained {}
+    set compared 0
+    foreach port $members {
+      if { ![info exists model($side,$port)] } {
+        lappend unconstrained $port
+        continue
+      }
+      set value $model($side,$port)
+      if { $model_worst eq "" || $value < $model_worst } {
+        set model_worst $value
+      }
+      if { ![info exists flat($side,$port)] } {
+        continue
+      }
+      incr compared
+      if { $flat_worst eq "" || $flat($side,$port) < $flat_worst } {
+        set flat_worst $flat($side,$port)
+      }
+      set difference [expr { ($value - $flat($side,$port)) * 1000.0 }]
+      set size [expr { $kind eq "output" ? abs($difference) : $difference }]
+      if { $port_difference eq "" || $size > [expr { $kind eq "output" ? abs($port_difference) : $port_difference }] } {
+        set port_difference $difference
+        set worst_port $port
+      }
+      if { $size > $tolerance_ps } {
+        lappend over $port
+      }
+    }
+    set check [expr { $side eq "max" ? "setup" : "hold" }]
+    if { $compared == 0 || [llength $unconstrained] } {
+      puts [format "%-9s %-5s %6d %9s %9s" $group $check $compared - -]
+      result $group.$check 0 "[llength $members] ports, $compared compared with the flat run,\
+        [llength $unconstrained] without a model path [join [lrange [lsort $unconstrained] 0 4]]"
+      continue
+    }
+    set group_difference [expr { ($model_worst - $flat_worst) * 1000.0 }]
+    puts [format "%-9s %-5s %6d %9.3f %9.3f %+8.1f %+8.1f %5d  %s" $group $check $compared $model_worst $flat_worst \
+            $group_difference $port_difference [llength $over] $worst_port]
+    result $group.$check [expr { abs($group_difference) <= $tolerance_ps && [llength $over] == 0 }] \
+      "[llength $members] ports, $compared compared with the flat run, group worst apart by\
+       [format %+.1f $group_difference] ps, [llength $over] ports over $tolerance_ps ps [join [lrange [lsort $over] 0 4]]"
+  }
+}
+
+if { $failures } {
+  puts "ABSTRACT FAIL ($failures)"
+  exit 1
+}
+puts "ABSTRACT PASS"
+exit 0
