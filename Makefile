@@ -219,10 +219,11 @@ early-sky130: $(SKY130_STAMP)
 # SIGN-OFF
 # The whole flow is rebuilt up to the GDS and the views before the command judges it.
 # The command first, then the project's own checks; every one runs, and any failure fails the target.
+# SIGNOFF_ARGS (--record, say) comes from the environment, so that it stays out of the stage keys.
 signoff: $(FINAL_STAMP) $(VIEWS_STAMP)
 	status=0; \
-	signoff run signoff/ipoh_txf.toml -j $(CORES) || status=1; \
-	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) || status=1; \
+	signoff run signoff/ipoh_txf.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in scan-shift xcheck clock-report check-tm2 compare-kits check-lef check-abstract; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
