@@ -94,7 +94,7 @@ coverage:
 xcheck:
 	tests/xcheck/run.sh
 
-compare-kits:
+compare-kits: $(FINAL_STAMP) $(SKY130_STAMP)
 	tests/compare_kits/run.sh
 
 # CONTINUOUS INTEGRATION
@@ -220,7 +220,7 @@ early-sky130: $(SKY130_STAMP)
 # The whole flow is rebuilt up to the GDS and the views before the command judges it.
 # The command first, then the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS (--record, say) comes from the environment, so that it stays out of the stage keys.
-signoff: $(FINAL_STAMP) $(VIEWS_STAMP)
+signoff: $(FINAL_STAMP) $(VIEWS_STAMP) $(SKY130_STAMP)
 	status=0; \
 	signoff run signoff/ipoh_txf.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
