@@ -12,6 +12,21 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# RELEASED VIEWS
+# The LEF and the Liberty models are committed as generated files (flow/views.tcl, make views),
+# and every whole run compares them with the views that it rebuilds.
+[[rebuilt]]
+committed = "views/lef/ipoh_txf.lef"
+built = "build/views/lef/ipoh_txf.lef"
+
+[[rebuilt]]
+committed = "views/lib/ipoh_txf_slow.lib"
+built = "build/views/lib/ipoh_txf_slow.lib"
+
+[[rebuilt]]
+committed = "views/lib/ipoh_txf_fast.lib"
+built = "build/views/lib/ipoh_txf_fast.lib"
+
 # POWER
 # Feed points where the chip's TopMetal2 straps, as the integration notes give them, cross the
 # block's TopMetal1 straps. Printed by flow/power_sources.tcl (make power-sources) from the
