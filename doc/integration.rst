@@ -5,10 +5,8 @@ Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as 
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
 The outline, the edge assignment and the pin order were frozen at RTL freeze and have not changed since.
 
-The block is not yet signed off.
-The whole sign-off of run ``third_route_eco`` ended OPEN on electrical, with 1 slew pin and 3 capacitance pins just over their limits at slow.
-A closure run is under way, and the figures here will be brought up to it.
-Each figure names the run that gave it, and the run column of each table is the one to change.
+The block is signed off. The whole run ``closure``, from an empty build folder on commit ``72e81ca``, ended ``SIGNOFF PASS ipoh_txf``.
+Each figure names the run that gave it.
 
 Outline
 -------
@@ -20,8 +18,8 @@ item          figure                                          run
 ============  ==============================================  ==================================
 die           0, 0 to 2,524.80, 1,939.14 um (aspect 1.302)    ``flow/outline.mk``, frozen
 core          15.36, 15.12 to 2,509.44, 1,924.02 um           ``flow/outline.mk``, frozen
-utilization   52.00% at synthesis, 54.7% routed               ``first_synthesis``,
-                                                              ``third_route_eco``
+utilization   52.00% at synthesis, 54.0% routed               ``first_synthesis``,
+                                                              ``closure``
 ============  ==============================================  ==================================
 
 The LEF's origin is the die's lower left corner.
@@ -50,7 +48,7 @@ north   none
 Within each bus the bits run from the highest at the north or west end to the lowest.
 The west pins lie only at strip heights, since the macros are flush with that edge.
 Each pin is 0.2 x 1.0 um on the die edge, on a routing track. The west and east pins are on Metal3 and the south pins on Metal2.
-The LEF gives every coordinate. The spans below are pin centres in the views of ``third_route_eco``, and the pitch is the even spacing that ``flow/pins.tcl`` aims at before it snaps each pin to a track.
+The LEF gives every coordinate. The spans below are pin centres in the views of ``third_route_eco``, whose signal pins are the same in those of ``closure``, and the pitch is the even spacing that ``flow/pins.tcl`` aims at before it snaps each pin to a track.
 
 ==============  =======  =====  ========================================  ==========
 group           layer    pins   span, um                                  pitch, um
@@ -94,10 +92,10 @@ ports                                                chip's share        left in
 ===================================================  ==================  ====================  =============
 
 The block's share is the period less the setup uncertainty and the chip's share.
-Every port path met setup and hold at both corners in both modes, with +0.761 ns and +0.050 ns worst over the block (``third_route_eco`` sign-off).
+Every port path met setup and hold at both corners in both modes, with +0.562 ns and +0.046 ns worst over the block (``closure`` sign-off).
 
 - The block was timed with sg13g2_buf_4 driving every input and 20 fF on every output.
-- ``spe_ready`` and ``spe_fp`` are driven by sg13g2_buf_8 and the other functional outputs by sg13g2_buf_1 port buffers (``third_route_eco`` netlist). A chip wire much above 20 fF needs a buffer near the pin.
+- ``spe_ready`` and ``spe_fp`` are driven by sg13g2_buf_8 and the other functional outputs by sg13g2_buf_1 port buffers (``closure`` netlist, as at ``third_route_eco``). A chip wire much above 20 fF needs a buffer near the pin.
 - ``tx_rst_n`` and ``ohp_rst_n`` have no budget. They are asynchronous, and each reaches its synchronizers within 9.6 ns inside the block.
 - ``test_mode`` is held at 0 and ``scan_en`` at 0 in the functional mode, and both at 1 in shift. ``scan_en`` has 16 ns in shift.
 
@@ -113,14 +111,14 @@ Note that the arcs carry no OCV derate. Against the flat sign-off the model is o
 ==================================================  =========  =========  ========================================
 figure                                              slow       fast       run
 ==================================================  =========  =========  ========================================
-``tx_clk`` mean arrival at its 800 port registers   2.055 ns   0.945 ns   ``third_route_eco`` sign-off, clocks
-``tx_clk`` port register farthest from that mean    0.288 ns   0.124 ns   ``third_route_eco`` sign-off, clocks
-``tx_clk`` worst insertion over every sink          2.261 ns   1.110 ns   ``flow/clock_report.tcl``,
-                                                                          ``third_route_eco``
-``tx_clk`` skew over every sink                     0.456 ns   0.232 ns   ``flow/clock_report.tcl``,
-                                                                          ``third_route_eco``
-``ohp_clk`` mean arrival at its 586 port registers  0.857 ns   0.379 ns   ``third_route_eco`` sign-off, clocks
-``ohp_clk`` port register farthest from that mean   0.127 ns   0.055 ns   ``third_route_eco`` sign-off, clocks
+``tx_clk`` mean arrival at its 800 port registers   2.033 ns   0.933 ns   ``closure`` sign-off, clocks
+``tx_clk`` port register farthest from that mean    0.287 ns   0.124 ns   ``closure`` sign-off, clocks
+``tx_clk`` worst insertion over every sink          2.243 ns   1.088 ns   ``flow/clock_report.tcl``,
+                                                                          ``closure``
+``tx_clk`` skew over every sink                     0.458 ns   0.239 ns   ``flow/clock_report.tcl``,
+                                                                          ``closure``
+``ohp_clk`` mean arrival at its 586 port registers  0.866 ns   0.383 ns   ``closure`` sign-off, clocks
+``ohp_clk`` port register farthest from that mean   0.125 ns   0.054 ns   ``closure`` sign-off, clocks
 ==================================================  =========  =========  ========================================
 
 The farthest ``tx_clk`` port register is the SPE fill flag (``u_spe_in.spe_fill``), 1.767 ns at slow.
@@ -160,8 +158,8 @@ VSS strap centres   x = 34.26 + 75.6 k um, k = 0 to 32
 VDD strap centres   x = 72.06 + 75.6 k um, 37.8 um east of each VSS strap
 strap extent        from y = 14.49 um (VSS) or 14.90 um (VDD) to y = 1,924.24 um or above
 supply              1.20 V typical, 1.08 V slow, 1.32 V fast
-power               50.5 mW at typical on the sustained workload, about 42 mA
-                    (``third_route_eco`` sign-off)
+power               51.3 mW at typical on the sustained workload, about 43 mA
+                    (``closure`` sign-off)
 ==================  ============================================================================
 
 We ask the chip grid for the following:
@@ -180,10 +178,8 @@ Its IR run took the sparsest grid that the list above allows, with ideal sources
 =====  ===================  ======  ==========================
 rail   drop                 share   run
 =====  ===================  ======  ==========================
-VDD    0.081% (0.971 mV)    1.0%    ``third_route_eco``
-                                    sign-off
-VSS    0.065% (0.775 mV)    1.0%    ``third_route_eco``
-                                    sign-off
+VDD    0.074% (0.892 mV)    1.0%    ``closure`` sign-off
+VSS    0.062% (0.742 mV)    1.0%    ``closure`` sign-off
 =====  ===================  ======  ==========================
 
 The figures are static, at typical, with the workload's activity.
@@ -194,15 +190,15 @@ The spacing within a pair is the chip's choice, and 20 um is only what the run a
 Keep-outs and free layers
 -------------------------
 
-- Metal1 to TopMetal1 belong to the block over the whole die. The LEF obstructs them from y = 0 to 1,924.65 um over the full width, and the block's wires reach the die edge on Metal2 to Metal5 where they run to the pins (GDS of ``third_route_eco``). The 14.49 um along the north edge, above the obstruction, holds no shape of the block.
-- TopMetal2 and TopVia2 stay free for the chip over the whole block. The block holds no TopMetal2 shape (``tests/check_tm2.py`` and the sign-off's routing check, ``third_route_eco``).
+- Metal1 to TopMetal1 belong to the block over the whole die. The LEF obstructs them from y = 0 to 1,924.65 um over the full width, and the block's wires reach the die edge on Metal2 to Metal5 where they run to the pins (GDS of ``closure``). The 14.49 um along the north edge, above the obstruction, holds no shape of the block.
+- TopMetal2 and TopVia2 stay free for the chip over the whole block. The block holds no TopMetal2 shape (``tests/check_tm2.py`` and the sign-off's routing check, ``closure``).
 - The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
 - The block asks for no halo around its die. Its macro halos and blockages are inside the core and are not part of the abstract.
 
 Not checked at block level
 --------------------------
 
-- Metal density and fill. The GDS holds no metal fill, and the sign-off's DRC did not check density (``third_route_eco``). Fill over the block and the density check are left to the chip.
+- Metal density and fill. The GDS holds no metal fill, and the sign-off's DRC did not check density (``closure``). Fill over the block and the density check are left to the chip.
 - The SRAM macros inside. DRC and LVS took them as the kit's black boxes.
 - The chip's grid. The IR run fed the block from ideal sources at assumed crossings, and the chip's 2.0% is not analysed.
 - Dynamic drop, electromigration and crosstalk. The sign-off has no check for them, and none was run.
@@ -215,7 +211,7 @@ Hand-off views
 --------------
 
 ``make views`` builds each view from the routed database of a clean checkout.
-The views of run ``third_route_eco`` were built so from commit ``6925557``. They are not signed off while its electrical item is open.
+The views of the signed-off block come from the database of run ``closure`` (commit ``72e81ca``), and were written again with their generator line from commit ``128c90c``. The LEF and the two Liberty files are committed under ``views/``, and every whole sign-off run compares them with the views that it rebuilds. The Liberty models are not fit for port timing at the inputs until they carry the derate (see Clocks).
 
 ==================  ==============================================================
 view                content

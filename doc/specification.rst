@@ -461,7 +461,7 @@ Tree as built
 The clock gates are 62 sg13g2_slgcp_1: the 48 B2 group gates, the copy register's gate, the SPE register's gate and a write and a capture gate for each macro.
 
 Insertion and skew over every sink, SRAM clock pins included, are measured by ``flow/clock_report.tcl`` in one session a corner.
-None of the figures below comes from a routed database.
+The last row is the signed-off routed block, with its extracted parasitics.
 
 =====================================  =============  ============  ==========  =====  ==========
 run                                    database       parasitics    slow worst  skew   fast worst
@@ -470,11 +470,12 @@ run                                    database       parasitics    slow worst  
 ``cts_trunk_flow``, final hook         second place   placement     2.436       0.377  1.388
 ``cts_trunk_flow``, Metal4 balance     second place   global route  2.126       0.390
 ``cts_trunk_flow``, final hook         third place    placement     3.074       0.357  1.763
+``closure``                            routed         extracted     2.243       0.458  1.088
 =====================================  =============  ============  ==========  =====  ==========
 
 All figures are in ns. The Metal4 balance row is an earlier hook, routed globally with the clock nets on Metal4 and Metal5.
 
-On the third placement the insertion misses the specification's 2.7 ns, while the skew meets 0.6 ns.
+On the third placement the insertion missed the specification's 2.7 ns with placement parasitics, while the skew met 0.6 ns. The routed block meets both (``closure``).
 The fenced B2 array puts the deepest part of the tree (tap, gate, gate buffer and leaf, 1.0 to 1.1 ns at slow) in the northeast band, at the end of the longest trunk path.
 That path is 3.9 mm from the southwest pin, as short as a rectilinear path can be, and takes 1.83 ns at the platform's clock RC (``cts_trunk_flow``).
 On the second placement the B2 registers sat in the strips, nearer the pin.
@@ -493,7 +494,7 @@ Power grid
 The static IR drop is held to the specification's 3% per rail.
 The block is fed at the crossings with the chip's TopMetal2 straps, and the integration notes state their pitch and the share of the drop budget that each level takes.
 The drop is computed at the typical corner. It rests on the macro's typical power view and its LEF abstract, and it is an estimate until the chip's grid is known.
-It has not been computed yet.
+On the signed-off block it is 0.074% of ``VDD`` and 0.062% of ``VSS`` (``closure``).
 
 Test
 ----
@@ -511,7 +512,7 @@ At the third placement 9,839 flops make chains of 614 and 615, with one lockup l
 
 The scan ports have 40 - 0.3 - 16 = 23.7 ns inside the block in shift mode (23.5 ns on ``ohp_clk``).
 A scan shift simulation through each chain (``tests/scan_shift/run.sh``) checks the stitching, since the sign-off does not trace chains.
-It passed on the first placement's stitched database (16 chains of 619 and 620 flops). It has not yet been run on the third placement or on a routed database.
+It passed on the first placement's stitched database (16 chains of 619 and 620 flops), and on the signed-off routed database (16 chains of 615 and 616, 9,849 flops, ``closure``).
 
 Port budgets
 ------------
@@ -541,25 +542,25 @@ Size
 ----
 
 The block was planned at about 34,000 instances as placed, before the clock tree.
-That figure was an estimate, and the placed design measures 41,079 cells at depth 8 (``third_placement``, counted by ``flow/count_cells.tcl`` before the clock tree).
-We correct the planned size here to about 41,000, and the design is neither padded nor cut towards the estimate.
+The fourth route's placement measures 34,259 cells at depth 8 (``fourth_route``, counted by ``flow/count_cells.tcl`` before the clock tree), 0.8% over the plan.
+The planned size is therefore about 34,300 cells as placed.
+The design was neither padded nor cut to reach it. The count came down from 41,079 at the third placement once tied pins shared their tie cells.
 
-==================================================  ================  ==================
-class                                               planned           ``third_placement``
-==================================================  ================  ==================
-logic, clock gates included                         13,650            14,870
-scan flops and the lockup latch                     9,550             9,840
-tie cells                                           7,400 to 10,100   10,030
-port buffers                                                          892
-repair buffers and repeaters                        1,200             5,441
-SRAM input hold cells                               900               after the tree
-macros                                                                6
-total                                               32,700 to 35,400  41,079
-==================================================  ================  ==================
+======================================  ==================  =====================  ==================
+class                                   planned             ``third_placement``    ``fourth_route``
+======================================  ==================  =====================  ==================
+logic, clock gates included             13,650              14,870                 15,405
+scan flops and the lockup latch         9,550               9,840                  9,850
+tie cells                               7,400 to 10,100     10,030                 1,937
+buffers (port, repair and repeaters)    1,200               6,333                  7,061
+SRAM input hold cells                   900                 after the tree         after the tree
+macros                                                      6                      6
+total                                   32,700 to 35,400    41,079                 34,259
+======================================  ==================  =====================  ==================
 
 Tie cells and repair buffers drive the count, and the port buffers add to it:
 
-- Every IHP flop has a reset pin, and the floorplan gives every tied pin a tie cell of its own. The 8,780 flops without a reset (the B2 accumulators, the copy register, the inserter, SPE, template and FIFO data registers) take one each, and the 208 tied inputs of each macro take 1,248. That is about 10,000, at the top of the planned range.
+- Every IHP flop has a reset pin, and the floorplan gives every tied pin a tie cell of its own. The 8,780 flops without a reset (the B2 accumulators, the copy register, the inserter, SPE, template and FIFO data registers) take one each, and the 208 tied inputs of each macro take 1,248. After global placement the tied pins in one 30 um square share a tie cell, up to the fanout limit of eight (``flow/ties.tcl``), which leaves 1,937.
 - ``repair_design`` builds the high-fanout nets (selects, enables, the reset tree) and the long strip buses from sg13g2_buf_1. At the third placement it adds 4,838 fanout buffers, 560 wire repeaters and 43 slew buffers, against the 1,200 repeaters of the plan.
 - The port buffers, on almost every port bit, were not in the plan.
 
@@ -573,6 +574,7 @@ run                     depth  placed cells
 ``first_placement``     16     43,465
 ``second_placement``    16     44,772
 ``third_placement``     8      41,079
+``fourth_route``        8      34,259
 ======================  =====  ============
 
 FIFO depth
@@ -602,5 +604,7 @@ The run records hold every figure above. In short:
 - All twelve testbench runs pass on the RTL (``signoff run --only lock,design,bench``). The sustained workload gives 39.813 Gb/s, 12,960 cycles a frame and a constant latency of 2 cycles (``test=workload``).
 - The third placement meets timing with ideal clocks and placement parasitics (WNS +0.559 ns) and has no global-route overflow (``third_placement``).
 - The first route went through a whole sign-off run in both modes (``first_route``). Slack and electrical failed on the strip buses and on the one B2 copy select.
-- With a copy and zero select for each template slice, the repair margins and the ECO stage on the routed block, setup and hold are met in both modes at every corner, and 1 slew pin and 3 capacitance pins stay just over their limits at slow (``third_route_eco``).
-- The kit comparison passes on the final IHP netlist against the sky130 reference netlist, and the scan shift simulation on the routed database (``third_route_eco``).
+- With a copy and zero select for each template slice, the repair margins and the ECO stage on the routed block, setup and hold are met in both modes at every corner, and 1 slew pin and 3 capacitance pins stayed just over their limits at slow (``third_route_eco``).
+- With the limits planned at global route against wires 1.5 times as heavy as estimated, no pin is over a slew or capacitance limit, and the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``closure``, commit ``72e81ca``). Setup is met by +0.562 ns and hold by +0.046 ns.
+- The scan shift simulation, the four-state check, the clock report, the TopMetal2 check and the LEF check pass on that database (``closure``). The kit comparison on its final netlist is given in ``runs/fourth_route.rst``.
+- The Liberty timing models of the hand-off views carry no OCV derate and fail the check against the flat sign-off at the input ports (``runs/view_checks.rst``).

@@ -41,3 +41,11 @@ third_route (ECO with repair_design; own extraction),route repair,0.721,0.000,0.
 third_route (ECO with repair_design; sign-off stopped in DRC),sign-off,met,0.000,met,0,9809 routing markers,1022554
 third_route_eco (ECO upsizes and buffers; own extraction),route repair,0.761,0.000,0.050,0,,
 third_route_eco (whole sign-off; OPEN on electrical),sign-off,0.761,0.000,0.050,0,0,1021543
+fourth_route (margins of 35%; stopped at the limit check),global route and limit check,,,,0,,
+fourth_route (wires 1.5 times as heavy; stopped at the limit check),global route and limit check,,,,0,,
+fourth_route (second repair after hold; stopped at the limit check),global route and limit check,,,,0,,
+fourth_route (mending by driver; stopped after the antenna repair),global route and limit check,,,,0,,
+fourth_route (mending after the antenna repair),global route and limit check,0.583,0.000,0.094,0,,
+fourth_route (router database; own extraction; ECO changed nothing),detailed route and ECO stage,0.562,0.000,0.056,0,0,
+fourth_route (whole sign-off without --record; only record failed),sign-off,0.562,0.000,0.046,0,0,987015
+closure (whole make signoff from an empty build folder; --record; SIGNOFF PASS),sign-off,0.562,0.000,0.046,0,0,987015

@@ -9,17 +9,22 @@ template and the registers through a 64-bit overhead port on its own clock.
 This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky130 build stays as
 a synthesis-only reference from the same RTL.
 
-![routed layout, run third_route_eco](runs/layout.png)
+![routed layout, run closure](runs/layout.png)
 
 ## Status
 
-Not signed off. The block has been taken through every stage to GDS and through whole `signoff`
-runs in both modes. The last one, run `third_route_eco` on the build of commit `6925557`, ended OPEN: every
-check passed except electrical, which is pending with 1 slew pin and 3 capacitance pins over at
-slow by at most 0.002 ns and 16.8 fF. Setup and hold are met in both modes at every corner.
-A second whole run on the same database from commit `15060d0` ended OPEN the same way, with its
-figures within 2% of the record (29 checks passed, the record check among them).
-Figures below are from the run named in each row, on the RTL of commit `35cb546`.
+Signed off at block level. The whole run `closure`, from an empty build folder on commit
+`72e81ca` and recorded with `--record` in `runs/signoff.csv`, ended
+`SIGNOFF PASS ipoh_txf`. The frozen outline is checked as a goal in every run. The project's own
+checks passed on the same database, except the timing-model check of the hand-off views (below).
+Figures in the table are from that run unless the row names another. The RTL is that of the
+freeze, commit `35cb546`.
+
+The `make signoff` target of that run still failed. From an empty folder the sky130 reference's
+sign-off and the kit comparison found no sky130 netlist, since neither target depended on its
+synthesis. Commit `c43a1a6` adds the dependency. The sky130 synthesis, its sign-off (`SIGNOFF OPEN
+ipoh_txf_sky130`, open only on the pending rows, recorded with `--record`) and the kit comparison
+(`COMPARE PASS`) were then run on their own against the same database.
 
 RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
 15.36,15.12 to 2,509.44,1,924.02 um, from 52% utilization at an aspect of 1.3) and the pin order
@@ -31,42 +36,64 @@ review or a failing test, and coverage (at least 90% of lines and branches) runs
 | line throughput | 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | frame length | 12,960 cycles | 12,960 | bench `test=workload` |
 | SPE to east edge latency | fixed, at most 5 cycles | 2, constant | bench `test=workload` |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.761 ns worst | `third_route_eco` sign-off |
-| hold, functional and shift, every corner | 0 | met, +0.050 ns worst | `third_route_eco` sign-off |
-| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.261 ns, 1.110 ns at fast | `flow/clock_report.tcl` on `third_route_eco` |
-| tx_clk skew at slow | 0.6 ns | 0.456 ns, 0.232 ns at fast | `flow/clock_report.tcl` on `third_route_eco` |
-| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `third_route_eco` sign-off |
-| slew, capacitance | Liberty limits | 1 pin over slew (2.509 ns, limit 2.507), 3 over capacitance (at most 316.8 fF, limit 300), at slow | `third_route_eco` sign-off |
-| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302); 52.00% at synthesis, 54.7% routed | `flow/outline.mk`, `third_route_eco` sign-off |
-| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | `third_route_eco` sign-off, `tests/check_tm2.py` |
-| static IR drop | 3% per rail | 0.081% VDD, 0.065% VSS (block alone, at the chip feed points) | `third_route_eco` sign-off |
-| scan | 16 chains within 10% | 16 chains of 614 and 615, shift simulation passes on the routed database | `tests/scan_shift` on `third_route_eco` |
-| size | about 34,000 cells | 46,957 placed cells (about 10,000 tie cells) | `third_route_eco` sign-off |
-| DRC, LVS | no marker | 0 markers of 862 deck rules (density not checked), LVS clean | `third_route_eco` sign-off |
-| IHP and sky130 line output | bit-identical over 3 frames | 38,880 line words equal, final IHP netlist against the sky130 netlist | `make compare-kits` on `third_route_eco` |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.562 ns worst (+0.761 ns at `third_route_eco`) | `closure` sign-off |
+| hold, functional and shift, every corner | 0 | met, +0.046 ns worst, at fast (+0.050 ns at `third_route_eco`) | `closure` sign-off |
+| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.243 ns worst, 2.081 ns mean; 1.088 ns at fast | `flow/clock_report.tcl` on `closure` |
+| tx_clk skew at slow | 0.6 ns | 0.458 ns, 0.239 ns at fast | `flow/clock_report.tcl` on `closure` |
+| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `closure` sign-off |
+| slew, capacitance | Liberty limits | no pin over at any corner in either mode; none within 10% at the router's database | `closure` sign-off, ECO stage |
+| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302), checked as a goal; 52.00% at synthesis, 54.0% routed | `flow/outline.mk`, `closure` sign-off |
+| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | `closure` sign-off, `tests/check_tm2.py` |
+| static IR drop | 3% per rail | 0.074% (0.892 mV), block alone, at the chip feed points | `closure` sign-off |
+| power, typical, workload | 100 mW for the grid plan | 51.3 mW | `closure` sign-off |
+| scan | 16 chains within 10% | 16 chains of 615 and 616 (9,849 flops), shift simulation passes on the routed database | `tests/scan_shift` on `closure` |
+| size | about 34,000 cells | 34,259 placed before the tree (+0.8%), 39,723 routed | `flow/count_cells.tcl` on the placement, `closure` sign-off |
+| DRC, LVS | no marker | 0 markers (density not checked), LVS clean | `closure` sign-off |
+| IHP and sky130 line output | bit-identical over 3 frames | 38,880 line words equal, final IHP netlist against the sky130 netlist | `tests/compare_kits/run.sh` on `closure` |
 
 Closed: function (twelve bench runs on RTL and on the synthesized and final netlists; coverage
 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught), equivalence and the
-RTL comparison of the final netlist, crossings, structure, placement, macros, grid, routing,
-antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, port budgets and
-exceptions, the run record (written to `runs/signoff.csv` by that run), and the project's own checks (scan shift,
-four-state simulation, insertion and skew, TopMetal2 spacing, kit comparison).
+RTL comparison of the final netlist, crossings, structure, placement and the outline goal, macros,
+grid, routing, antennas, electrical, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
+port budgets and exceptions, and the project's own checks on the signed-off database (scan shift
+through all 16 chains, four-state simulation, insertion and skew at slow and fast, TopMetal2
+spacing, kit comparison, the LEF against the routed block).
 
-Open, each in `signoff/pending` with its figure:
+Slew and capacitance were closed at their cause, before routing (`runs/fourth_route.rst`). At
+global route the layer capacitance is scaled per corner as sign-off scales its extraction, and the
+repair sees every wire 1.5 times as heavy, the largest ratio of sign-off's wire capacitance to the
+estimate on the third route. Pins still over after the hold and antenna repairs are mended by
+their drivers, and detailed routing starts only when none is over. The router's database then read
+no pin over a limit and none within 10%, and the ECO stage, which now routes only the nets that it
+changes, had nothing to do. Tied pins within 30 um share a tie cell, which took the placed count
+from 41,079 to 34,259.
 
-- slew and capacitance on four nets at slow (two SPE capture registers' strip buses, the net
-  into a wire repeater and an SRAM output). The ECO stage mends every net over a limit once, on the
-  extracted wires, and the route that follows puts a few others just over. Four attempts have
-  missed this item (`runs/third_route.rst`): `repair_design` on the extraction, the committed
-  round of upsizing and buffering (best, 1 and 3 pins), a second such round (one capacitance pin
-  over and hold misses of 0.006 ns) and a 10% margin in the stage's check, whose 20 buffers
-  overflowed the incremental global route. Every repair after routing moves other nets, and its
-  buffers need room that the global router still has.
-- the sky130 reference's routed-database checks, since the requirements keep it to synthesis.
+Open and known weaknesses:
 
-The planned size of 34,000 cells was an estimate. The routed design has 46,957 cells, of
-which about 10,000 are tie cells (one per flop without reset and per tied SRAM input), and the
-specification plans about 41,000 before the tree.
+- The Liberty timing models of the hand-off views carry no OCV derate, so `make check-abstract`
+  fails. On the closure run's views they read the SPE inputs 0.208 ns optimistic in setup at slow
+  against the flat sign-off, and the outputs up to 0.062 ns, against the 25 ps that the check
+  allows (0.233 ns on the views of `third_route_eco`, `runs/view_checks.rst`).
+  `write_timing_model` leaves out the derate of its session. Until the models are mended, port
+  timing at the top is taken from the flat sign-off figures.
+- Setup slack fell from +0.761 to +0.562 ns and hold from +0.050 to +0.046 ns against
+  `third_route_eco`. The worst setup path is an SRAM read, on which the buffer at the macro output
+  that the capacitance limit now calls for costs 0.18 ns.
+- The ECO stage, tried on the third route's router database, mended every limit but then read
+  hold at -0.044 ns, because the extracted capacitance of clock trunk nets that it had not routed
+  fell. The cause is not known (`runs/fourth_route.rst`). On the signed-off block the stage changed
+  nothing.
+- `flow/clock_report.tcl` names one tree net with 9 loads (`clock_trunk_main1_0_gates_1_clock`)
+  against the kit's fanout limit of 8, which the sign-off's fanout items did not flag. It has not
+  been looked into.
+- `tests/check_tm2.py` passes a single TopMetal2 shape, since it checks spacing alone, and
+  `tests/check_placed.tcl` passes a macro moved onto its neighbour. The sign-off and the floorplan
+  check catch both (`runs/own_check_failures.rst`).
+- The sky130 reference's routed-database checks stay in `signoff/pending`, since the requirements
+  keep it to synthesis.
+- Release 1.0 is not made, since the timing-model check is open. The released LEF and Liberty
+  (`views/`, written by `flow/views.tcl` from the closure database) are committed and listed under
+  `[[rebuilt]]`, and `signoff run --only rebuilt` passed on them.
 
 ## Documents
 
@@ -93,8 +120,11 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | IHP synthesis, floorplan and placement |
 | `make final` | every stage to GDS, with the ECO stage on the routed block (`make eco`) |
+| `make eco` | the ECO stage alone, from the router's database, with an extraction before and after it |
 | `make views` | the hand-off views: LEF, Liberty at slow and fast, netlist, SDC by mode, GDS |
 | `make picture` | `runs/layout.png`, the routing view of the final database |
-| `make signoff` | every stage to GDS, the views, and the whole sign-off with the project's own checks |
+| `make check-lef` | the LEF abstract against the routed database, and no LEF shape on TopMetal2 |
+| `make check-abstract` | the Liberty models timed at the top against the flat sign-off's port slacks, at slow and fast |
+| `make signoff` | every stage to GDS, the views, and the whole sign-off with the project's own checks (`SIGNOFF_ARGS=--record` in the environment records the figures) |
 
 `.ci/run` installs what is missing and runs `make ci`.
