@@ -120,10 +120,14 @@ It changed 62 cells and routed 126 nets again, keeping every other wire, and lef
 limit and 8 within 10%. Hold then read -0.044 ns on the B2 accumulators' scan paths at fast,
 against +0.053 ns before. The clock arrival at the launching flops had moved 0.14 ns earlier,
 and the extracted capacitance of the trunk nets ahead of them fell by up to half (0.169 to 0.084 pF
-on ``clock_trunk_crossing_0``), although no trunk net was among those routed again. A first try
-that resized flops, and so routed their clock nets again, read the same. We have not found the
-cause. It does not touch the databases of this record, where the stage changed nothing, but the
-stage is not trusted for changes on a routed block until it is understood.
+at ``clock_trunk_crossing_0``), although the stage had kept their wires. A first try that resized
+flops, and so routed their clock nets again, read the same. The detailed router had routed the
+trunk nets near the changed nets again on its own: ``clock_trunk_crossing_0_clock`` went from 26
+wire points with one Metal5 segment to 36 points on Metal2 to Metal4, and its SPEF capacitance
+from 0.108 to 0.049 pF. Holding the trunk would take its wires out of the router's reach (as
+special wires in a session of their own), which the stage does not yet do. This does not touch the
+databases of this record, where the stage changed nothing, but the stage is not fit for changes on
+a routed block until the trunk is held.
 
 Setup slack
 -----------

@@ -80,9 +80,10 @@ Open and known weaknesses:
   `third_route_eco`. The worst setup path is an SRAM read, on which the buffer at the macro output
   that the capacitance limit now calls for costs 0.18 ns.
 - The ECO stage, tried on the third route's router database, mended every limit but then read
-  hold at -0.044 ns, because the extracted capacitance of clock trunk nets that it had not routed
-  fell. The cause is not known (`runs/fourth_route.rst`). On the signed-off block the stage changed
-  nothing.
+  hold at -0.044 ns. The detailed router had routed clock trunk nets near the changed nets again,
+  which the stage had kept, and their capacitance fell by up to half (`runs/fourth_route.rst`).
+  On the signed-off block the stage changed nothing. It is not fit for changes on a routed block
+  until the trunk is held out of the router's reach.
 - `flow/clock_report.tcl` names one tree net with 9 loads (`clock_trunk_main1_0_gates_1_clock`)
   against the kit's fanout limit of 8, which the sign-off's fanout items did not flag. It has not
   been looked into.
