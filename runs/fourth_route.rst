@@ -193,8 +193,10 @@ synthesis, which every earlier run had found already built:
    SIGNOFF FAIL ipoh_txf_sky130 (not signed off): 5 passed; failed: gatesim, size; open: ...
    sky130: missing build/orfs/results/sky130hd/ipoh_txf_sky130/base/1_2_yosys.v
 
-Both targets now depend on it. The sky130 synthesis, the reference's sign-off and the kit
-comparison were then run on their own against the same closure database, as recorded below.
+Both targets now depend on it. The sky130 synthesis (``make synth-sky130`` at commit ``72e81ca``,
+whose sky130 inputs are those of the freeze), the reference's sign-off with ``--record`` and the kit
+comparison (``tests/compare_kits/run.sh``, the closure run's ``6_final.v`` against that sky130
+netlist, three frames of the sustained workload) were then run on their own, as recorded below.
 
 .. code-block:: text
 
