@@ -238,3 +238,32 @@ Not checked here: metal density and fill, the macros' insides (black boxes in DR
 dynamic drop and electromigration. The hold of +0.046 ns and the setup of +0.562 ns are below
 those of ``third_route_eco``, so the block's slack was not kept as it was. The setup loss is the
 SRAM read path's new output buffer. The hold loss of 4 ps was not traced.
+
+Second whole run
+----------------
+
+A second ``make signoff`` ran from an empty build folder on commit ``b067241``, without
+``--record``, with the sky130 dependency of ``c43a1a6`` and the committed views under
+``[[rebuilt]]``. Every stage gave the closure run's databases again, and the record check compared
+its figures with those that the closure run wrote.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 1775 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ipoh_txf: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 7 passed; open: gatesim, equiv, rtl, ...
+   SCAN SHIFT PASS: 16 chains, 9849 flops, 872 shift cycles
+   XCHECK PASS
+   clock tx_clk slow: 9247 sinks (6 macro), insertion worst 2.243 mean 2.081 ns, skew 0.458 ns, limits 2.70 and 0.60 ns, spef: pass
+   clock tx_clk fast: 9247 sinks (6 macro), insertion worst 1.088 mean 1.006 ns, skew 0.239 ns, limits 2.70 and 0.60 ns, spef: pass
+   TM2 PASS
+   38880 line words in 3 frames are equal
+   COMPARE PASS
+   LEF PASS
+   ABSTRACT FAIL (10)
+   ABSTRACT FAIL (4)
+
+The target failed only on the timing-model check, whose cause is given above. Synthesis to the
+views took 52 minutes, the block's sign-off 32 and the own checks 12.

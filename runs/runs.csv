@@ -49,3 +49,4 @@ fourth_route (mending after the antenna repair),global route and limit check,0.5
 fourth_route (router database; own extraction; ECO changed nothing),detailed route and ECO stage,0.562,0.000,0.056,0,0,
 fourth_route (whole sign-off without --record; only record failed),sign-off,0.562,0.000,0.046,0,0,987015
 closure (whole make signoff from an empty build folder; --record; SIGNOFF PASS),sign-off,0.562,0.000,0.046,0,0,987015
+second whole run (make signoff from an empty build folder; no --record; SIGNOFF PASS with record and rebuilt),sign-off,0.562,0.000,0.046,0,0,987015

@@ -26,6 +26,12 @@ synthesis. Commit `c43a1a6` adds the dependency. The sky130 synthesis, its sign-
 ipoh_txf_sky130`, open only on the pending rows, recorded with `--record`) and the kit comparison
 (`COMPARE PASS`) were then run on their own against the same database.
 
+A second whole `make signoff` from an empty build folder, on commit `b067241` and without
+`--record`, rebuilt the same databases and ended `SIGNOFF PASS ipoh_txf: 31 passed`, with the
+record check (21 of 21 figures within 2% of `runs/signoff.csv`) and the committed views
+(`[[rebuilt]]`, 3 of 3) among them. Every own check passed there, the kit comparison included,
+except the timing-model check.
+
 RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
 15.36,15.12 to 2,509.44,1,924.02 um, from 52% utilization at an aspect of 1.3) and the pin order
 (`flow/pin_order.cfg`) are frozen with it. Later RTL changes need a reason from a report, a
