@@ -266,4 +266,4 @@ its figures with those that the closure run wrote.
    ABSTRACT FAIL (4)
 
 The target failed only on the timing-model check, whose cause is given above. Synthesis to the
-views took 52 minutes, the block's sign-off 32 and the own checks 12.
+views took 47 minutes, the block's sign-off 31, and the sky130 reference's sign-off with the own checks 15.
