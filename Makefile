@@ -37,7 +37,7 @@ SYNTH_INPUTS = design.json $(call design_files,design.json) flow/config.mk const
 FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/bands.tcl flow/macros.tcl flow/pdn.tcl \
                    flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc \
                    constraints/shift.sdc
-PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/ties.tcl flow/connect_supplies.tcl)
+PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/ties.tcl flow/port_buffers.tcl flow/connect_supplies.tcl)
 CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl flow/limits.tcl)
 ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/limits.tcl flow/scale_spef.tcl
@@ -168,7 +168,7 @@ views: $(VIEWS_STAMP)
 $(VIEWS_STAMP): | $(FINAL_STAMP)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/gds $(VIEWS)/logs
-	for view in abstract shift slow fast; do \
+	for view in abstract shift slow_ports slow fast_ports fast; do \
 	  ODB=$(ROUTED_ODB) VIEW=$$view VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -no_init -no_splash -exit -threads $(CORES) flow/views.tcl > $(VIEWS)/logs/$$view.log 2>&1 || \
 	    { tail -n 20 $(VIEWS)/logs/$$view.log; exit 1; }; \

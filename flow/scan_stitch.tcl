@@ -376,3 +376,6 @@ puts "scan_stitch: $flop_count flops in $chain_count chains, domains $domains, c
 
 # TIES
 source [file join [file dirname [info script]] ties.tcl]
+
+# INPUT BUFFERS
+source [file join [file dirname [info script]] port_buffers.tcl]

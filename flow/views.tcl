@@ -8,6 +8,9 @@ foreach name {ODB VIEW VIEWS_DIR PLATFORM_DIR} {
   }
 }
 set view $::env(VIEW)
+# A corner's model takes two sessions, VIEW=slow_ports and VIEW=slow, and so for fast.
+set session [expr { [string match "*_ports" $view] ? "ports" : "model" }]
+set view [string map {_ports ""} $view]
 set views $::env(VIEWS_DIR)
 set design ipoh_txf
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -68,29 +71,54 @@ if { $view eq "shift" } {
   exit
 }
 
+# Each corner's model takes two sessions. The first extracts the parasitics and records the
+# slew at every input port as the sign-off's driving cell gives it. The second writes the model
+# without the driving cell, since write_timing_model counts a port's driver into every arc, and
+# sets those slews on the ports in its place.
 if { ![info exists cell_corner($view)] } {
-  puts stderr "views: VIEW is abstract, shift, slow or fast, not $view"
+  puts stderr "views: VIEW is abstract, shift, slow_ports, slow, fast_ports or fast, not $::env(VIEW)"
   exit 1
 }
-
-# PARASITICS
-# Extracted with the platform's nominal rules and scaled to the corner, as sign-off does.
-source [file join [file dirname [info script]] scale_spef.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-file mkdir $views/spef
-set nominal $views/spef/${design}_nominal.spef
+file mkdir $views/spef $views/model
 set spef $views/spef/${design}_$view.spef
-write_spef $nominal
-scale_spef $nominal $spef $rc_scale($view)
-file delete $nominal
-read_spef $spef
+set port_slews $views/model/${design}_${view}_port_slews.tcl
+
+if { $session eq "ports" } {
+  # PARASITICS
+  # Extracted with the platform's nominal rules and scaled to the corner, as sign-off does.
+  source [file join [file dirname [info script]] scale_spef.tcl]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set nominal $views/spef/${design}_${view}_nominal.spef
+  write_spef $nominal
+  scale_spef $nominal $spef $rc_scale($view)
+  file delete $nominal
+
+  # PORT SLEWS UNDER THE SIGN-OFF'S DRIVING CELL
+  set ::env(SIGNOFF_MODE) func
+  source constraints/func.sdc
+  # A load set in this session is timed wrongly until the parasitics are read again.
+  read_spef $spef
+  set stream [open $port_slews w]
+  puts $stream "# Written by flow/views.tcl (VIEW=${view}_ports): slew at each input port under the\
+    sign-off's driving cell, $cell_corner($view)."
+  foreach port [lsort [lmap object [all_inputs] { get_name $object }]] {
+    set object [get_ports $port]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set slew [get_property $object slew_${side}_$edge]
+        puts $stream "set_input_transition -$side -$edge $slew \[get_ports [list $port]\]"
+      }
+    }
+  }
+  close $stream
+  exit
+}
 
 # TIMING MODEL CONSTRAINTS
-# The model is written from the functional constraints without set_driving_cell, since
-# write_timing_model counts the clock port's driver into every arc. The source latency is
-# zero, so the arcs carry the block's own insertion alone.
+# The functional constraints without set_driving_cell, and the recorded slews in its place. The
+# source latency is zero, so the arcs carry the block's own insertion alone.
 set source [open constraints/func.sdc]
 set model_sdc $views/sdc/${design}_model.sdc
 file mkdir $views/sdc
@@ -102,15 +130,118 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+set ::env(SIGNOFF_MODE) func
 source $model_sdc
-
-# A load set in this session is timed wrongly until the parasitics are read again.
+source $port_slews
 read_spef $spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+set model $views/lib/${design}_$view.lib
 file mkdir $views/lib
-write_timing_model -library_name ${design}_$view $views/lib/${design}_$view.lib
-name_generator $views/lib/${design}_$view.lib "/*" "*/"
+write_timing_model -library_name ${design}_$view $model
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# OCV DERATE OF THE INPUT CHECKS
+# write_timing_model leaves the session's derate out of the arcs. A delay arc to an output is
+# derated at the top like any cell, but a setup or hold arc at an input holds the data path less
+# the capture clock's insertion, late data against an early clock or the other way round, which
+# no factor on the arc stands for. Each input's constraints therefore get what the derate costs
+# its worst path inside the block: the port's slack without the derate less its slack with it.
+# The port delays are set to zero on their clock and without a reference pin for this, so that
+# the reference register's derated latency, which the top's own constraints carry, is left out.
+proc input_clock { port } {
+  foreach {patterns clock} {
+    {spe_data[*] spe_valid} tx_clk
+    {ohp_in_data[*] ohp_in_last ohp_in_valid ohp_rd_ready} ohp_clk
+  } {
+    if { [lsearch -exact [lmap object [get_ports $patterns] { get_name $object }] $port] >= 0 } {
+      return $clock
+    }
+  }
+  if { [string match "scan_in*" $port] } {
+    return [chain_end_clock [get_ports $port]]
+  }
+  return ""
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [lsort [lmap object [all_inputs] { get_name $object }]] {
+  if { $port in $clock_ports } {
+    continue
+  }
+  set clock [input_clock $port]
+  if { $clock ne "" } {
+    unset_input_delay [get_ports $port]
+    set_input_delay -clock $clock 0 [get_ports $port]
+  }
+  lappend inputs $port
+}
+foreach derated {1 0} {
+  if { !$derated } {
+    unset_timing_derate
+  }
+  foreach port $inputs {
+    foreach side {max min} {
+      set slack($derated,$side,$port) [get_property [get_ports $port] slack_$side]
+    }
+  }
+}
+array set offset {}
+foreach port $inputs {
+  foreach side {max min} check {setup hold} {
+    set with $slack(1,$side,$port)
+    set without $slack(0,$side,$port)
+    if { [string is double -strict $with] && [string is double -strict $without] && abs($with) < 1e6 && abs($without) < 1e6 } {
+      set offset($check,$port) [expr { $without - $with }]
+    }
+  }
+}
+
+# Adds each input's offset to every value of its setup and hold constraints.
+proc derate_checks { file } {
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pin ""
+  set check ""
+  set changed 0
+  set result {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set check ""
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)_(rising|falling)\s*;} $line -> type] } {
+      set check [expr { $type in {setup hold} ? $type : "" }]
+    } elseif { $check ne "" && [info exists ::offset($check,$pin)] &&
+               [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail] } {
+      set values [lmap value [split $numbers ,] { format %.5f [expr { [string trim $value] + $::offset($check,$pin) }] }]
+      set line "$head[join $values ,]$tail"
+      incr changed
+    }
+    lappend result $line
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $result "\n"]
+  close $stream
+  return $changed
+}
+set changed [derate_checks $model]
+set report [open $views/model/${design}_${view}_derate.tsv w]
+puts $report "# Written by flow/views.tcl (VIEW=$view): what the OCV derate adds to each input's constraints (ns)."
+puts $report "port\tsetup\thold"
+foreach port $inputs {
+  set row $port
+  foreach check {setup hold} {
+    lappend row [expr { [info exists offset($check,$port)] ? [format %.4f $offset($check,$port)] : "-" }]
+  }
+  puts $report [join $row \t]
+}
+close $report
+puts "views: derate added to $changed constraint tables of [llength [array names offset]] input checks"
+name_generator $model "/*" "*/"

@@ -180,7 +180,9 @@ puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
 puts $sdc "set_driving_cell -lib_cell $driver \[all_inputs\]"
 puts $sdc "set_load $load_pf \[all_outputs\]"
 
-# The model's arcs carry no derate of their own, so the block is derated with the top's cells.
+# The model's delay arcs carry no derate, so the block's delays are derated with the top's cells.
+# Its setup and hold constraints carry the derate already (flow/views.tcl), and a cell-delay
+# derate does not reach a constraint.
 puts $sdc "set_timing_derate -early [expr { 1 - $derate }] -cell_delay"
 puts $sdc "set_timing_derate -late [expr { 1 + $derate }] -cell_delay"
 
