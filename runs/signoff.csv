@@ -5,19 +5,19 @@ ipoh_txf,bench_latency_cycles,2
 ipoh_txf,bench_line_gbps,39.813
 ipoh_txf,bench_ohp_beats_per_frame,7592
 ipoh_txf,bench_ohp_ready_low_per_row,26
-ipoh_txf,cell_area_um2,987015
+ipoh_txf,cell_area_um2,986565
 ipoh_txf,core_area_um2,4.76095e+06
 ipoh_txf,die_area_um2,4.89594e+06
 ipoh_txf,excepted_endpoints,3186
 ipoh_txf,exceptions,34
-ipoh_txf,hold_slack_ns,0.046453
+ipoh_txf,hold_slack_ns,0.075278
 ipoh_txf,max_delays_ns,9.6
 ipoh_txf,period_ns,9.645
-ipoh_txf,power_mw,51.3459
-ipoh_txf,setup_slack_ns,0.562402
+ipoh_txf,power_mw,51.4067
+ipoh_txf,setup_slack_ns,0.55031
 ipoh_txf,synth_cells,26979
 ipoh_txf,timed_endpoints,43682
-ipoh_txf,wire_length_um,5.16474e+06
+ipoh_txf,wire_length_um,5.15333e+06
 ipoh_txf_sky130,bench_cycles,47647
 ipoh_txf_sky130,bench_frame_cycles,12960
 ipoh_txf_sky130,bench_latency_cycles,2
