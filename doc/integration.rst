@@ -5,7 +5,7 @@ Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as 
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
 The outline, the edge assignment and the pin order were frozen at RTL freeze and have not changed since.
 
-The block is signed off. The whole run ``closure``, from an empty build folder on commit ``72e81ca``, ended ``SIGNOFF PASS ipoh_txf``.
+The block is signed off and released as 1.0. The whole run ``release``, from an empty build folder on commit ``4e92598``, ended ``SIGNOFF PASS ipoh_txf``, and the project's own checks passed on its database (``runs/release.rst``).
 Each figure names the run that gave it.
 
 Outline
@@ -19,7 +19,7 @@ item          figure                                          run
 die           0, 0 to 2,524.80, 1,939.14 um (aspect 1.302)    ``flow/outline.mk``, frozen
 core          15.36, 15.12 to 2,509.44, 1,924.02 um           ``flow/outline.mk``, frozen
 utilization   52.00% at synthesis, 54.0% routed               ``first_synthesis``,
-                                                              ``closure``
+                                                              ``release``
 ============  ==============================================  ==================================
 
 The LEF's origin is the die's lower left corner.
@@ -48,7 +48,7 @@ north   none
 Within each bus the bits run from the highest at the north or west end to the lowest.
 The west pins lie only at strip heights, since the macros are flush with that edge.
 Each pin is 0.2 x 1.0 um on the die edge, on a routing track. The west and east pins are on Metal3 and the south pins on Metal2.
-The LEF gives every coordinate. The spans below are pin centres in the views of ``third_route_eco``, whose signal pins are the same in those of ``closure``, and the pitch is the even spacing that ``flow/pins.tcl`` aims at before it snaps each pin to a track.
+The LEF gives every coordinate. The spans below are pin centres in the views of ``third_route_eco``, whose signal pins are the same in those of ``closure`` and ``release``, and the pitch is the even spacing that ``flow/pins.tcl`` aims at before it snaps each pin to a track.
 
 ==============  =======  =====  ========================================  ==========
 group           layer    pins   span, um                                  pitch, um
@@ -92,10 +92,11 @@ ports                                                chip's share        left in
 ===================================================  ==================  ====================  =============
 
 The block's share is the period less the setup uncertainty and the chip's share.
-Every port path met setup and hold at both corners in both modes, with +0.562 ns and +0.046 ns worst over the block (``closure`` sign-off).
+Every port path met setup and hold at both corners in both modes, with +0.550 ns and +0.075 ns worst over the block (``release`` sign-off).
 
 - The block was timed with sg13g2_buf_4 driving every input and 20 fF on every output.
-- ``spe_ready`` and ``spe_fp`` are driven by sg13g2_buf_8 and the other functional outputs by sg13g2_buf_1 port buffers (``closure`` netlist, as at ``third_route_eco``). A chip wire much above 20 fF needs a buffer near the pin.
+- Every input but the clocks, ``scan_en`` and ``test_mode`` enters through one buffer at its pin (``flow/port_buffers.tcl``), so the chip's driver sees a short wire and one buffer input: at most 8.5 fF on a data input in the slow model. ``test_mode`` has 0.154 pF and ``scan_en`` 31 fF.
+- ``spe_ready`` and ``spe_fp`` are driven by sg13g2_buf_8 and the other functional outputs by sg13g2_buf_1 port buffers (``release`` netlist, as at ``closure``). A chip wire much above 20 fF needs a buffer near the pin.
 - ``tx_rst_n`` and ``ohp_rst_n`` have no budget. They are asynchronous, and each reaches its synchronizers within 9.6 ns inside the block.
 - ``test_mode`` is held at 0 and ``scan_en`` at 0 in the functional mode, and both at 1 in shift. ``scan_en`` has 16 ns in shift.
 
@@ -106,22 +107,25 @@ Clocks
 The gearbox clocks from the same source, so the chip's branch to the gearbox should carry the block's insertion at its port registers in addition to the chip's own route to the ``tx_clk`` pin.
 The Liberty views time every port from the clock pin with the block's insertion inside the arc (source latency 0).
 Each corner's view is written in its own session, which keeps the slow clock-to-output out of the fast view.
-Note that the arcs carry no OCV derate. Against the flat sign-off the model is optimistic at the input ports, by up to 0.23 ns in setup and 0.19 ns in hold at slow (``view_checks``). Until the view script derates them, the input ports' slack should be taken from the flat run.
+The delay arcs to the outputs carry no OCV derate: derate the block's cell delays with the chip's own cells (5% early and late, ``set_timing_derate -cell_delay``).
+The setup and hold constraints at the inputs carry the derate already, since a cell-delay derate does not reach a constraint; do not add a check derate on the block.
+The constraints are scalars, written with the slew that sg13g2_buf_4 gives at each input. A much slower edge at an input makes them optimistic.
+Placed in a scratch top with the specification's budgets, the models agree with the flat sign-off within 10 ps at every port at both corners (``make check-abstract``, ``runs/view_checks.rst``).
 
 ==================================================  =========  =========  ========================================
 figure                                              slow       fast       run
 ==================================================  =========  =========  ========================================
-``tx_clk`` mean arrival at its 800 port registers   2.033 ns   0.933 ns   ``closure`` sign-off, clocks
-``tx_clk`` port register farthest from that mean    0.287 ns   0.124 ns   ``closure`` sign-off, clocks
-``tx_clk`` worst insertion over every sink          2.243 ns   1.088 ns   ``flow/clock_report.tcl``,
-                                                                          ``closure``
-``tx_clk`` skew over every sink                     0.458 ns   0.239 ns   ``flow/clock_report.tcl``,
-                                                                          ``closure``
-``ohp_clk`` mean arrival at its 586 port registers  0.866 ns   0.383 ns   ``closure`` sign-off, clocks
-``ohp_clk`` port register farthest from that mean   0.125 ns   0.054 ns   ``closure`` sign-off, clocks
+``tx_clk`` mean arrival at its 800 port registers   2.046 ns   0.941 ns   ``release`` sign-off, clocks
+``tx_clk`` port register farthest from that mean    0.355 ns   0.169 ns   ``release`` sign-off, clocks
+``tx_clk`` worst insertion over every sink          2.247 ns   1.115 ns   ``flow/clock_report.tcl``,
+                                                                          ``release``
+``tx_clk`` skew over every sink                     0.515 ns   0.281 ns   ``flow/clock_report.tcl``,
+                                                                          ``release``
+``ohp_clk`` mean arrival at its 586 port registers  0.843 ns   0.375 ns   ``release`` sign-off, clocks
+``ohp_clk`` port register farthest from that mean   0.119 ns   0.052 ns   ``release`` sign-off, clocks
 ==================================================  =========  =========  ========================================
 
-The farthest ``tx_clk`` port register is the SPE fill flag (``u_spe_in.spe_fill``), 1.767 ns at slow.
+The farthest ``tx_clk`` port register is the SPE fill flag (``u_spe_in.spe_fill``), 1.691 ns at slow.
 The specification limits ``tx_clk`` to 2.7 ns of insertion and 0.6 ns of skew at slow, measured over every sink with the SRAM clock pins included.
 The derived insertion is about 2.1 ns and the routed aim 2.4 ns.
 
@@ -158,8 +162,8 @@ VSS strap centres   x = 34.26 + 75.6 k um, k = 0 to 32
 VDD strap centres   x = 72.06 + 75.6 k um, 37.8 um east of each VSS strap
 strap extent        from y = 14.49 um (VSS) or 14.90 um (VDD) to y = 1,924.24 um or above
 supply              1.20 V typical, 1.08 V slow, 1.32 V fast
-power               51.3 mW at typical on the sustained workload, about 43 mA
-                    (``closure`` sign-off)
+power               51.4 mW at typical on the sustained workload, about 43 mA
+                    (``release`` sign-off)
 ==================  ============================================================================
 
 We ask the chip grid for the following:
@@ -178,8 +182,8 @@ Its IR run took the sparsest grid that the list above allows, with ideal sources
 =====  ===================  ======  ==========================
 rail   drop                 share   run
 =====  ===================  ======  ==========================
-VDD    0.074% (0.892 mV)    1.0%    ``closure`` sign-off
-VSS    0.062% (0.742 mV)    1.0%    ``closure`` sign-off
+VDD    0.076% (0.906 mV)    1.0%    ``release`` sign-off
+VSS    0.063% (0.755 mV)    1.0%    ``release`` sign-off
 =====  ===================  ======  ==========================
 
 The figures are static, at typical, with the workload's activity.
@@ -190,15 +194,15 @@ The spacing within a pair is the chip's choice, and 20 um is only what the run a
 Keep-outs and free layers
 -------------------------
 
-- Metal1 to TopMetal1 belong to the block over the whole die. The LEF obstructs them from y = 0 to 1,924.65 um over the full width, and the block's wires reach the die edge on Metal2 to Metal5 where they run to the pins (GDS of ``closure``). The 14.49 um along the north edge, above the obstruction, holds no shape of the block.
-- TopMetal2 and TopVia2 stay free for the chip over the whole block. The block holds no TopMetal2 shape (``tests/check_tm2.py`` and the sign-off's routing check, ``closure``).
+- Metal1 to TopMetal1 belong to the block over the whole die. The LEF obstructs them from y = 0 to 1,924.65 um over the full width, and the block's wires reach the die edge on Metal2 to Metal5 where they run to the pins (GDS of ``release``). The 14.49 um along the north edge, above the obstruction, holds no shape of the block.
+- TopMetal2 and TopVia2 stay free for the chip over the whole block. The block holds no TopMetal2 shape (``tests/check_tm2.py`` and the sign-off's routing check, ``release``).
 - The kit's rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) is the chip's to keep, in its straps over the block too.
 - The block asks for no halo around its die. Its macro halos and blockages are inside the core and are not part of the abstract.
 
 Not checked at block level
 --------------------------
 
-- Metal density and fill. The GDS holds no metal fill, and the sign-off's DRC did not check density (``closure``). Fill over the block and the density check are left to the chip.
+- Metal density and fill. The GDS holds no metal fill, and the sign-off's DRC did not check density (``release``). Fill over the block and the density check are left to the chip.
 - The SRAM macros inside. DRC and LVS took them as the kit's black boxes.
 - The chip's grid. The IR run fed the block from ideal sources at assumed crossings, and the chip's 2.0% is not analysed.
 - Dynamic drop, electromigration and crosstalk. The sign-off has no check for them, and none was run.
@@ -211,7 +215,7 @@ Hand-off views
 --------------
 
 ``make views`` builds each view from the routed database of a clean checkout.
-The views of the signed-off block come from the database of run ``closure`` (commit ``72e81ca``), and were written again with their generator line from commit ``128c90c``. The LEF and the two Liberty files are committed under ``views/``, and every whole sign-off run compares them with the views that it rebuilds. The Liberty models are not fit for port timing at the inputs until they carry the derate (see Clocks).
+The released views are those of run ``release`` (commit ``4e92598``). The LEF and the two Liberty files are committed under ``views/``, written from a trial build of the same flow, and every whole sign-off run compares them with the views that it rebuilds; the release run found them equal (``[[rebuilt]]``, 3 of 3).
 
 ==================  ==============================================================
 view                content

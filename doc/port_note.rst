@@ -4,9 +4,9 @@ Ipoh-TXF port note
 Ipoh-TXF moves from sky130 to IHP SG13G2 with one RTL for both kits.
 Only the template memory wrapper, the clock gate wrapper and the constraints differ.
 The sky130 build, ``ipoh_txf_sky130``, stays as a synthesis-only reference, and on the three-frame sustained workload its netlist must give the same line output, bit for bit, as the signed-off IHP netlist (``make compare-kits``).
-At run ``third_route_eco`` the final IHP netlist and the sky130 reference netlist gave 38,880 equal line words over 3 frames.
+At run ``release`` the final IHP netlist and the sky130 reference netlist gave 38,880 equal line words over 3 frames.
 
-The IHP block is not yet signed off, since the electrical item of ``third_route_eco`` is open.
+The IHP block is signed off and released as 1.0 (run ``release``, commit ``4e92598``, ``SIGNOFF PASS ipoh_txf``).
 Every measured figure below names the run that gave it, so that it can be brought up to a later run row by row.
 A figure that rests on the sky130 SRAM's typical-only Liberty view is marked as an estimate.
 
@@ -150,47 +150,47 @@ host write cycles           12,960 a frame on the write     12,544 a frame after
                             reference
 host back-pressure          none from the template in the   ``ohp_in_ready`` low at most 26     bench
                             sky130 design (derived), 26     ``ohp_clk`` cycles in a row, 7,592  ``test=backpressure``,
-                            cycles in the reference         beats a frame, at depth 8           ``third_route_eco`` record
+                            cycles in the reference         beats a frame, at depth 8           ``release`` record
 SRAM read                   0.38 to 0.53 ns after the       7.35 ns after the rising edge at    kit Liberty views
                             falling edge (estimate)         slow, 2.70 ns at fast
 SRAM input setup and hold   0.10 and -0.06 ns (estimate)    ``A_DIN`` -0.77 and 0.99 ns at      kit Liberty views
                                                             slow, -0.22 and 0.37 ns at fast
 SRAM read slack, slow       not timed                       about 1.2 ns derived, 0.906 ns      specification,
                                                             with ideal clocks                   ``third_placement``
-setup WNS, slow             not timed                       +0.761 ns over the whole block      ``third_route_eco``
+setup WNS, slow             not timed                       +0.550 ns over the whole block      ``release``
                                                                                                 sign-off
 hold delay cells            none                            about 900 derived for the SRAM      specification,
-                                                            inputs, 1,808                       ``third_route_eco``
+                                                            inputs, 1,887                       ``release``
                                                             ``sg13g2_dlygate4sd3_1`` in the     netlist
                                                             final netlist with every hold
                                                             repair
 ``tx_clk`` insertion, slow  no tree                         2.1 ns derived, 2.4 ns aim and 2.7  ``flow/clock_report.tcl``
-                                                            ns limit, measured 2.261 ns worst   and sign-off clocks,
-                                                            and 2.055 ns mean at the port       ``third_route_eco``
+                                                            ns limit, measured 2.247 ns worst   and sign-off clocks,
+                                                            and 2.046 ns mean at the port       ``release``
                                                             registers
-``tx_clk`` insertion, fast  no tree                         1.110 ns worst, 0.945 ns mean at    as above
+``tx_clk`` insertion, fast  no tree                         1.115 ns worst, 0.941 ns mean at    as above
                                                             the port registers
-``tx_clk`` skew             no tree                         0.456 ns at slow and 0.232 ns at    ``flow/clock_report.tcl``,
-                                                            fast over every sink, limit 0.6 ns  ``third_route_eco``
+``tx_clk`` skew             no tree                         0.515 ns at slow and 0.281 ns at    ``flow/clock_report.tcl``,
+                                                            fast over every sink, limit 0.6 ns  ``release``
 clock gate delay            not timed                       0.22 ns at slow into 16 fF          specification
-clock gates                 62                              62 ``sg13g2_slgcp_1`` at            ``third_route_eco``
-                            ``sky130_fd_sc_hd__sdlclkp_1``  synthesis, 170 after the tree       netlists
+clock gates                 62                              62 ``sg13g2_slgcp_1`` at            ``release``
+                            ``sky130_fd_sc_hd__sdlclkp_1``  synthesis, 173 after the tree       netlists
                                                             copies them by cluster
-tie cells                   2 ``sky130_fd_sc_hd__conb_1``,  10,030 (9,172 high and 858 low)     ``third_route_eco``
-                            shared by every tied pin                                            netlists
-synthesized cells           23,180                          26,979 at FIFO depth 8              ``third_route_eco`` record
+tie cells                   2 ``sky130_fd_sc_hd__conb_1``,  1,937 (1,769 high and 168 low),     ``release``
+                            shared by every tied pin        shared within 30 um squares         netlists
+synthesized cells           23,180                          26,979 at FIFO depth 8              ``release`` record
                                                                                                 (``runs/signoff.csv``)
-placed cells                not placed                      41,079 before the tree and 46,957   ``third_placement``,
-                                                            routed, against 34,000 planned      ``third_route_eco``
+placed cells                not placed                      34,268 before the tree and 39,715   ``release``
+                                                            routed, against 34,000 planned      placement and
                                                                                                 sign-off
-static IR drop              not analysed                    3% per rail with 1.0% for the       ``third_route_eco``
-                                                            block, measured 0.081% of VDD and   sign-off
-                                                            0.065% of VSS
-power, typical              not analysed                    50.5 mW on the sustained workload,  ``third_route_eco``
+static IR drop              not analysed                    3% per rail with 1.0% for the       ``release``
+                                                            block, measured 0.076% of VDD and   sign-off
+                                                            0.063% of VSS
+power, typical              not analysed                    51.4 mW on the sustained workload,  ``release``
                                                             against 100 mW for the grid plan    sign-off
 ==========================  ==============================  ==================================  ==========================
 
-The sky130 netlist counts come from the reference netlist that the kit comparison of ``third_route_eco`` read.
+The sky130 netlist counts come from the reference netlist that the kit comparison of ``release`` read.
 The 10% SRAM derate of the sky130 constraints covers the same typical-only view as the estimates above.
 The static IR drop is itself an estimate, because it rests on the IHP macro's typical power view and on feed points that the chip's grid has not yet fixed (integration notes, Power).
 The derivations of the IHP figures are in the specification.
@@ -200,4 +200,4 @@ Not run
 
 - The sky130 reference is not placed, routed or timed with parasitics, so its macro figures come from the typical Liberty view alone.
 - The whole sign-off of the sky130 reference passed every check that needs only the sources and the synthesized netlist (``sky130_reference``). Its routed-database checks stand in ``signoff/pending``, since the reference has no routed database.
-- The IHP figures are from ``third_route_eco``, whose sign-off ended OPEN on electrical (1 slew pin and 3 capacitance pins just over at slow). They will move with the run that closes it.
+- The IHP figures are from ``release`` unless a row names another run. The earlier run ``third_route_eco`` ended OPEN on electrical, and ``closure`` was the first to sign off (``runs/fourth_route.rst``).

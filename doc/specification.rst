@@ -461,7 +461,7 @@ Tree as built
 The clock gates are 62 sg13g2_slgcp_1: the 48 B2 group gates, the copy register's gate, the SPE register's gate and a write and a capture gate for each macro.
 
 Insertion and skew over every sink, SRAM clock pins included, are measured by ``flow/clock_report.tcl`` in one session a corner.
-The last row is the signed-off routed block, with its extracted parasitics.
+The last two rows are signed-off routed blocks, with their extracted parasitics; ``release`` is the released one.
 
 =====================================  =============  ============  ==========  =====  ==========
 run                                    database       parasitics    slow worst  skew   fast worst
@@ -471,11 +471,12 @@ run                                    database       parasitics    slow worst  
 ``cts_trunk_flow``, Metal4 balance     second place   global route  2.126       0.390
 ``cts_trunk_flow``, final hook         third place    placement     3.074       0.357  1.763
 ``closure``                            routed         extracted     2.243       0.458  1.088
+``release``                            routed         extracted     2.247       0.515  1.115
 =====================================  =============  ============  ==========  =====  ==========
 
 All figures are in ns. The Metal4 balance row is an earlier hook, routed globally with the clock nets on Metal4 and Metal5.
 
-On the third placement the insertion missed the specification's 2.7 ns with placement parasitics, while the skew met 0.6 ns. The routed block meets both (``closure``).
+On the third placement the insertion missed the specification's 2.7 ns with placement parasitics, while the skew met 0.6 ns. The routed block meets both (``closure``, ``release``).
 The fenced B2 array puts the deepest part of the tree (tap, gate, gate buffer and leaf, 1.0 to 1.1 ns at slow) in the northeast band, at the end of the longest trunk path.
 That path is 3.9 mm from the southwest pin, as short as a rectilinear path can be, and takes 1.83 ns at the platform's clock RC (``cts_trunk_flow``).
 On the second placement the B2 registers sat in the strips, nearer the pin.
@@ -494,7 +495,7 @@ Power grid
 The static IR drop is held to the specification's 3% per rail.
 The block is fed at the crossings with the chip's TopMetal2 straps, and the integration notes state their pitch and the share of the drop budget that each level takes.
 The drop is computed at the typical corner. It rests on the macro's typical power view and its LEF abstract, and it is an estimate until the chip's grid is known.
-On the signed-off block it is 0.074% of ``VDD`` and 0.062% of ``VSS`` (``closure``).
+On the released block it is 0.076% of ``VDD`` and 0.063% of ``VSS`` (``release``).
 
 Test
 ----
@@ -512,7 +513,7 @@ At the third placement 9,839 flops make chains of 614 and 615, with one lockup l
 
 The scan ports have 40 - 0.3 - 16 = 23.7 ns inside the block in shift mode (23.5 ns on ``ohp_clk``).
 A scan shift simulation through each chain (``tests/scan_shift/run.sh``) checks the stitching, since the sign-off does not trace chains.
-It passed on the first placement's stitched database (16 chains of 619 and 620 flops), and on the signed-off routed database (16 chains of 615 and 616, 9,849 flops, ``closure``).
+It passed on the first placement's stitched database (16 chains of 619 and 620 flops), and on the signed-off routed databases (16 chains of 615 and 616, 9,849 flops, ``closure`` and ``release``).
 
 Port budgets
 ------------
@@ -534,6 +535,7 @@ ports                             outside   left in the block              path 
 ================================  ========  =============================  ======================
 
 Each path holds one register, a port buffer and under 100 um of wire, about 0.6 ns at slow.
+Each input's buffer stands at its pin (``flow/port_buffers.tcl``), so the chip's driver sees one buffer input and a short wire. Where the placer puts the register far from its pin, as for ``spe_data[377]`` to ``[383]`` (about 1.5 mm), the wire behind the buffer is the block's, and the timing model carries it in its arcs.
 The drivers are sg13g2_buf_4 and the loads 20 fF.
 The SPE word then crosses its strip to the byte-lane muxes in the E1 to E2 cycle, together with the template word.
 That path takes about 2.8 ns of 9.345 ns (0.3 ns from the register, about 1.5 ns on 2.2 mm with repeaters, 0.6 ns of mux and 0.35 ns of setup).
@@ -542,7 +544,7 @@ Size
 ----
 
 The block was planned at about 34,000 instances as placed, before the clock tree.
-The fourth route's placement measures 34,259 cells at depth 8 (``fourth_route``, counted by ``flow/count_cells.tcl`` before the clock tree), 0.8% over the plan.
+The fourth route's placement measures 34,259 cells at depth 8 (``fourth_route``, counted by ``flow/count_cells.tcl`` before the clock tree), 0.8% over the plan. The release's placement, with the input buffers at their pins, measures 34,268 (``release``).
 The planned size is therefore about 34,300 cells as placed.
 The design was neither padded nor cut to reach it. The count came down from 41,079 at the third placement once tied pins shared their tie cells.
 
@@ -575,6 +577,7 @@ run                     depth  placed cells
 ``second_placement``    16     44,772
 ``third_placement``     8      41,079
 ``fourth_route``        8      34,259
+``release``             8      34,268
 ======================  =====  ============
 
 FIFO depth
@@ -607,4 +610,5 @@ The run records hold every figure above. In short:
 - With a copy and zero select for each template slice, the repair margins and the ECO stage on the routed block, setup and hold are met in both modes at every corner, and 1 slew pin and 3 capacitance pins stayed just over their limits at slow (``third_route_eco``).
 - With the limits planned at global route against wires 1.5 times as heavy as estimated, no pin is over a slew or capacitance limit, and the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``closure``, commit ``72e81ca``). Setup is met by +0.562 ns and hold by +0.046 ns.
 - The scan shift simulation, the four-state check, the clock report, the TopMetal2 check and the LEF check pass on that database (``closure``). The kit comparison on its final netlist is given in ``runs/fourth_route.rst``.
-- The Liberty timing models of the hand-off views carry no OCV derate and fail the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
+- The Liberty timing models of those views carried no OCV derate and failed the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
+- With each input's buffer at its pin and the derate in the models' input checks, the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``release``, commit ``4e92598``), with setup met by +0.550 ns and hold by +0.075 ns, and every own check passes on that database, the timing-model check included (``runs/release.rst``). This is release 1.0.

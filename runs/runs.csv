@@ -50,3 +50,5 @@ fourth_route (router database; own extraction; ECO changed nothing),detailed rou
 fourth_route (whole sign-off without --record; only record failed),sign-off,0.562,0.000,0.046,0,0,987015
 closure (whole make signoff from an empty build folder; --record; SIGNOFF PASS),sign-off,0.562,0.000,0.046,0,0,987015
 second whole run (make signoff from an empty build folder; no --record; SIGNOFF PASS with record and rebuilt),sign-off,0.562,0.000,0.046,0,0,987015
+buffers_trial (input buffers at their pins; own build folder; signoff --only timing),sign-off timing items,0.550,0.000,0.075,0,,
+release (whole make signoff from an empty build folder on 4e92598; --record; SIGNOFF PASS; every own check passes),sign-off,0.550,0.000,0.075,0,0,986565
