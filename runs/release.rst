@@ -84,7 +84,21 @@ The timing-model check read the same figures, port by port, as on the trial buil
 Release
 -------
 
-@@RELEASE@@
+After the record was committed (commit ``ab8032f``, which changes only ``runs/signoff.csv``),
+``signoff run signoff/ipoh_txf.toml -j 8 --release --out /var/cache/ipoh_release_bars`` ran on the
+same build folder, 02:12 to 02:37:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 638 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ipoh_txf: 31 passed; not applicable: frozen, levels, faults
+
+Nothing is open for ``ipoh_txf``, so this is release 1.0, on commit ``4e92598``. The command's
+release DRC left out the kit's extra rules at this size, as its note says; the whole run before it
+ran the full deck (1,963 s) with 0 markers. The sky130 reference is not part of the release.
 
 Not checked here: metal density and fill, the macros' insides (black boxes in DRC and LVS),
 dynamic drop and electromigration, and a shift-mode timing model.

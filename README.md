@@ -17,8 +17,8 @@ Release 1.0, signed off at block level. The whole run `release`, `make signoff` 
 build folder on commit `4e92598` and recorded with `--record` in `runs/signoff.csv`, ended
 `SIGNOFF PASS ipoh_txf: 30 passed`, and every own check of the project passed on the same
 database: scan shift, four-state, clock report, TopMetal2 spacing, the kit comparison, the LEF
-check and the timing-model check (`runs/release.rst`). The run `signoff run signoff/ipoh_txf.toml
---release` on that build is recorded there too. The figures in the table are from the `release`
+check and the timing-model check (`runs/release.rst`). `signoff run signoff/ipoh_txf.toml --release`
+on that build then ended `SIGNOFF PASS ipoh_txf: 31 passed`, with the record check (21 of 21) among them. The figures in the table are from the `release`
 run unless the row names another. The RTL is that of the freeze, commit `35cb546`.
 
 The release differs from the earlier signed-off run `closure` (commit `72e81ca`) in two places.
