@@ -72,7 +72,13 @@ now has the kit's limit of 8.
 The global route read +0.593 ns setup and +0.095 ns hold with no overflow and no pin over its
 limit, the same as the trial build of the same flow. The ECO stage changed no cell and no net.
 The skew over every sink rose by 57 ps at slow and the farthest port register by 68 ps, both
-within their limits; this came with the input buffers' new places and was not traced further.
+within their limits. One sink sets both figures: the SPE fill flag (``u_spe_in.spe_fill``), the
+only sink at depth 12 in the clock report, behind the SPE clock gate's copy
+``u_spe_in.u_clock_gate.u_cell_main1_0`` on ``clock_trunk_main1_0_gates_1`` and a leaf driver of
+its own (``clock_leaf_gate107_drive``). The clock report gives it 1.733 ns at slow (1.786 ns at
+``closure``); the next earliest sinks are at 1.874 ns, so the other 9,246 sinks span 0.373 ns. The
+path was read with ``report_checks`` on the routed database and the slow view SPEF. Why that
+branch came out 53 ps faster with the input buffers' new places was not traced.
 
 Stage times: synthesis and floorplan 2 minutes, placement 4, clock tree 3, global and detailed
 routing 46, ECO stage 3, finishing and GDS 3, views 2, the block's sign-off 33, the sky130

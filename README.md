@@ -78,8 +78,11 @@ Open and known weaknesses:
   SRAM read, on which the buffer at the macro output that the capacitance limit calls for costs
   0.18 ns. The slack was not kept as it was.
 - The tx_clk skew over every sink rose from 0.458 ns at `closure` to 0.515 ns at `release`
-  (limit 0.6 ns); the sign-off's port skew at the port registers is 0.355 ns (limit 0.5 ns). The
-  rise came with the input buffers' new places and was not traced further.
+  (limit 0.6 ns), and the sign-off's port skew at the port registers from 0.287 to 0.355 ns (limit
+  0.5 ns). One sink sets both: the SPE fill flag (`u_spe_in.spe_fill`), alone at depth 12 behind
+  the SPE clock gate's copy on `clock_trunk_main1_0_gates_1`, at 1.733 ns at slow (1.786 ns at
+  `closure`). The other 9,246 sinks lie within 1.874 to 2.247 ns. Why its branch came out 53 ps
+  faster with the input buffers' new places was not traced.
 - The timing models hold for the specification's driver, sg13g2_buf_4: their input checks are
   scalars, written with the slew that it gives. A much slower edge at an input makes them
   optimistic. No shift-mode model is written.
