@@ -106,5 +106,9 @@ Nothing is open for ``ipoh_txf``, so this is release 1.0, on commit ``4e92598``.
 release DRC left out the kit's extra rules at this size, as its note says; the whole run before it
 ran the full deck (1,963 s) with 0 markers. The sky130 reference is not part of the release.
 
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed on commit ``4e92598`` before the
+run and on ``0717526`` after it: ``13 passed, 0 failed``. The commits after ``4e92598`` change only
+``README.md``, ``doc/`` and ``runs/``.
+
 Not checked here: metal density and fill, the macros' insides (black boxes in DRC and LVS),
 dynamic drop and electromigration, and a shift-mode timing model.
