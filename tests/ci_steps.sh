@@ -44,6 +44,9 @@ step check-placed make check-placed
 step check-floorplan make check-floorplan
 step early make early
 
+# RELEASE 1.1 HAND-OFF CHECKS
+step compare-lef-selftest make compare-lef-selftest
+
 if ((failed)); then
   echo "failed steps: ${failed_steps[*]}"
 fi
