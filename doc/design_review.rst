@@ -215,3 +215,41 @@ Outcome of the later review:
 - V1: the RTL already keeps the cases apart. The start sequence lasts 32 cycles, its zero writes take cycles 16 to 31 and B1 is held clear throughout, so the copies and the last B1 fold of a stopped frame (at most 6 cycles after its last word) are always overwritten. The specification now says so, and test=enable restarts at once after a stop.
 - V2: met on the routed database. With the clock nets on Metal4 and Metal5 and the tree rebalanced for the fenced placement, ``flow/clock_report.tcl`` reads 2.565 ns worst insertion and 0.410 ns skew at slow over every ``tx_clk`` sink (run ``second_route``), inside the 2.7 ns limit and over the 2.4 ns aim.
 - V3 and V4: the interface now states the start sequence's 16 cycles on the port and restricts the "no effect" rule to a set that comes before the next frame set is taken.
+
+Review of the post-release plan
+-------------------------------
+
+The plan for the releases after 1.0 (spare cells in 1.1, then line AIS by metal alone in 1.2) was reviewed in the same way, with the requirements, the plan, the released design's RTL, flow and records, and the sign-off command's help.
+
+===  ================================================  ========  ==============================================  =====================
+id   failing case                                      severity  fix, or reason for none                         covered by
+===  ================================================  ========  ==============================================  =====================
+E1   A frame copy of the AIS bit taken at the timer's  high      The copy travels with the slot to the           1.2 testbench: AIS set
+     frame start acts at the inserter's select stage             inserter's select stage, as the scramble flag   and cleared at several
+     three words early. The last three SPE words of              does, so that the first forced word is the      offsets around a frame
+     the frame before AIS is set go out as all ones,             first word of the frame.                        end (open until 1.2)
+     and the same three words of the last AIS frame
+     carry the mapper's data.
+E2   Without OR2 and AND2 among the spares, each OR    high      OR2 and AND2 are in every cluster. The smaller  release 1.1 spare list
+     term costs two cells, and 16 OR terms on the                patch forces the SPE take and fill terms, two   (views/release_1_1,
+     constant registers and the read-back need about             terms, which already send all ones in every     runs/release_1_1.rst);
+     40 cells against a 30-gate budget, with too few             lane.                                           1.2 patch cell count
+     cells within 100 um of the inserter at a 200 um                                                             (open until 1.2)
+     pitch.
+E3   The two spare flops that 1.2 uses would stay      high      A spare flop that a change uses is linked into  1.2 scan shift
+     outside every chain, so full scan of the 16                 its nearest chain by metal in the same change.  simulation on the
+     chains would no longer hold.                                                                                patched database
+                                                                                                                 (open until 1.2)
+E4   A long new net to a small spare gate can break    medium    Every cluster holds an unconnected antenna      release 1.1 spare list;
+     the antenna rule, and a metal-only change cannot            diode for a metal-only change to join.          1.2 antenna check in
+     add the diode that a repair would insert.                                                                   sign-off (open until
+                                                                                                                 1.2)
+E5   Every gated clock copy ends in full leaves of     medium    Each spare flop has a ``tx_clk`` leaf with at   release 1.1 spare list
+     eight sinks, so a spare flop joined to a nearby             most seven sinks within 100 um, or a spare      (each spare flop's leaf,
+     leaf by metal breaks the fanout limit of eight.             leaf buffer in its cluster. The spare list      sink count and
+                                                                 checks it and fails otherwise.                  distance); 1.2 fanout
+                                                                                                                 and clock report
+===  ================================================  ========  ==============================================  =====================
+
+The review found sound: all ones in every lane from the inserter's existing terms, B2 words included; the frames on either side of an AIS change, since B2 comes from the inserter register and B1 from the line word; the row flag that already separates the section overhead; the SPE ready pattern, page mode, the B2 copy and host writes; the touched paths, which are short control paths away from the SRAM read path; insertion and skew margins; scan balance; the 1.2 keep list; and the absence of a new clock-domain crossing.
+Whether fillers that give way to spares count as removed cells under the placement keep was not checked by the review. The sign-off's frozen check on release 1.1 counts no filler as removed (run ``release_1_1``).

@@ -230,3 +230,15 @@ SDC                 constraints for the functional and shift modes
 pin order           the edge and order tables above, with coordinates in the LEF
 port note           the sky130 to IHP mapping and the changed budgets
 ==================  ==============================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with spare cells, for later changes of function in metal alone. Its function, pins, pin order, outline, clock tree and every cell and wire of 1.0 are unchanged. The ECO added only the spare and tie cells and the tie nets between them, and the frozen check of its sign-off holds it to that (``signoff/ipoh_txf_1_1.toml``).
+
+The top-level owner takes in:
+
+- The GDS, LEF and Liberty of 1.1 from ``make views-1-1``. The LEF and the Liberty files are committed under ``views/release_1_1/``. The LEF equals 1.0's in size, pins, pin layers, pin shapes and obstructions (``make compare-lef``), so the chip's floorplan and routing to the block stand.
+- The spare list, ``views/release_1_1/ipoh_txf_spares.csv``: each spare and tie cell with its master, place and orientation, and for each spare flop its nearest ``tx_clk`` leaf with room for a sink, that leaf's sink count and its distance. The specification's section on spare cells gives the mix and the counts near the registers of the planned change.
+
+What did not change: the port budgets, the clocks and their insertion at the port registers, the supply pins and the feed points, and the timing figures above, which the 1.1 sign-off measured again (``runs/release_1_1.rst``). The 1.0 views stay as released under ``views/``.

@@ -599,6 +599,67 @@ depth  cells at synthesis   flops   placed, by the plan's table
 - The overhead port's back-pressure does. At full rate ``ohp_in_ready`` is low for about 33 minus the depth ``ohp_clk`` cycles in each of rows 2 to 9, derived under Overhead port and measured as 26 at depth 8 (``test=backpressure``).
 - At depth 8 the ``ohp_clk`` flops fill one chain. A larger depth moves them into a second chain.
 
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to release 1.0's routed database, so that a later change of function can be made in metal alone.
+The ECO (``eco/``) moves, resizes and removes no cell of 1.0, and its only new wires are the spares' tie nets.
+
+Each cluster holds the cells below, all of the kit's smallest drive. Every master but the OR2 was already in the design. The OR2 is in the mix because an OR term would otherwise cost two cells (review finding E2).
+
+=====================  =====  ===========================================
+cell                   count  use
+=====================  =====  ===========================================
+sg13g2_inv_1           2      inversion, or a delay on a new hold path
+sg13g2_nand2_1         1
+sg13g2_nor2_1          1
+sg13g2_or2_1           1      OR terms, such as forcing a select
+sg13g2_and2_1          1      AND terms, such as gating a select
+sg13g2_a21oi_1         1      AOI
+sg13g2_o21ai_1         1      OAI
+sg13g2_xor2_1          1
+sg13g2_mux2_1          1      a register's hold or load path
+sg13g2_buf_4           1      a longer new net
+sg13g2_sdfrbpq_1       2      new state, of the design's scan flop type
+sg13g2_antennanp       1      unconnected, for an antenna on a new net
+=====================  =====  ===========================================
+
+A change of about 30 gates and 4 flops, all within about 100 um of the registers that it touches, needs three or four clusters in that reach.
+There are 55 clusters:
+
+- 32 on a grid over the main region, four columns 212 um apart and eight rows 240 um apart.
+- 18 along the strips, six to a strip at the height of its register row, 260 um apart.
+- 5 beside the registers that the next change is planned to touch: ``take_spe`` and the SPE fill flag, ``constant``, ``first_constant``, the register block and the command decoder.
+
+That is 786 spare cells, 1.98% of the 39,715 cells of release 1.0, and 401 tie cells.
+The spare list (``views/release_1_1/ipoh_txf_spares.csv``, written by ``eco/spare_list.tcl``) gives every cell's place, and its summary counts the spares within 100 um (Manhattan) of the registers of each group:
+
+============================  =========  =====  ======  ===================================
+registers                     gates      flops  diodes  reason
+============================  =========  =====  ======  ===================================
+inserter select registers     47         8      4       AIS forces ``take_spe`` and the
+(``take_spe``, ``constant``,                            constants in 1.2
+``first_constant``, 17)
+SPE fill flag (1)             11         2      1       the other term that AIS forces
+register block (64)           42         7      4       the new CONTROL bit and its
+                                                        read-back
+command decoder (228)         59         10     5       new register decodes
+============================  =========  =====  ======  ===================================
+
+Placement rules:
+
+- A cluster stands in segments of one to three cells, each with its own sg13g2_tielo in the middle for at most eight inputs. Data, scan data, scan enable, reset and clock of a spare flop are tied low, so it holds zero and is no clock sink. Outputs stay open and the diode is unconnected.
+- Segments go on fillers, which give way and fill the gaps again. They stay inside the fence columns and strip pieces, out of the channels between them, where the clock trunk and the repair buffers run, 25 um inside the core edges, where the port buffers stand, and 20 um from every trunk cell.
+- A segment stands only where its pins miss every Metal2 wire of 1.0 and two Metal3 tracks over it are free, so that its tie net reaches the pins without moving a wire of 1.0. The B2 area is dense, so one cluster there (``spare_05``, at 2018, 370 um) has two segments up to 180 um from its site. Every other segment is within 90 um of its site, except one flop at 120 um.
+- Each spare flop has a ``tx_clk`` leaf with at most seven sinks within 100 um, or a spare leaf buffer (sg13g2_buf_16, the tree's usual leaf driver) in its cluster, so that joining it to the tree keeps the fanout limit of eight. Sixteen clusters have such a buffer.
+- Every spare and tie cell is ``dont_touch``, which keeps it from later repairs.
+
+The spare flops join no scan chain. Full scan means that every flop that holds a function is on a chain, and a spare flop holds none until a change uses it. That change links it into its nearest chain by metal, as the 1.2 plan states, and the scan shift simulation counts the unused spare flops apart.
+
+The detailed router routes again every net that has a non-default rule, whether the change touches it or not: on 1.0's routed database with nothing changed, it rerouted all 68 such nets (the clock trunk and the ``ohp_clk`` root) and 4 signal nets beside them (``runs/release_1_1.rst``).
+Its repair also moves the wires of neighbours near new nets.
+The ECO therefore routes the tie nets in a session of its own, in which every net of 1.0 is a special net with its wires as fixed shapes (``eco/hold_nets.py``), and splices the routed tie nets into 1.0's DEF. The frozen check then reads the 401 tie nets as the only nets rerouted.
+
 Status
 ------
 
