@@ -6,6 +6,7 @@ The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhea
 The outline, the edge assignment and the pin order were frozen at RTL freeze and have not changed since.
 
 The block is signed off and released as 1.0. The whole run ``release``, from an empty build folder on commit ``4e92598``, ended ``SIGNOFF PASS ipoh_txf``, and the project's own checks passed on its database (``runs/release.rst``).
+Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below). Its whole run ``release_1_1``, on commit ``b38e628``, ended ``SIGNOFF PASS ipoh_txf_1_1`` (``runs/release_1_1.rst``).
 Each figure names the run that gave it.
 
 Outline

@@ -631,7 +631,7 @@ There are 55 clusters:
 - 18 along the strips, six to a strip at the height of its register row, 260 um apart.
 - 5 beside the registers that the next change is planned to touch: ``take_spe`` and the SPE fill flag, ``constant``, ``first_constant``, the register block and the command decoder.
 
-That is 786 spare cells, 1.98% of the 39,715 cells of release 1.0, and 401 tie cells.
+That is 790 spare cells, 1.99% of the 39,715 cells of release 1.0, with the spare leaf buffers below, and 405 tie cells.
 The spare list (``views/release_1_1/ipoh_txf_spares.csv``, written by ``eco/spare_list.tcl``) gives every cell's place, and its summary counts the spares within 100 um (Manhattan) of the registers of each group:
 
 ============================  =========  =====  ======  ===================================
@@ -641,7 +641,7 @@ inserter select registers     47         8      4       AIS forces ``take_spe`` 
 (``take_spe``, ``constant``,                            constants in 1.2
 ``first_constant``, 17)
 SPE fill flag (1)             11         2      1       the other term that AIS forces
-register block (64)           42         7      4       the new CONTROL bit and its
+register block (64)           40         7      4       the new CONTROL bit and its
                                                         read-back
 command decoder (228)         59         10     5       new register decodes
 ============================  =========  =====  ======  ===================================
@@ -650,15 +650,15 @@ Placement rules:
 
 - A cluster stands in segments of one to three cells, each with its own sg13g2_tielo in the middle for at most eight inputs. Data, scan data, scan enable, reset and clock of a spare flop are tied low, so it holds zero and is no clock sink. Outputs stay open and the diode is unconnected.
 - Segments go on fillers, which give way and fill the gaps again. They stay inside the fence columns and strip pieces, out of the channels between them, where the clock trunk and the repair buffers run, 25 um inside the core edges, where the port buffers stand, and 20 um from every trunk cell.
-- A segment stands only where its pins miss every Metal2 wire of 1.0 and two Metal3 tracks over it are free, so that its tie net reaches the pins without moving a wire of 1.0. The B2 area is dense, so one cluster there (``spare_05``, at 2018, 370 um) has two segments up to 180 um from its site. Every other segment is within 90 um of its site, except one flop at 120 um.
-- Each spare flop has a ``tx_clk`` leaf with at most seven sinks within 100 um, or a spare leaf buffer (sg13g2_buf_16, the tree's usual leaf driver) in its cluster, so that joining it to the tree keeps the fanout limit of eight. Sixteen clusters have such a buffer.
+- A segment stands only where its pins miss every Metal2 wire of 1.0 and two Metal3 tracks over it are free, so that its tie net reaches the pins without moving a wire of 1.0. The B2 area is dense, so one cluster there (``spare_05``, at 2018, 370 um) has three segments 120, 150 and 180 um from its site. Every other segment is within 90 um of its site.
+- Each spare flop has a ``tx_clk`` leaf with at most seven sinks within 100 um, or a spare leaf buffer (sg13g2_buf_16, the tree's usual leaf driver) in its cluster, so that joining it to the tree keeps the fanout limit of eight. 77 of the 110 spare flops have such a leaf within reach (64 um at the median), and the other 33 stand in the 20 clusters that have a spare leaf buffer.
 - Every spare and tie cell is ``dont_touch``, which keeps it from later repairs.
 
 The spare flops join no scan chain. Full scan means that every flop that holds a function is on a chain, and a spare flop holds none until a change uses it. That change links it into its nearest chain by metal, as the 1.2 plan states, and the scan shift simulation counts the unused spare flops apart.
 
 The detailed router routes again every net that has a non-default rule, whether the change touches it or not: on 1.0's routed database with nothing changed, it rerouted all 68 such nets (the clock trunk and the ``ohp_clk`` root) and 4 signal nets beside them (``runs/release_1_1.rst``).
 Its repair also moves the wires of neighbours near new nets.
-The ECO therefore routes the tie nets in a session of its own, in which every net of 1.0 is a special net with its wires as fixed shapes (``eco/hold_nets.py``), and splices the routed tie nets into 1.0's DEF. The frozen check then reads the 401 tie nets as the only nets rerouted.
+The ECO therefore routes the tie nets in a session of its own, in which every net of 1.0 is a special net with its wires as fixed shapes (``eco/hold_nets.py``), and splices the routed tie nets into 1.0's DEF. The frozen check then reads the 405 tie nets as the only nets rerouted.
 
 Status
 ------
@@ -673,3 +673,4 @@ The run records hold every figure above. In short:
 - The scan shift simulation, the four-state check, the clock report, the TopMetal2 check and the LEF check pass on that database (``closure``). The kit comparison on its final netlist is given in ``runs/fourth_route.rst``.
 - The Liberty timing models of those views carried no OCV derate and failed the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
 - With each input's buffer at its pin and the derate in the models' input checks, the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``release``, commit ``4e92598``), with setup met by +0.550 ns and hold by +0.075 ns, and every own check passes on that database, the timing-model check included (``runs/release.rst``). This is release 1.0.
+- Release 1.1 adds the spare cells above by ECO on release 1.0's routed database. One whole run rebuilt 1.0 exactly and then the ECO, and ended ``SIGNOFF PASS`` for both releases (``release_1_1``, commit ``b38e628``). The frozen check reads no change to 1.0's placement, pins, outline, clock tree or logic, 405 tie nets rerouted and no other net, and every timing figure is within 0.4 ps of 1.0's (``runs/release_1_1.rst``).

@@ -9,23 +9,39 @@ template and the registers through a 64-bit overhead port on its own clock.
 This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky130 build stays as
 a synthesis-only reference from the same RTL.
 
-![routed layout, run release](runs/layout.png)
+![routed layout of release 1.1, spare clusters marked, run release_1_1](runs/layout_1_1.png)
 
 ## Status
 
-Release 1.0, signed off at block level. The whole run `release`, `make signoff` from an empty
-build folder on commit `4e92598` and recorded with `--record` in `runs/signoff.csv`, ended
-`SIGNOFF PASS ipoh_txf: 30 passed`, and every own check of the project passed on the same
-database: scan shift, four-state, clock report, TopMetal2 spacing, the kit comparison, the LEF
-check and the timing-model check (`runs/release.rst`). `signoff run signoff/ipoh_txf.toml --release`
-on that build then ended `SIGNOFF PASS ipoh_txf: 31 passed`, with the record check (21 of 21) among them. The figures in the table are from the `release`
-run unless the row names another. The RTL is that of the freeze, commit `35cb546`.
+Release 1.1 is release 1.0 with 55 clusters of spare cells added by ECO on its routed database,
+so that a later change of function can be made in metal alone. Its function, pins, outline, clock
+tree and every cell and wire of 1.0 are unchanged, and the tie nets of the spares are its only new
+wires (`runs/release_1_1.rst`).
 
-The release differs from the earlier signed-off run `closure` (commit `72e81ca`) in two places.
-Each input's own buffer now stands at its pin (`flow/port_buffers.tcl`), so that a chip driver
+Release 1.1 is signed off. The whole run `release_1_1`, `make signoff` from an empty build folder
+on commit `b38e628` and recorded with `--record` in `runs/signoff.csv`, rebuilt release 1.0
+exactly (its routed database byte for byte) and then the ECO on it, and ended
+`SIGNOFF PASS ipoh_txf: 29 passed` for 1.0 and `SIGNOFF PASS ipoh_txf_1_1: 30 passed` for 1.1
+(`lock` is not applicable in the release checkout, which has no lock to compare with). The
+project's own checks passed on both databases: scan shift (the 110 spare flops on no chain), four-state, clock report, TopMetal2 spacing, the kit comparison, the LEF and timing-model checks, and for 1.1 the LEF comparison with 1.0 and the spare list. The frozen check holds 1.1 to 1.0's
+placement, pins, pin order, outline, clock tree and logic, with the spare and tie cells
+(`spare_*`) as the only listed exception.
+
+| release | commit | configuration | run | verdict |
+|---|---|---|---|---|
+| 1.0 | `4e92598` | `signoff/ipoh_txf.toml` | `release` | `SIGNOFF PASS ipoh_txf: 30 passed`; `--release`: 31 passed |
+| 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` | `release_1_1` | `SIGNOFF PASS ipoh_txf_1_1: 30 passed`; `--release`: 31 passed (record 21 of 21) |
+
+The table of targets below is from release 1.1 (run `release_1_1`, commit `b38e628`), with release
+1.0's figure from run `release` beside it. Commits after `b38e628` change only the documents,
+`runs/` and the picture script `eco/layout_picture.tcl`, which no stage or check reads. The RTL is
+that of the freeze, commit `35cb546`, in both releases.
+
+Release 1.0 differs from the earlier signed-off run `closure` (commit `72e81ca`) in two places.
+Each input's own buffer stands at its pin (`flow/port_buffers.tcl`), so that a chip driver
 sees at most 8.5 fF on a data input instead of up to 0.315 pF of block wire. And the Liberty
 models' input checks carry the OCV derate, written with the slew that the specification's driver
-gives at each input (`flow/views.tcl`). The timing models now agree with the flat sign-off within
+gives at each input (`flow/views.tcl`). The timing models agree with the flat sign-off within
 10 ps at every port at both corners (`runs/view_checks.rst`).
 
 RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
@@ -33,35 +49,41 @@ RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14
 (`flow/pin_order.cfg`) are frozen with it. Later RTL changes need a reason from a report, a
 review or a failing test, and coverage (at least 90% of lines and branches) runs in CI.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| line throughput | 39.81 Gb/s | 39.813 Gb/s | bench `test=workload` |
-| frame length | 12,960 cycles | 12,960 | bench `test=workload` |
-| SPE to east edge latency | fixed, at most 5 cycles | 2, constant | bench `test=workload` |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.550 ns worst (+0.562 ns at `closure`) | `release` sign-off |
-| hold, functional and shift, every corner | 0 | met, +0.075 ns worst, at fast (+0.046 ns at `closure`) | `release` sign-off |
-| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast | `flow/clock_report.tcl` on `release` |
-| tx_clk skew at slow | 0.6 ns | 0.515 ns, 0.281 ns at fast | `flow/clock_report.tcl` on `release` |
-| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met, no exception without a reason | `release` sign-off |
-| slew, capacitance | Liberty limits | no pin over at any corner in either mode; none within 10% at the router's database | `release` sign-off, ECO stage |
-| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302), checked as a goal; 52.00% at synthesis, 54.0% routed | `flow/outline.mk`, `release` sign-off |
-| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | `release` sign-off, `tests/check_tm2.py` |
-| static IR drop | 3% per rail | 0.076% (0.906 mV) VDD, 0.063% VSS, block alone, at the chip feed points | `release` sign-off |
-| power, typical, workload | 100 mW for the grid plan | 51.4 mW | `release` sign-off |
-| scan | 16 chains within 10% | 16 chains (9,849 flops), shift simulation passes on the routed database | `tests/scan_shift` on `release` |
-| size | about 34,000 cells | 34,268 placed before the tree (+0.8%), 39,715 routed | `flow/count_cells.tcl` on the placement, `release` sign-off |
-| DRC, LVS | no marker | 0 markers (density not checked), LVS clean | `release` sign-off |
-| IHP and sky130 line output | bit-identical over 3 frames | 38,880 line words equal, final IHP netlist against the sky130 netlist | `tests/compare_kits/run.sh` on `release` |
-| hand-off timing models | agree with the flat sign-off | every port within 10 ps at slow and fast (25 ps allowed) | `make check-abstract` on `release` |
+| target (specification) | limit | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| line throughput | 39.81 Gb/s | 39.813 Gb/s | 39.813 Gb/s | bench `test=workload` |
+| frame length | 12,960 cycles | 12,960 | 12,960 | bench `test=workload` |
+| SPE to east edge latency | fixed, at most 5 cycles | 2, constant | 2, constant | bench `test=workload` |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.550 (0.4 ps under 1.0) ns worst | met, +0.550 ns worst | sign-off |
+| hold, functional and shift, every corner | 0 | met, +0.075 ns worst, at fast | met, +0.075 ns worst, at fast | sign-off |
+| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast | `flow/clock_report.tcl` |
+| tx_clk skew at slow | 0.6 ns | 0.515 ns, 0.281 ns at fast | 0.515 ns, 0.281 ns at fast | `flow/clock_report.tcl` |
+| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met | constrained and met, no exception without a reason | sign-off |
+| slew, capacitance | Liberty limits | no pin over at any corner in either mode | no pin over at any corner in either mode | sign-off |
+| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302), unchanged | 2,524.80 x 1,939.14 um (1.302); 52.00% at synthesis, 54.0% routed | `flow/outline.mk`, sign-off |
+| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | the same | sign-off, `tests/check_tm2.py` |
+| static IR drop | 3% per rail | 0.075% (0.904 mV) VDD, 0.063% VSS | 0.076% (0.906 mV) VDD, 0.063% VSS | sign-off, block alone, at the chip feed points |
+| power, typical, workload | 100 mW for the grid plan | 51.4 mW | 51.4 mW | sign-off |
+| scan | 16 chains within 10% | 16 chains (9,849 flops), shift simulation passes; 110 spare flops on no chain | 16 chains (9,849 flops), shift simulation passes | `tests/scan_shift` |
+| size | about 34,000 cells | 39,715 of 1.0, 790 spare and 405 tie cells added | 34,268 placed before the tree (+0.8%), 39,715 routed | `flow/count_cells.tcl` on the placement, sign-off, `eco/spare_list.tcl` |
+| DRC, LVS | no marker | 0 markers (density not checked), LVS clean | 0 markers (density not checked), LVS clean | sign-off |
+| IHP and sky130 line output | bit-identical over 3 frames | 38,880 line words equal, final 1.1 netlist against the sky130 netlist | 38,880 line words equal | `tests/compare_kits/run.sh` |
+| hand-off timing models | agree with the flat sign-off | every port group within 10 ps at slow and fast (25 ps allowed) | every port within 10 ps at slow and fast (25 ps allowed) | `make check-abstract` |
+| abstract against 1.0's | size, pins and pin layers identical | identical: size, 913 pins, pin layers and shapes, obstructions | | `make compare-lef` |
+| ECO change | spares and ties only | 405 nets rerouted, all tie nets; 1,140 cells added; 0 moved, removed or resized | | sign-off frozen check |
 
-Closed: function (twelve bench runs on RTL and on the synthesized and final netlists; coverage
-100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught), equivalence and the
-RTL comparison of the final netlist, crossings, structure, placement and the outline goal, macros,
-grid, routing, antennas, electrical, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
-port budgets and exceptions, the committed views against the rebuilt ones, and the project's own
-checks on the signed-off database (scan shift through all 16 chains, four-state simulation,
-insertion and skew at slow and fast, TopMetal2 spacing, kit comparison, the LEF and the Liberty
-models against the routed block and its flat timing).
+Closed, for both releases: function (twelve bench runs on RTL and on the synthesized and final
+netlists; coverage 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught),
+equivalence and the RTL comparison of the final netlist, crossings, structure, placement and the
+outline goal, macros, grid, routing, antennas, electrical, power, IR drop, DRC, LVS, corners,
+parasitics, slack, clocks, port budgets and exceptions, the committed views against the rebuilt
+ones, and the project's own checks on each signed-off database (scan shift through all 16 chains,
+four-state simulation, insertion and skew at slow and fast, TopMetal2 spacing, kit comparison,
+the LEF and the Liberty models against the routed block and its flat timing). For release 1.1
+also: the frozen check against 1.0's routed database and the ECO's goals (405 nets rerouted, all
+tie nets; 1,140 cells added; none moved, removed or resized), the LEF against 1.0's, and the
+spare list's check of leaves and tie fanout. Every timing figure of 1.1 is within 0.4 ps of
+1.0's (`runs/release_1_1.rst`).
 
 Slew and capacitance were closed at their cause, before routing (`runs/fourth_route.rst`). At
 global route the layer capacitance is scaled per corner as sign-off scales its extraction, and the
@@ -86,11 +108,19 @@ Open and known weaknesses:
 - The timing models hold for the specification's driver, sg13g2_buf_4: their input checks are
   scalars, written with the slew that it gives. A much slower edge at an input makes them
   optimistic. No shift-mode model is written.
-- The ECO stage, tried on the third route's router database, mended every limit but then read
-  hold at -0.044 ns. The detailed router had routed clock trunk nets near the changed nets again,
-  which the stage had kept, and their capacitance fell by up to half (`runs/fourth_route.rst`).
-  On the signed-off block the stage changed nothing. It is not fit for changes on a routed block
-  until the trunk is held out of the router's reach.
+- The detailed router routes every net with a non-default rule again, changed or not (all 68 of
+  them on release 1.0's database with nothing changed), and moves neighbours near new nets. The
+  spare ECO of 1.1 (`eco/`) therefore routes its tie nets in a session where every 1.0 net is a
+  fixed special net, and no other net was rerouted. Release 1.0's own ECO stage (`flow/eco.tcl`)
+  stays as released and does not hold them, so it is not fit for changes on a routed block; a
+  metal change on 1.1 takes the method of `eco/`.
+- The 110 spare flops have their clock pins tied low, and the timer counts a register without a
+  clock as unconstrained. The 1.1 configuration reads `constraints/spares.sdc`, which declares a
+  clock of `tx_clk`'s period at those pins. It never toggles in the layout, and no path starts or
+  ends at a spare flop.
+- Spares stand only where all their pins miss every Metal2 wire of 1.0. In the B2 area one
+  cluster (`spare_05`) has segments 120 to 180 um from its site; every other segment is within
+  90 um.
 - `tests/check_tm2.py` passes a single TopMetal2 shape, since it checks spacing alone, and
   `tests/check_placed.tcl` passes a macro moved onto its neighbour. The sign-off and the floorplan
   check catch both (`runs/own_check_failures.rst`).
@@ -118,7 +148,7 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, model and four-state checks, sky130 synthesis, IHP flow through placement, early sign-off and the floorplan checks; ends with `N passed, N failed` |
+| `make ci` | the test command: bench, mutants, model and four-state checks, sky130 synthesis, IHP flow through placement, early sign-off, the floorplan checks and the LEF comparison's self-test; ends with `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | IHP synthesis, floorplan and placement |
 | `make final` | every stage to GDS, with the ECO stage on the routed block (`make eco`) |
@@ -127,6 +157,11 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make picture` | `runs/layout.png`, the routing view of the final database |
 | `make check-lef` | the LEF abstract against the routed database, and no LEF shape on TopMetal2 |
 | `make check-abstract` | the Liberty models timed at the top against the flat sign-off's port slacks, at slow and fast |
-| `make signoff` | every stage to GDS, the views, and the whole sign-off with the project's own checks (`SIGNOFF_ARGS=--record` in the environment records the figures) |
+| `make spares` | release 1.1: the spare cells by ECO on release 1.0's routed database, its GDS, and the spare list |
+| `make views-1-1` | the hand-off views of release 1.1 |
+| `make compare-lef` | release 1.1's LEF against release 1.0's as released |
+| `make spare-list` | the spare list of release 1.1 and its check of leaves and tie fanout |
+| `make picture-1-1` | `runs/layout_1_1.png`, release 1.1 with each spare cluster marked |
+| `make signoff` | every stage of both releases to GDS, their views, the sign-off of each and the project's own checks on each database (`signoff-1-0`, `signoff-1-1`; `SIGNOFF_ARGS=--record` in the environment records the figures) |
 
 `.ci/run` installs what is missing and runs `make ci`.
