@@ -239,7 +239,7 @@ Release 1.1 is release 1.0 with spare cells, for later changes of function in me
 
 The top-level owner takes in:
 
-- The GDS, LEF and Liberty of 1.1 from ``make views-1-1``. The LEF and the Liberty files are committed under ``views/release_1_1/``. The LEF equals 1.0's in size, pins, pin layers, pin shapes and obstructions (``make compare-lef``), so the chip's floorplan and routing to the block stand.
+- The GDS, LEF and Liberty of 1.1 from ``make views-1-1``. The LEF and the Liberty files are committed under ``views/release_1_1/``. The LEF equals 1.0's in size, pins, pin layers, pin shapes and obstructions (``make compare-lef``), so the chip's floorplan and routing to the block stand. Only the order of the pins in the file differs: 1.1 lists ``VDD`` and ``VSS`` first, since its database is read from DEF. The Liberty files list those two supply pins first too. Their timing agrees with 1.0's within 5 ps at every port but two: the setup and hold constraints of ``spe_data[60]`` and ``spe_data[192]`` moved by up to 10.4 ps at slow (3.0 ps at fast), from tie nets beside their input nets (``runs/release_1_1.rst``).
 - The spare list, ``views/release_1_1/ipoh_txf_spares.csv``: each spare and tie cell with its master, place and orientation, and for each spare flop its nearest ``tx_clk`` leaf with room for a sink, that leaf's sink count and its distance. The specification's section on spare cells gives the mix and the counts near the registers of the planned change.
 
 What did not change: the port budgets, the clocks and their insertion at the port registers, the supply pins and the feed points, and the timing figures above, which the 1.1 sign-off measured again (``runs/release_1_1.rst``). The 1.0 views stay as released under ``views/``.

@@ -142,7 +142,18 @@ DRC markers, LVS                           0, clean           0, clean
 bench: Gb/s, cycles a frame, latency       39.813, 12,960, 2  39.813, 12,960, 2
 =========================================  =================  =================  ==========
 
-No timing figure moved by more than 10 ps, so none needed tracing. The worst setup path at slow is the same in both, the read of SRAM slice 3 into ``u_template_mem.g_slice[3].capture_q[0]``, and its 0.4 ps was not traced further. The 1,195 more cells at sign-off are the 790 spares and 405 tie cells.
+No sign-off figure moved by more than 10 ps. The worst setup path at slow is the same in both, the read of SRAM slice 3 into ``u_template_mem.g_slice[3].capture_q[0]``, and its 0.4 ps was not traced further. The 1,195 more cells at sign-off are the 790 spares and 405 tie cells.
+
+The timing models moved more at two ports. Comparing every table of the 1.0 and 1.1 Liberty files pin by pin, 13 ports moved by more than 1 ps at slow and two by more than 10 ps: the setup and hold constraints of ``spe_data[60]`` (10.4 ps) and ``spe_data[192]`` (10.2 ps). At fast none moved by more than 3.0 ps. Both inputs are driven inside the block by an sg13g2_buf_1 at the west edge (``input10455`` and ``input10217``) whose net crosses its strip to the SPE register, past a strip cluster (``spare_32`` and ``spare_38``). On the flow's extraction the tie nets beside them add 1.3 fF to nets of 25 and 36 fF, and the buffer's delay rises by 4.8 and 4.7 ps at slow:
+
+.. code-block:: text
+
+   1.0   1  0.0249  0.1370  0.1844  2.6418 v input10455/X (sg13g2_buf_1)
+   1.1   1  0.0262  0.1439  0.1892  2.6466 v input10455/X (sg13g2_buf_1)
+   1.0   1  0.0363  0.1944  0.2224  2.6754 v input10217/X (sg13g2_buf_1)
+   1.1   1  0.0376  0.2012  0.2271  2.6800 v input10217/X (sg13g2_buf_1)
+
+The models of 1.1 still agree with 1.1's flat sign-off within 9.6 ps in every port group, and in a timing run of ours on the flow's extraction the two ports keep 0.81 ns of hold slack and 4.0 ns of setup slack. The placement rule keeps a spare's pins clear of other nets' wires, but not its tie wires clear of a neighbour's, so a later ECO that adds wires along the strips should expect such coupling on the weakly driven input nets.
 
 Not run or not checked
 ----------------------

@@ -118,6 +118,9 @@ Open and known weaknesses:
   clock as unconstrained. The 1.1 configuration reads `constraints/spares.sdc`, which declares a
   clock of `tx_clk`'s period at those pins. It never toggles in the layout, and no path starts or
   ends at a spare flop.
+- The tie wires of the strip clusters add about 1.3 fF of coupling to two weakly driven input
+  nets, so the 1.1 models of `spe_data[60]` and `spe_data[192]` differ from 1.0's by up to
+  10.4 ps at slow; every other port moved by less than 5 ps (`runs/release_1_1.rst`).
 - Spares stand only where all their pins miss every Metal2 wire of 1.0. In the B2 area one
   cluster (`spare_05`) has segments 120 to 180 um from its site; every other segment is within
   90 um.
