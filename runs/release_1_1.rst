@@ -155,6 +155,8 @@ The timing models moved more at two ports. Comparing every table of the 1.0 and 
 
 The models of 1.1 still agree with 1.1's flat sign-off within 9.6 ps in every port group, and in a timing run of ours on the flow's extraction the two ports keep 0.81 ns of hold slack and 4.0 ns of setup slack. The placement rule keeps a spare's pins clear of other nets' wires, but not its tie wires clear of a neighbour's, so a later ECO that adds wires along the strips should expect such coupling on the weakly driven input nets.
 
+CI (``.ci/run`` in a fresh clone with an empty home folder) passed with 14 steps, 0 failed, on commits ``ad4dd5c`` and ``4c9d32b``, the LEF comparison's self-test among them.
+
 Not run or not checked
 ----------------------
 
