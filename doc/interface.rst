@@ -106,12 +106,61 @@ This lets the host load the template first.
 Frame set
 ---------
 
-At each frame start the block takes ``tx_enable``, ``scramble_enable``, ``page_mode``, ``page_select``, ``b1_source``, ``b2_source`` and the three masks as one set, and uses that set for the whole frame.
+At each frame start the block takes ``tx_enable``, ``scramble_enable``, ``page_mode``, ``page_select``, ``b1_source``, ``b2_source``, ``ais_line`` (release 1.2) and the three masks as one set, and uses that set for the whole frame.
 
 - A register write that reaches the registers at least 16 ``tx_clk`` cycles before a ``line_fp`` applies from that frame. One that reaches them after that ``line_fp`` applies from the next frame. In between, which of the two frames it applies from is free, but it does not apply to part of a frame.
 - Seen from the port, a write to CONTROL or MASK therefore applies from the first frame whose ``line_fp`` comes at least 128 + 16 = 144 ``tx_clk`` cycles after the ``ohp_clk`` edge that accepted it, under the condition of the command latency below. It does not apply to a frame whose ``line_fp`` came before that edge.
 - With ``page_mode`` = 0 each frame uses the page in ``page_select``.
 - With ``page_mode`` = 1 the pages alternate. The first frame after enable, or after ``page_mode`` is set, uses ``page_select``, and each later frame uses the other page from its predecessor. ``page_select`` is not read again until ``page_mode`` is cleared and set.
+
+Line AIS
+--------
+
+From release 1.2 the host can send line AIS (AIS-L) with ``ais_line``, CONTROL bit 6.
+It is part of the frame set, so it is taken at the same frame starts and under the same rule as the other CONTROL bits.
+In releases 1.0 and 1.1 bit 6 reads 0 and a write to it is ignored.
+
+In a frame sent with ``ais_line`` set:
+
+- Rows 4 to 9, words 0 to 47 (the line overhead, B2, H1 to H3 and K1/K2 included), and words 48 to 1439 of every row are 0xFF in every lane before scrambling, from the frame's first word to its last.
+- Rows 1 to 3, words 0 to 47 (the section overhead) are sent as usual: A1 and A2 with their mask, the template words of the frame's page, and B1 from its source with its mask.
+- The frame is scrambled as usual, and the first 48 words of row 1 stay unscrambled.
+- B1 in the next frame is computed over the AIS frame as sent, as for any frame.
+- B2 in the next frame is computed over what the AIS frame sent. With every word of rows 4 to 9 and every SPE word all ones, each B2 group folds an odd number of 0xFF words, so every computed B2 byte of the next frame is 0xFF, XOR ``b2_mask``.
+- ``spe_ready`` and ``spe_fp`` keep their pattern. The mapper's words are accepted and dropped.
+- An underrun still sets the STATUS underrun bit, but it is not seen at the line.
+- ``line_fp``, the frame length, FRAME_COUNT and the SPE latency do not change.
+
+The frame that follows a frame start with ``ais_line`` clear is sent as usual from its first word.
+No frame is forced in part, and the idle line stays 0.
+
+=======================================================  ==========================================================
+AIS meets                                                outcome
+=======================================================  ==========================================================
+``scramble_enable`` low                                  the forced bytes are sent as 0xFF, nothing is scrambled
+A1/A2 mask, B1 mask                                      applied as usual, since A1, A2 and B1 lie in rows 1 to 3
+B2 mask                                                  no effect on the AIS frame, whose B2 bytes are 0xFF. The
+                                                         next frame's B2 bytes are computed B2 XOR that frame's
+                                                         ``b2_mask``
+``b1_source`` = template                                 B1 is the page's byte XOR ``b1_mask``, as usual
+``b2_source`` = template                                 no effect on the AIS frame. The next frame takes its B2
+                                                         from the page if that frame's set says so
+``page_mode``, ``page_select``                           the page is chosen as usual and alternates through AIS
+                                                         frames. Only rows 1 to 3 of it are sent
+``tx_enable`` low at a frame start                       the timer stops as usual and the line is 0. A frame in
+                                                         progress is finished as it started
+``tx_enable`` and ``ais_line`` set in one write          the first frame after the start sequence is an AIS frame
+template write in an AIS frame                           ordered by the template port as usual. Writes to rows 4
+                                                         to 9 are not seen until a frame without AIS
+register write in an AIS frame                           applies from a frame start, as the frame set states
+CONTROL write that sets or clears ``ais_line`` at least  applies from that frame
+16 ``tx_clk`` cycles before a ``line_fp``
+CONTROL write that sets or clears ``ais_line`` after a   applies from the next frame
+``line_fp``
+CONTROL write in the 16 cycles before a ``line_fp``      applies from that frame or the next, together with the
+                                                         other bits of the same write, and never to part of a
+                                                         frame
+=======================================================  ==========================================================
 
 Template
 --------
@@ -203,6 +252,7 @@ CONTROL   [2]      ``page_mode``        0 fixed page, 1 alternate pages
 CONTROL   [3]      ``page_select``      page, or first page when alternating
 CONTROL   [4]      ``b1_source``        0 computed, 1 template
 CONTROL   [5]      ``b2_source``        0 computed, 1 template
+CONTROL   [6]      ``ais_line``         1 sends line AIS (release 1.2)
 MASK      [7:0]    A1/A2 mask           XORed into every A1 and A2 byte
 MASK      [15:8]   B1 mask              XORed into the B1 byte
 MASK      [23:16]  B2 mask              XORed into every B2 byte
@@ -275,5 +325,6 @@ read back-pressure (``ohp_rd_ready`` low)         the response FIFO holds 4 word
                                                   command FIFO fills and ``ohp_in_ready`` falls, with no response
                                                   lost or reordered
 SPE underrun                                      the slot is used up and sent as all ones, underrun set
+``ais_line`` and any other setting                as the line AIS section states
 reset in mid-packet or mid-read                   as the reset table states
 ================================================  ===============================================================

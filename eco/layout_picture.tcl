@@ -1,14 +1,34 @@
-# LAYOUT PICTURE OF RELEASE 1.1
+# LAYOUT PICTURE OF RELEASES 1.1 AND 1.2
 # The routing view as for release 1.0, about 560 pixels wide, for runs/. Each spare cluster is
 # marked as a marker of its own around its cells, grown by 15 um so that it shows at this scale.
+# Given a spare list with a column "used" (PICTURE_USED), only the used spares are marked, each
+# cluster around those of its spares.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set ::picture_resolution 4.5 ;# microns a pixel
 set grow 15000
 
+set used {}
+if { [info exists ::env(PICTURE_USED)] } {
+  set list [open $::env(PICTURE_USED)]
+  foreach line [split [read $list] "\n"] {
+    set fields [split $line ,]
+    if { [lindex $fields 6] eq "yes" } {
+      dict set used [lindex $fields 0] 1
+    }
+  }
+  close $list
+  if { [dict size $used] == 0 } {
+    error "layout_picture: no used spare in $::env(PICTURE_USED)"
+  }
+}
+
 array set boxes {}
 foreach inst [$block getInsts] {
   if { ![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster] } {
+    continue
+  }
+  if { [dict size $used] > 0 && ![dict exists $used [$inst getName]] } {
     continue
   }
   set box [$inst getBBox]

@@ -1,4 +1,5 @@
 import argparse
+import importlib
 import json
 import os
 import re
@@ -7,12 +8,10 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.dont_write_bytecode = True
-sys.path.insert(0, os.path.join(ROOT, "model"))
-
-from workload import workload_frames
 
 CONFIG = "signoff/ipoh_txf.toml"
 RUN_FOLDER = "build/signoff/ipoh_txf"
+DESIGN = "design.json"
 BUILD_FOLDER = "build/model/bench"
 WORKLOAD = "+test=workload"
 TIMEOUT_SECONDS = 600
@@ -38,13 +37,22 @@ def kit_models(design):
     return models
 
 
-def build_bench():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
+def read_design(path):
+    with open(os.path.join(ROOT, path)) as handle:
+        return json.load(handle)
+
+
+# The workload module beside the design's model, so that a patched copy is checked against its own model
+def load_workload(design):
+    sys.path.insert(0, os.path.join(ROOT, os.path.dirname(design["model"])))
+    return importlib.import_module("workload")
+
+
+def build_bench(design, design_path, build_folder, plusargs):
     bench = design["bench"]
     if WORKLOAD not in bench.get("plusargs", []):
-        raise SystemExit("MODEL CHECK FAIL: design.json has no %s run" % WORKLOAD)
-    folder = os.path.join(ROOT, BUILD_FOLDER)
+        raise SystemExit("MODEL CHECK FAIL: %s has no %s run" % (design_path, WORKLOAD))
+    folder = os.path.join(ROOT, build_folder)
     os.makedirs(folder, exist_ok=True)
 
     # Same options as the sign-off bench build, so that the kit models read alike
@@ -59,19 +67,20 @@ def build_bench():
     command += kit_models(design)
     command += [os.path.join(ROOT, path) for path in design["files"] + bench["files"]]
 
-    print("building %s with Verilator in %s" % (bench["top"], BUILD_FOLDER))
+    print("building %s with Verilator in %s" % (bench["top"], build_folder))
     with open(os.path.join(folder, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        raise SystemExit("MODEL CHECK FAIL: Verilator build failed, see %s/build.log" % BUILD_FOLDER)
+        raise SystemExit("MODEL CHECK FAIL: Verilator build failed, see %s/build.log" % build_folder)
 
     period = design["clocks"][0]["period_ns"]
     executable = os.path.join(folder, "obj", "V" + bench["top"])
     path = os.path.join(folder, "workload.log")
-    print("running %s %s +period_ns=%s" % (os.path.relpath(executable, ROOT), WORKLOAD, period))
+    run = [WORKLOAD] + plusargs + ["+period_ns=%s" % period]
+    print("running %s %s" % (os.path.relpath(executable, ROOT), " ".join(run)))
     with open(path, "w") as log:
         try:
-            result = subprocess.run([executable, WORKLOAD, "+period_ns=%s" % period], cwd=ROOT,
+            result = subprocess.run([executable] + run, cwd=ROOT,
                                     stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT_SECONDS)
         except subprocess.TimeoutExpired:
             raise SystemExit("MODEL CHECK FAIL: workload run timed out after %d s" % TIMEOUT_SECONDS)
@@ -107,12 +116,23 @@ def main():
                     % (BUILD_FOLDER, CONFIG, RUN_FOLDER),
         epilog="Fails on any digest mismatch, a missing frame, fewer than three frames or a workload run that did "
                "not end in BENCH PASS. To see it fail: --corrupt, or --log on a copy of the log with one digest "
-               "changed.")
+               "changed. Release 1.2 (line AIS in frames 1 and 2): --design build/ais/design.json --plusargs "
+               "+ais=1:2, after make ais-sources.")
     parser.add_argument("--log", help="compare this bench log instead of building and running the bench")
     parser.add_argument("--corrupt", action="store_true", help="flip one bit of the model's first SPE word")
+    parser.add_argument("--design", default=DESIGN,
+                        help="design description whose RTL, bench and model are checked (default %s)" % DESIGN)
+    parser.add_argument("--plusargs", nargs="+", default=[], metavar="PLUSARG",
+                        help="added to the workload run and passed to the model's workload")
     arguments = parser.parse_args()
 
-    path = arguments.log or build_bench()
+    design = read_design(arguments.design)
+    workload = load_workload(design)
+    build_folder = BUILD_FOLDER
+    if os.path.normpath(arguments.design) != DESIGN:
+        build_folder = os.path.join(os.path.dirname(arguments.design), "model_check")
+
+    path = arguments.log or build_bench(design, arguments.design, build_folder, arguments.plusargs)
     print("bench log: %s" % os.path.relpath(path, ROOT))
     bench, last, failed = read_digests(path)
     failures = []
@@ -124,7 +144,11 @@ def main():
         if number not in bench:
             failures.append("frame %d: no DIGEST line from the bench" % number)
 
-    model = {frame.number: frame.digest() for frame in workload_frames(frames, arguments.corrupt)}
+    if arguments.plusargs:
+        frames_run = workload.workload_frames(frames, arguments.corrupt, arguments.plusargs)
+    else:
+        frames_run = workload.workload_frames(frames, arguments.corrupt)
+    model = {frame.number: frame.digest() for frame in frames_run}
     for number in range(frames):
         if number in bench:
             verdict = "match" if bench[number] == model[number] else "MISMATCH"

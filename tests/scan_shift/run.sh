@@ -45,14 +45,16 @@ esac
 # CHAIN REPORT
 # The netlist holds as many scan flops and lockup latches as the report lists, one chain per scan_in port, and
 # no flop without scan. A chain through a lockup latch is shifted like any other, since the latch adds no cycle.
-# Spare flops (spare_*) hold no function and join no chain until a change uses them, so they are counted apart.
+# Spare flops (spare_*) hold no function and join no chain until a change uses them, so those that the report
+# does not list are counted apart.
 lengths=$(sed -nE 's/^chain ([0-9]+): scan_in\[[0-9]+\] to scan_out\[[0-9]+\], ([0-9]+) flops.*/\1 \2/p' "$REPORT")
 reported_chains=$(echo "$lengths" | grep -c .)
 [ "$reported_chains" -eq $CHAINS ] || fail "the report lists $reported_chains chains, $CHAINS expected"
 reported_flops=$(echo "$lengths" | awk '{ sum += $2 } END { print sum }')
 reported_lockups=$(grep -c "^  lockup " "$REPORT")
-netlist_flops=$(grep -E "^ *sg13g2_sdf\w+ " "$NETLIST" | grep -cvE "^ *sg13g2_sdf\w+ spare_")
-netlist_spares=$(grep -cE "^ *sg13g2_sdf\w+ spare_" "$NETLIST")
+chained_spares=$(grep -cE "^  tx_clk +\S+ +\S+ +spare_" "$REPORT")
+netlist_flops=$(( $(grep -E "^ *sg13g2_sdf\w+ " "$NETLIST" | grep -cvE "^ *sg13g2_sdf\w+ spare_") + chained_spares ))
+netlist_spares=$(( $(grep -cE "^ *sg13g2_sdf\w+ spare_" "$NETLIST") - chained_spares ))
 netlist_lockups=$(grep -cE "^ *sg13g2_dllrq_1 " "$NETLIST")
 netlist_plain=$(grep -cE "^ *sg13g2_df\w+ " "$NETLIST")
 echo "report: $reported_flops flops, $reported_lockups lockup latches; netlist: $netlist_flops scan flops,\
