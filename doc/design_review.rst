@@ -224,31 +224,47 @@ The plan for the releases after 1.0 (spare cells in 1.1, then line AIS by metal 
 ===  ================================================  ========  ==============================================  =====================
 id   failing case                                      severity  fix, or reason for none                         covered by
 ===  ================================================  ========  ==============================================  =====================
-E1   A frame copy of the AIS bit taken at the timer's  high      The copy travels with the slot to the           1.2 testbench: AIS set
-     frame start acts at the inserter's select stage             inserter's select stage, as the scramble flag   and cleared at several
-     three words early. The last three SPE words of              does, so that the first forced word is the      offsets around a frame
-     the frame before AIS is set go out as all ones,             first word of the frame.                        end (open until 1.2)
-     and the same three words of the last AIS frame
-     carry the mapper's data.
+E1   A frame copy of the AIS bit taken at the timer's  high      The copy travels with the slot to the           1.2 testbench, run
+     frame start acts at the inserter's select stage             inserter's select stage, as the scramble flag   test=sources: AIS set
+     three words early. The last three SPE words of              does, so that the first forced word is the      and cleared at nine
+     the frame before AIS is set go out as all ones,             first word of the frame. In 1.2 a second copy   offsets around a frame
+     and the same three words of the last AIS frame              (``select_ais``) is taken when the frame's      end and the cut-off,
+     carry the mapper's data.                                    first slot is at stage C.                       every word of the
+                                                                                                                 frames either side
+                                                                                                                 checked; a copy taken
+                                                                                                                 at the frame start
+                                                                                                                 fails five runs
+                                                                                                                 (closed)
 E2   Without OR2 and AND2 among the spares, each OR    high      OR2 and AND2 are in every cluster. The smaller  release 1.1 spare list
      term costs two cells, and 16 OR terms on the                patch forces the SPE take and fill terms, two   (views/release_1_1,
      constant registers and the read-back need about             terms, which already send all ones in every     runs/release_1_1.rst);
-     40 cells against a 30-gate budget, with too few             lane.                                           1.2 patch cell count
-     cells within 100 um of the inserter at a 200 um                                                             (open until 1.2)
-     pitch.
+     40 cells against a 30-gate budget, with too few             lane.                                           1.2 patch: 16 spares,
+     cells within 100 um of the inserter at a 200 um                                                             11 gates, 3 flops, 2
+     pitch.                                                                                                      leaf buffers (closed)
 E3   The two spare flops that 1.2 uses would stay      high      A spare flop that a change uses is linked into  1.2 scan shift
      outside every chain, so full scan of the 16                 its nearest chain by metal in the same change.  simulation on the
-     chains would no longer hold.                                                                                patched database
-                                                                                                                 (open until 1.2)
+     chains would no longer hold.                                1.2 uses three, in chains 5 and 6.              patched database:
+                                                                                                                 16 chains, 9,852
+                                                                                                                 flops, 615 to 618 a
+                                                                                                                 chain (closed)
 E4   A long new net to a small spare gate can break    medium    Every cluster holds an unconnected antenna      release 1.1 spare list;
-     the antenna rule, and a metal-only change cannot            diode for a metal-only change to join.          1.2 antenna check in
-     add the diode that a repair would insert.                                                                   sign-off (open until
-                                                                                                                 1.2)
+     the antenna rule, and a metal-only change cannot            diode for a metal-only change to join.          1.2 router antenna
+     add the diode that a repair would insert.                                                                   check and sign-off's
+                                                                                                                 antenna check: no net
+                                                                                                                 over, no diode needed,
+                                                                                                                 longest new net 521 um
+                                                                                                                 (closed)
 E5   Every gated clock copy ends in full leaves of     medium    Each spare flop has a ``tx_clk`` leaf with at   release 1.1 spare list
      eight sinks, so a spare flop joined to a nearby             most seven sinks within 100 um, or a spare      (each spare flop's leaf,
      leaf by metal breaks the fanout limit of eight.             leaf buffer in its cluster. The spare list      sink count and
-                                                                 checks it and fails otherwise.                  distance); 1.2 fanout
-                                                                                                                 and clock report
+                                                                 checks it and fails otherwise. The 1.1 list     distance); 1.2 spare
+                                                                 counts leaves behind clock gates, which a       list, sign-off's fanout
+                                                                 functional register cannot use, so 1.2 clocks   check and the clock
+                                                                 its three flops from two spare leaf buffers     report: 1 and 2 sinks
+                                                                 on upper ``tx_clk`` nets of seven loads.        on the two buffers,
+                                                                                                                 8 loads above them,
+                                                                                                                 9,250 sinks, skew
+                                                                                                                 unchanged (closed)
 ===  ================================================  ========  ==============================================  =====================
 
 The review found sound: all ones in every lane from the inserter's existing terms, B2 words included; the frames on either side of an AIS change, since B2 comes from the inserter register and B1 from the line word; the row flag that already separates the section overhead; the SPE ready pattern, page mode, the B2 copy and host writes; the touched paths, which are short control paths away from the SRAM read path; insertion and skew margins; scan balance; the 1.2 keep list; and the absence of a new clock-domain crossing.

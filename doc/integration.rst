@@ -7,6 +7,7 @@ The outline, the edge assignment and the pin order were frozen at RTL freeze and
 
 The block is signed off and released as 1.0. The whole run ``release``, from an empty build folder on commit ``4e92598``, ended ``SIGNOFF PASS ipoh_txf``, and the project's own checks passed on its database (``runs/release.rst``).
 Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below). Its whole run ``release_1_1``, on commit ``b38e628``, ended ``SIGNOFF PASS ipoh_txf_1_1`` (``runs/release_1_1.rst``).
+Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below). Its state is given in that section.
 Each figure names the run that gave it.
 
 Outline
@@ -243,3 +244,18 @@ The top-level owner takes in:
 - The spare list, ``views/release_1_1/ipoh_txf_spares.csv``: each spare and tie cell with its master, place and orientation, and for each spare flop its nearest ``tx_clk`` leaf with room for a sink, that leaf's sink count and its distance. The specification's section on spare cells gives the mix and the counts near the registers of the planned change.
 
 What did not change: the port budgets, the clocks and their insertion at the port registers, the supply pins and the feed points, and the timing figures above, which the 1.1 sign-off measured again (``runs/release_1_1.rst``). The 1.0 views stay as released under ``views/``.
+
+Release 1.2
+-----------
+
+Release 1.2 lets the host send line AIS (AIS-L). It is an ECO on release 1.1's routed database that only rewires 16 of its spare cells, their tie nets and nets of the design. No cell is added, removed, moved or resized, and the base layers, the outline, the pins, the pin order and the abstract are those of 1.1 (``signoff/ipoh_txf_1_2.toml``, ``runs/release_1_2.rst``).
+
+For the top-level owner:
+
+- CONTROL bit 6, ``ais_line``, resets low and reads back like the other bits. It is taken at frame starts under the frame set's rule, so a write reaches the line as CONTROL writes always have. In a frame sent with it set, rows 4 to 9 of the transport overhead and every SPE word are 0xFF before scrambling, the section overhead is sent as usual, and the line keeps its framing, rate and latency. ``doc/interface.rst`` gives the outcome wherever AIS meets another setting. Software that writes CONTROL must keep bit 6 low unless it means to send AIS. In 1.0 and 1.1 the bit reads 0.
+- The views to take in are the GDS, LEF and Liberty of 1.2 from ``make views-1-2``. The LEF and the Liberty files are committed under ``views/release_1_2/``. The LEF equals 1.1's in size, pins, pin layers, pin shapes and obstructions (``make compare-lef-1-2``), so the chip's floorplan and routing to the block stand.
+- The Liberty models differ from 1.1's by at most 1.5 ps at slow (0.5 ps at fast) at every functional port (``spe_fp`` the largest), and by at most 3.1 ps at the scan ports but three. ``scan_in[10]``, ``scan_out[9]`` and ``scan_out[10]`` move by up to 16.5 ps at slow (2.7 ps at fast): the first flop of chain 10 and the last flops of chains 9 and 10 sit below the upper ``tx_clk`` net that now also drives a spare leaf buffer, and their clock comes 15.6 ps later. The scan ports have no functional budget.
+- The spare list, ``views/release_1_2/ipoh_txf_spares.csv``, marks the 16 spares that 1.2 uses, with the pins and nets each joins. For the unused spare flops it gives the nearest ``tx_clk`` leaf without a clock gate that has room for a sink.
+- The masks that differ from 1.1's are those that the mask comparison of the two GDS files lists (``make mask-layers``, ``runs/release_1_2.rst``). Every base layer and TopMetal1 are unchanged.
+
+What did not change: the port budgets, the clocks, the supply pins and the feed points, the pins and the pin order. The ``tx_clk`` tree gains the three flops and two leaf buffers, and its insertion and skew over every sink are unchanged at 2.247 ns and 0.515 ns at slow. The 1.0 and 1.1 views stay as released under ``views/`` and ``views/release_1_1/``.

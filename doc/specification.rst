@@ -660,6 +660,56 @@ The detailed router routes again every net that has a non-default rule, whether 
 Its repair also moves the wires of neighbours near new nets.
 The ECO therefore routes the tie nets in a session of its own, in which every net of 1.0 is a special net with its wires as fixed shapes (``eco/hold_nets.py``), and splices the routed tie nets into 1.0's DEF. The frozen check then reads the 405 tie nets as the only nets rerouted.
 
+Line AIS (release 1.2)
+----------------------
+
+Release 1.2 lets the host send line AIS with ``ais_line``, CONTROL bit 6, as ``doc/interface.rst`` states in its section on line AIS.
+It is an ECO on release 1.1's routed database that only rewires cells already placed: 16 of the spares, their tie nets and nets of the design.
+No cell is added, removed, moved or resized, the fillers stay, and the base layers, the outline, the pins and the abstract are those of 1.1.
+The RTL, model and testbench of 1.0 stay as released. The change to each is a patch in ``eco/ais/``, which make applies to copies under ``build/ais``.
+
+The function takes three registers and a few gates:
+
+- CONTROL bit 6 is a register of its own in ``txf_regs``, written and read back like bits 0 to 5.
+- The frame set takes it at each frame start, as ``frame_ais`` in ``txf_frame_timer``, under the same rule as every other setting.
+- The frame set is taken three slots before the frame's first word reaches the inserter's select stage. The flag is therefore copied again, as ``select_ais``, when the frame's first slot is at stage C, so that the forced words begin with the frame's first word and end with its last (review finding E1). A copy taken at the timer's frame start would force the last three words of the frame before and let the last three words of the last AIS frame through.
+- In the inserter, ``select_ais`` is ORed into the SPE fill term of every lane, and, together with the slot's B2 update flag at the same stage, into the SPE take term. The B2 update flag is set in rows 4 to 9 and in every SPE column, so those slots send 0xFF in all 48 lanes. The template and constant terms are ORed on top and change nothing there. Rows 1 to 3 of the transport overhead take neither term and are sent as usual.
+- B1 comes from the line word and B2 from the inserter register, so both are computed over what an AIS frame sent, with no change to either unit.
+
+The netlist patch is ``eco/ais_patch.tcl``, one line for each pin that it joins to a net:
+
+=========================  ===============================================  ================================
+RTL                        spares (cluster), and what they join             nets of the design
+=========================  ===============================================  ================================
+``control[6]``             ``spare_53_flop0``, ``spare_53_mux2`` (hold or   ``reg_wr_data[6]``, ``_14831_``
+                           load)                                            (CONTROL write, inverted)
+read-back of bit 6         ``spare_53_inv0``, ``spare_53_nand2``,           ``_14448_`` (index 1, inverted),
+                           ``spare_53_and2``, into the read mux's bit 6     ``_14442_``
+                           term at ``_30573_/B1``
+``frame_ais``              ``spare_51_flop1``, ``spare_08_mux2``            ``net10970`` (the frame set's
+                                                                            hold select)
+``select_ais``             ``spare_51_flop0``, ``spare_51_mux2``            ``u_frame_timer.slot_c[2]`` (the
+                                                                            first-word flag at stage C)
+fill term                  ``spare_50_nor2``, ``spare_50_inv0``, into the   ``spe_fill``
+                           fill term's fanout buffer ``fanout13493``
+take term                  ``spare_50_aoi``, ``spare_50_inv1``,             ``u_inserter.take_spe``,
+                           ``spare_50_buf``, into the take term's three     ``b2_update``
+                           fanout buffers
+clocks                     ``spare_01_clock`` and ``spare_51_clock``        two upper ``tx_clk`` nets with
+                           (sg13g2_buf_16 leaf buffers)                     seven loads each
+=========================  ===============================================  ================================
+
+The three flops take their reset from the ``tx_clk`` domain's reset net and their scan enable from the nearest scan enable net with room for a load.
+Each is linked into its nearest chain by metal (review finding E3): ``control[6]`` after ``u_regs.mask[4]`` in chain 6, ``frame_ais`` after ``frame_b2_source`` and ``select_ais`` after ``template_mask[6]`` in chain 5.
+The chains then hold 615 to 618 flops.
+The scan paths out of ``take_spe`` and ``spe_fill`` used to leave from their fanout trees, which now carry the forced terms. The patch moves them to the registers' own outputs, so that shifting does not pass through the new gates.
+
+No ungated ``tx_clk`` leaf with room for a sink lies near the register block or the inserter. The 1.1 spare list gives each spare flop its nearest leaf with room, but it counts leaves behind clock gates too, and a functional register cannot use those. Of the 107 spare flops that 1.2 leaves unused, 27 have an ungated leaf with at most seven sinks within 100 um (``views/release_1_2/ipoh_txf_spares.csv``, which gives only ungated leaves). The three flops are therefore clocked from two spare leaf buffers, each joined to an upper ``tx_clk`` net that had seven loads and now has eight.
+
+Only the changed nets are routed, in a session that holds every other net of 1.1 as fixed wires, as for the tie nets of 1.1 (``eco/hold_nets.py``, ``eco/route_ais.tcl``, ``eco/splice_ties.py``). The new wires keep to Metal2 to Metal4, so Metal5, TopMetal1 and the vias to them are unchanged.
+Where the router could not reach a pin of an existing cell again beside a fixed wire, the patch took another net or cell. Three such cases were met (``_14450_`` at ``_30586_``, ``net11236`` at ``_32885_`` and the AND2 output in cluster 50). In one more, the neighbour ``_00498_`` is routed again with the patch (``runs/release_1_2.rst``).
+The patch changes 51 nets: 45 routed, and six tie nets whose every load it took, which keep their tie cell and need no wire.
+
 Status
 ------
 
@@ -674,3 +724,4 @@ The run records hold every figure above. In short:
 - The Liberty timing models of those views carried no OCV derate and failed the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
 - With each input's buffer at its pin and the derate in the models' input checks, the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``release``, commit ``4e92598``), with setup met by +0.550 ns and hold by +0.075 ns, and every own check passes on that database, the timing-model check included (``runs/release.rst``). This is release 1.0.
 - Release 1.1 adds the spare cells above by ECO on release 1.0's routed database. One whole run rebuilt 1.0 exactly and then the ECO, and ended ``SIGNOFF PASS`` for both releases (``release_1_1``, commit ``b38e628``). The frozen check reads no change to 1.0's placement, pins, outline, clock tree or logic, 405 tie nets rerouted and no other net, and every timing figure is within 0.4 ps of 1.0's (``runs/release_1_1.rst``).
+- Release 1.2 adds line AIS by the netlist patch above on release 1.1's database. Its development run passed every check of the sign-off but equivalence, which leaves seven B1 parity registers undecided and which ``tests/prove_points.py`` proves, and every own check that it ran (``ais_dev``, ``runs/release_1_2.rst``). Setup is unchanged at +0.550 ns and hold is met by +0.021 ns.

@@ -53,3 +53,4 @@ second whole run (make signoff from an empty build folder; no --record; SIGNOFF 
 buffers_trial (input buffers at their pins; own build folder; signoff --only timing),sign-off timing items,0.550,0.000,0.075,0,,
 release (whole make signoff from an empty build folder on 4e92598; --record; SIGNOFF PASS; every own check passes),sign-off,0.550,0.000,0.075,0,0,986565
 release_1_1 (whole make signoff from an empty build folder on b38e628; --record; rebuilt 1.0 exactly then the spare ECO; SIGNOFF PASS on 1.0 and on 1.1),sign-off,0.550,0.000,0.075,0,0,1003684
+ais_dev (1.2 ECO and signoff run signoff/ipoh_txf_1_2.toml on the release_1_1 build; development; 29 passed; equiv undecided on 7 B1 parity registers, rebuilt and record not yet),sign-off,0.550,0.000,0.021,0,0,1003684

@@ -47,6 +47,10 @@ step early make early
 # RELEASE 1.1 HAND-OFF CHECKS
 step compare-lef-selftest make compare-lef-selftest
 
+# RELEASE 1.2 FUNCTION
+step bench-1-2 make bench-1-2
+step model-check-ais make model-check-ais
+
 if ((failed)); then
   echo "failed steps: ${failed_steps[*]}"
 fi

@@ -9,6 +9,10 @@ module compare_tb;
     localparam logic [63:0] TEMPLATE_SEED = 64'h5450_0000_0000_0000;
     localparam logic [63:0] SPE_SEED = 64'h5350_0000_0000_0000;
     localparam logic [31:0] CONTROL = 32'h0000_0007;   // tx_enable, scramble_enable, page_mode
+    localparam logic [31:0] AIS_LINE = 32'h0000_0040;
+    localparam int ROW_WORDS = 1440;
+    localparam int TOH_WORDS = 48;
+    localparam int AIS_WORDS = FRAME_WORDS - 3 * TOH_WORDS;   // all but the section overhead
 
     logic         tx_clk = 1'b0;
     logic         ohp_clk = 1'b0;
@@ -79,6 +83,30 @@ module compare_tb;
         end
     end
 
+    // AIS WORDS
+    // The keystream is taken off each word, and the words that line AIS forces are counted where they are
+    // all ones. In a frame sent with AIS every one of them is.
+    bit          ais = 1'b0;
+    int          ais_ones = 0;
+    logic [6:0]  keystream_state;
+
+    task automatic count_ais_word(input int index, input logic [383:0] data);
+        logic [383:0] keystream;
+        keystream = '0;
+        if (index == TOH_WORDS) begin
+            keystream_state = 7'h7f;
+        end
+        if (index >= TOH_WORDS) begin
+            for (int i = 383; i >= 0; i--) begin
+                keystream[i] = keystream_state[6];
+                keystream_state = {keystream_state[5:0], keystream_state[6] ^ keystream_state[5]};
+            end
+        end
+        if ((index >= 3 * ROW_WORDS || index % ROW_WORDS >= TOH_WORDS) && (data ^ keystream) == '1) begin
+            ais_ones++;
+        end
+    endtask
+
     // LINE WORDS
     // Every word of each frame is printed, and the frame digest follows the specification's workload.
     int          frames = 3;
@@ -90,10 +118,14 @@ module compare_tb;
         if (line_fp === 1'b1) begin
             if (frame >= 0) begin
                 $display("DIGEST %0d %016h", frame, digest);
+                if (ais) begin
+                    $display("COMPARE_TB frame %0d: %0d of %0d AIS words all ones", frame, ais_ones, AIS_WORDS);
+                end
             end
             frame++;
             word = 0;
             digest = '0;
+            ais_ones = 0;
             if (frame == frames) begin
                 $display("COMPARE_TB %0d frames printed", frames);
                 $finish;
@@ -103,6 +135,9 @@ module compare_tb;
             $display("LINE %0d %0d %0d %h", frame, word, line_fp, line_data);
             for (int j = 0; j < 6; j++) begin
                 digest = splitmix64(digest ^ line_data[383-64*j -: 64]);
+            end
+            if (ais) begin
+                count_ais_word(word, line_data);
             end
             word++;
         end
@@ -123,11 +158,20 @@ module compare_tb;
         send({4'd2, 20'h0, index, value}, 1'b1);
     endtask
 
+    task automatic write_control(input logic [31:0] value);
+        write_register(8'd1, value);
+        @(negedge ohp_clk);
+        ohp_in_valid = 1'b0;
+        $display("COMPARE_TB CONTROL = %08h written in frame %0d word %0d", value, frame, word);
+    endtask
+
     // WORKLOAD
     // Both resets at the specification's minimum length, one template packet per page and row, then the
-    // frame settings.
+    // frame settings. With +ais=1 the host sets ais_line in the middle of frame 0 and clears it in the
+    // middle of frame 2, far from either frame start, so frames 1 and 2 are sent with line AIS.
     initial begin
         void'($value$plusargs("frames=%d", frames));
+        void'($value$plusargs("ais=%d", ais));
         fork
             repeat (32) @(posedge tx_clk);
             repeat (16) @(posedge ohp_clk);
@@ -150,6 +194,13 @@ module compare_tb;
         @(negedge ohp_clk);
         ohp_in_valid = 1'b0;
         $display("COMPARE_TB template and registers written at %0t", $time);
+
+        if (ais) begin
+            wait (frame == 0 && word >= FRAME_WORDS / 2);
+            write_control(CONTROL | AIS_LINE);
+            wait (frame == 2 && word >= FRAME_WORDS / 2);
+            write_control(CONTROL);
+        end
     end
 
     initial begin

@@ -8,8 +8,18 @@ cd "$(dirname "$0")/../.."
 IHP=${1:-build/orfs/results/ihp-sg13g2/ipoh_txf/base/6_final.v}
 SKY130=${2:-build/orfs/results/sky130hd/ipoh_txf_sky130/base/1_2_yosys.v}
 MINIMUM_FRAMES=3
+PLUSARGS=""
+OUT=${OUT:-build/compare_kits}
+
+# With AIS=1 the host sets line AIS for frames 1 and 2 and clears it. Frame 3 carries B1 and B2 computed
+# over an AIS frame, and frame 4 those of a frame without it.
+AIS=${AIS:-0}
+if [ "$AIS" = 1 ]; then
+    MINIMUM_FRAMES=5
+    AIS_FRAMES="1 2"
+    PLUSARGS="+ais=1"
+fi
 FRAMES=${FRAMES:-$MINIMUM_FRAMES}
-OUT=build/compare_kits
 mkdir -p "$OUT"
 
 fail() {
@@ -59,7 +69,7 @@ simulate() {
     iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s compare_tb -o "$OUT/$kit.vvp" \
         tests/compare_kits/compare_tb.sv $files $models > "$OUT/$kit.compile.log" 2>&1 \
         || { echo "$kit: iverilog failed, see $OUT/$kit.compile.log"; return; }
-    vvp -n "$OUT/$kit.vvp" +frames=$FRAMES | grep -E "^(LINE|DIGEST|COMPARE_TB) " > "$OUT/$kit.log"
+    vvp -n "$OUT/$kit.vvp" +frames=$FRAMES $PLUSARGS | grep -E "^(LINE|DIGEST|COMPARE_TB) " > "$OUT/$kit.log"
 }
 
 simulate ihp "$IHP" "$IHP_MODELS" &
@@ -85,5 +95,12 @@ if [ -n "$first" ]; then
 fi
 cmp -s <(grep "^DIGEST " "$OUT/ihp.log") <(grep "^DIGEST " "$OUT/sky130.log") || fail "frame digests differ"
 [ "$frames" -ge $MINIMUM_FRAMES ] || fail "only $frames frames compared, at least $MINIMUM_FRAMES needed"
+
+# Equal lines alone would also pass two netlists that both ignore ais_line.
+if [ "$AIS" = 1 ]; then
+    seen=$(sed -n 's/^COMPARE_TB frame \([0-9]*\): \([0-9]*\) of \2 AIS words .*/\1/p' "$OUT/ihp.log" | xargs)
+    [ "$seen" = "$AIS_FRAMES" ] || fail "line AIS in frames '$seen', expected in $AIS_FRAMES"
+    echo "line AIS in frames $seen"
+fi
 echo "$words line words in $frames frames are equal"
 echo "COMPARE PASS"

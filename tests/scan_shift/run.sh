@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 SOURCE=${1:-build/orfs/results/ihp-sg13g2/ipoh_txf/base/6_final.odb}
 REPORT=${2:-build/orfs/reports/ihp-sg13g2/ipoh_txf/base/scan_chains.rpt}
 NAME=$(basename "${SOURCE%.*}")
-OUT=build/scan_shift/$NAME
+OUT=${OUT:-build/scan_shift/$NAME}
 CHAINS=16
 mkdir -p "$OUT"
 start=$(date +%s)

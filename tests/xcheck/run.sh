@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 # The IHP file list of design.json is read from the folder given in place of rtl/, so that a patched copy
 # can be checked.
 RTL=${1:-rtl}
-OUT=build/xcheck/out_$(basename "$RTL")
+OUT=${OUT:-build/xcheck/out_$(basename "$RTL")}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$OUT"

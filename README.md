@@ -9,81 +9,77 @@ template and the registers through a 64-bit overhead port on its own clock.
 This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky130 build stays as
 a synthesis-only reference from the same RTL.
 
-![routed layout of release 1.1, spare clusters marked, run release_1_1](runs/layout_1_1.png)
+![routed layout of release 1.2, the five clusters whose spares line AIS uses marked, run ais_dev](runs/layout_1_2.png)
 
 ## Status
 
-Release 1.1 is release 1.0 with 55 clusters of spare cells added by ECO on its routed database,
-so that a later change of function can be made in metal alone. Its function, pins, outline, clock
-tree and every cell and wire of 1.0 are unchanged, and the tie nets of the spares are its only new
-wires (`runs/release_1_1.rst`).
+Release 1.2 adds line AIS (AIS-L) under host control, CONTROL bit 6 (`doc/interface.rst`), by
+metal alone on release 1.1's routed database: a netlist patch (`eco/ais_patch.tcl`) joins 16 of
+1.1's spares to the design's nets, and only the 51 changed nets are routed, every other wire of 1.1
+held. No cell is added, removed, moved or resized. The RTL, model and bench of 1.0 stay as
+released; their 1.2 changes are patches in `eco/ais/` that make applies to copies
+(`doc/specification.rst`, section Line AIS).
 
-Release 1.1 is signed off. The whole run `release_1_1`, `make signoff` from an empty build folder
-on commit `b38e628` and recorded with `--record` in `runs/signoff.csv`, rebuilt release 1.0
-exactly (its routed database byte for byte) and then the ECO on it, and ended
-`SIGNOFF PASS ipoh_txf: 29 passed` for 1.0 and `SIGNOFF PASS ipoh_txf_1_1: 30 passed` for 1.1
-(`lock` is not applicable in the release checkout, which has no lock to compare with). The
-project's own checks passed on both databases: scan shift (the 110 spare flops on no chain), four-state, clock report, TopMetal2 spacing, the kit comparison, the LEF and timing-model checks, and for 1.1 the LEF comparison with 1.0 and the spare list. The frozen check holds 1.1 to 1.0's
-placement, pins, pin order, outline, clock tree and logic, with the spare and tie cells
-(`spare_*`) as the only listed exception.
+Release 1.2 is not signed off and not released. Its development run `ais_dev` (the 1.2 sign-off and
+own checks on the 1.1 build of run `release_1_1`, before the release commit) passed every check but
+one: the equivalence check leaves seven B1 parity registers undecided, since the fresh synthesis
+of the patched RTL builds the 48-byte B1 fold as another XOR tree than the one that the layout keeps.
+That item stands in `signoff/pending` as a `tool:` row, and `tests/prove_points.py` (`make
+prove-points`) stands in for it: it proves those next states, and the three new registers, equal in
+algebraic normal form. With an open row the 1.2 verdict can be `SIGNOFF OPEN` at best, and
+`--release` cannot pass. The whole release run of all three levels is the next step.
+
+Releases 1.0 and 1.1 are signed off, and their configurations and views stay as released.
 
 | release | commit | configuration | run | verdict |
 |---|---|---|---|---|
 | 1.0 | `4e92598` | `signoff/ipoh_txf.toml` | `release` | `SIGNOFF PASS ipoh_txf: 30 passed`; `--release`: 31 passed |
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` | `release_1_1` | `SIGNOFF PASS ipoh_txf_1_1: 30 passed`; `--release`: 31 passed (record 21 of 21) |
+| 1.2 | not released | `signoff/ipoh_txf_1_2.toml` | `ais_dev` | every check passes but `equiv` (`tool:` row); no whole run yet |
 
-The table of targets below is from release 1.1 (run `release_1_1`, commit `b38e628`), with release
-1.0's figure from run `release` beside it. Commits after `b38e628` change only the documents,
-`runs/` and the picture script `eco/layout_picture.tcl`, which no stage or check reads. The RTL is
-that of the freeze, commit `35cb546`, in both releases.
-
-Release 1.0 differs from the earlier signed-off run `closure` (commit `72e81ca`) in two places.
-Each input's own buffer stands at its pin (`flow/port_buffers.tcl`), so that a chip driver
-sees at most 8.5 fF on a data input instead of up to 0.315 pF of block wire. And the Liberty
-models' input checks carry the OCV derate, written with the slew that the specification's driver
-gives at each input (`flow/views.tcl`). The timing models agree with the flat sign-off within
-10 ps at every port at both corners (`runs/view_checks.rst`).
+The table of targets below is from run `ais_dev` for 1.2, with release 1.1's figure from run
+`release_1_1` (commit `b38e628`) beside it. The RTL of 1.0 and 1.1 is that of the freeze, commit
+`35cb546`; 1.2's is that RTL with `eco/ais/rtl.patch`.
 
 RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
 15.36,15.12 to 2,509.44,1,924.02 um, from 52% utilization at an aspect of 1.3) and the pin order
 (`flow/pin_order.cfg`) are frozen with it. Later RTL changes need a reason from a report, a
 review or a failing test, and coverage (at least 90% of lines and branches) runs in CI.
 
-| target (specification) | limit | release 1.1 | release 1.0 | source |
+| target (specification) | limit | release 1.2 (`ais_dev`) | release 1.1 | source |
 |---|---|---|---|---|
 | line throughput | 39.81 Gb/s | 39.813 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | frame length | 12,960 cycles | 12,960 | 12,960 | bench `test=workload` |
 | SPE to east edge latency | fixed, at most 5 cycles | 2, constant | 2, constant | bench `test=workload` |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.550 (0.4 ps under 1.0) ns worst | met, +0.550 ns worst | sign-off |
-| hold, functional and shift, every corner | 0 | met, +0.075 ns worst, at fast | met, +0.075 ns worst, at fast | sign-off |
-| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast | `flow/clock_report.tcl` |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty | met, +0.550 ns worst, equal to 1.1's | met, +0.550 ns worst | sign-off |
+| hold, functional and shift, every corner | 0 | met, +0.021 ns worst, at fast, on the fill flag's scan link | met, +0.075 ns worst, at fast | sign-off |
+| paths through each changed net | met at every corner and mode | met; least setup 3.30 ns at slow | | `make ais-paths` |
+| tx_clk insertion at slow | 2.7 ns (2.4 aimed) | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast; 9,250 sinks | 2.247 ns worst, 2.095 ns mean; 1.115 ns at fast | `flow/clock_report.tcl` |
 | tx_clk skew at slow | 0.6 ns | 0.515 ns, 0.281 ns at fast | 0.515 ns, 0.281 ns at fast | `flow/clock_report.tcl` |
-| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met | constrained and met, no exception without a reason | sign-off |
-| slew, capacitance | Liberty limits | no pin over at any corner in either mode | no pin over at any corner in either mode | sign-off |
-| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302), unchanged | 2,524.80 x 1,939.14 um (1.302); 52.00% at synthesis, 54.0% routed | `flow/outline.mk`, sign-off |
-| routing layers | signals Metal1 to Metal5, no TopMetal2 | no wire above Metal5, no TopMetal2 shape | the same | sign-off, `tests/check_tm2.py` |
-| static IR drop | 3% per rail | 0.075% (0.904 mV) VDD, 0.063% VSS | 0.076% (0.906 mV) VDD, 0.063% VSS | sign-off, block alone, at the chip feed points |
-| power, typical, workload | 100 mW for the grid plan | 51.4 mW | 51.4 mW | sign-off |
-| scan | 16 chains within 10% | 16 chains (9,849 flops), shift simulation passes; 110 spare flops on no chain | 16 chains (9,849 flops), shift simulation passes | `tests/scan_shift` |
-| size | about 34,000 cells | 39,715 of 1.0, 790 spare and 405 tie cells added | 34,268 placed before the tree (+0.8%), 39,715 routed | `flow/count_cells.tcl` on the placement, sign-off, `eco/spare_list.tcl` |
-| DRC, LVS | no marker | 0 markers (density not checked), LVS clean | 0 markers (density not checked), LVS clean | sign-off |
-| IHP and sky130 line output | bit-identical over 3 frames | 38,880 line words equal, final 1.1 netlist against the sky130 netlist | 38,880 line words equal | `tests/compare_kits/run.sh` |
-| hand-off timing models | agree with the flat sign-off | every port group within 10 ps at slow and fast (25 ps allowed) | every port within 10 ps at slow and fast (25 ps allowed) | `make check-abstract` |
-| abstract against 1.0's | size, pins and pin layers identical | identical: size, 913 pins, pin layers and shapes, obstructions | | `make compare-lef` |
-| ECO change | spares and ties only | 405 nets rerouted, all tie nets; 1,140 cells added; 0 moved, removed or resized | | sign-off frozen check |
+| ohp_clk 62.5 MHz, port budgets, uncertainties, 5% derates | as specified | constrained and met | constrained and met | sign-off |
+| slew, capacitance, fanout | Liberty limits | no pin over at any corner in either mode | no pin over | sign-off |
+| outline | aspect 1.3, 52% utilization | 2,524.80 x 1,939.14 um (1.302), unchanged | unchanged | `flow/outline.mk`, sign-off |
+| routing layers | signals Metal1 to Metal5, no TopMetal2 | no new wire above Metal4, no TopMetal2 shape | no wire above Metal5 | sign-off, `tests/check_tm2.py` |
+| static IR drop | 3% per rail | 0.075% (0.905 mV) VDD, 0.063% VSS | 0.075% (0.904 mV) VDD, 0.063% VSS | sign-off, block alone, at the chip feed points |
+| power, typical, workload | 100 mW for the grid plan | 51.5 mW | 51.4 mW | sign-off |
+| scan | 16 chains within 10% | 16 chains (9,852 flops, 615 to 618 a chain), shift simulation passes | 16 chains (9,849 flops), passes | `tests/scan_shift` |
+| DRC, LVS | no marker | 0 markers (density not checked), LVS clean | 0 markers, LVS clean | sign-off |
+| IHP and sky130 line output | bit-identical over 3 frames | 38,880 words (workload) and 64,800 words (AIS set, held, cleared) equal, against the patched RTL's sky130 netlist | 38,880 line words equal | `make compare-kits-ais` |
+| abstract against 1.1's | size, pins and pin layers identical | identical | identical to 1.0's | `make compare-lef-1-2` |
+| ECO change | metal alone | 0 cells added, removed, moved or resized; 51 nets rerouted; 9 of 34 GDS layers differ, all metal and via (Metal1 to Metal5, Via1 to Via4), TopMetal1 and every base layer unchanged | 1,140 cells added, 405 tie nets | sign-off frozen check, `make mask-layers` |
 
-Closed, for both releases: function (twelve bench runs on RTL and on the synthesized and final
-netlists; coverage 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught),
-equivalence and the RTL comparison of the final netlist, crossings, structure, placement and the
-outline goal, macros, grid, routing, antennas, electrical, power, IR drop, DRC, LVS, corners,
-parasitics, slack, clocks, port budgets and exceptions, the committed views against the rebuilt
-ones, and the project's own checks on each signed-off database (scan shift through all 16 chains,
-four-state simulation, insertion and skew at slow and fast, TopMetal2 spacing, kit comparison,
-the LEF and the Liberty models against the routed block and its flat timing). For release 1.1
-also: the frozen check against 1.0's routed database and the ECO's goals (405 nets rerouted, all
-tie nets; 1,140 cells added; none moved, removed or resized), the LEF against 1.0's, and the
-spare list's check of leaves and tie fanout. Every timing figure of 1.1 is within 0.4 ps of
-1.0's (`runs/release_1_1.rst`).
+Closed for 1.2 in run `ais_dev`: function (the twelve bench runs with the AIS cases, 16.0 s of
+simulation; coverage 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught),
+the RTL comparison, structure, crossings, the frozen check against 1.1 and the ECO's goals,
+placement, macros, grid, routing, antennas, electrical, power, IR drop, DRC, LVS, corners,
+parasitics, slack, clocks, port budgets and exceptions, and the own checks run there (scan shift,
+four-state, clock report, TopMetal2, kit comparison, LEF comparison, mask layers, paths through the
+changed nets, the proof of the undecided points). Open for 1.2: `equiv` (a `tool:` row, above), the
+whole run from an empty build folder with `--record`, and with it `rebuilt`, `record`, the timing
+models' check (`check-abstract`) and `model-check-ais` on the 1.2 database.
+
+Closed, for releases 1.0 and 1.1 (runs `release` and `release_1_1`): every check of the sign-off
+and every own check, as `runs/release.rst` and `runs/release_1_1.rst` record.
 
 Slew and capacitance were closed at their cause, before routing (`runs/fourth_route.rst`). At
 global route the layer capacitance is scaled per corner as sign-off scales its extraction, and the
@@ -95,6 +91,26 @@ changes, had nothing to do. Tied pins within 30 um share a tie cell, which took 
 from 41,079 to 34,259 (34,268 with the input buffers at their pins).
 
 Open and known weaknesses:
+
+- Release 1.2's equivalence check leaves seven B1 parity registers undecided (a `tool:` row in
+  `signoff/pending`, see Status). `make prove-points` proves them. Until the row is closed, 1.2
+  cannot pass `--release`.
+- 1.2's worst hold slack is +0.021 ns at fast, against +0.075 ns in 1.1: the scan path out of the SPE
+  fill flag, the tree's earliest sink, now leaves from the flag itself so that shifting skips the new
+  fill gate. A spare OR2 on that link would add about 60 ps; it was not tried
+  (`runs/release_1_2.rst`).
+- Rerouting a net whose 1.1 wires reached Metal5 removes those wires, and nine of the 1.2 nets had
+  them. Metal5 and Via4 therefore change by removal alone, and the 1.2 frozen check holds TopMetal1
+  and its vias, not Metal5. The mask count of 1.2 is nine layers: Metal1 to Metal5 and Via1 to Via4.
+- Where the router could not reach a pin of an existing cell again beside a fixed wire, the 1.2
+  patch took another net, and once routed the neighbour (`_00498_`) again. The method has no
+  automatic way out of such a case.
+- The 1.1 spare list gives each spare flop its nearest leaf with room, leaves behind clock gates
+  included, which a functional register cannot use; of the 107 flops that 1.2 leaves unused, 27 have
+  an ungated leaf with room within 100 um. The 1.2 list gives ungated leaves only, and 1.2 clocks its
+  flops from two of the 20 spare leaf buffers.
+- An AIS flag that acted up to 48 words late could not be seen at the ports, since the first 48
+  words of row 1 are never forced; one that acts early fails five bench runs.
 
 - Setup slack is +0.550 ns against +0.761 ns at `third_route_eco`. The worst setup path is an
   SRAM read, on which the buffer at the macro output that the capacitance limit calls for costs
@@ -114,10 +130,11 @@ Open and known weaknesses:
   fixed special net, and no other net was rerouted. Release 1.0's own ECO stage (`flow/eco.tcl`)
   stays as released and does not hold them, so it is not fit for changes on a routed block; a
   metal change on 1.1 takes the method of `eco/`.
-- The 110 spare flops have their clock pins tied low, and the timer counts a register without a
+- The unused spare flops have their clock pins tied low, and the timer counts a register without a
   clock as unconstrained. The 1.1 configuration reads `constraints/spares.sdc`, which declares a
-  clock of `tx_clk`'s period at those pins. It never toggles in the layout, and no path starts or
-  ends at a spare flop.
+  clock of `tx_clk`'s period at those pins, and 1.2 reads `constraints/spares_1_2.sdc`, which
+  leaves out the three flops that line AIS uses. It never toggles in the layout, and no path starts
+  or ends at an unused spare flop.
 - The tie wires of the strip clusters add about 1.3 fF of coupling to two weakly driven input
   nets, so the 1.1 models of `spe_data[60]` and `spe_data[192]` differ from 1.0's by up to
   10.4 ps at slow; every other port moved by less than 5 ps (`runs/release_1_1.rst`).
@@ -151,7 +168,7 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, model and four-state checks, sky130 synthesis, IHP flow through placement, early sign-off, the floorplan checks and the LEF comparison's self-test; ends with `N passed, N failed` |
+| `make ci` | the test command: bench, mutants, model and four-state checks, sky130 synthesis, IHP flow through placement, early sign-off, the floorplan checks, the LEF comparison's self-test, and the patched 1.2 bench and model check; ends with `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | IHP synthesis, floorplan and placement |
 | `make final` | every stage to GDS, with the ECO stage on the routed block (`make eco`) |
@@ -165,6 +182,13 @@ OpenROAD and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make compare-lef` | release 1.1's LEF against release 1.0's as released |
 | `make spare-list` | the spare list of release 1.1 and its check of leaves and tie fanout |
 | `make picture-1-1` | `runs/layout_1_1.png`, release 1.1 with each spare cluster marked |
-| `make signoff` | every stage of both releases to GDS, their views, the sign-off of each and the project's own checks on each database (`signoff-1-0`, `signoff-1-1`; `SIGNOFF_ARGS=--record` in the environment records the figures) |
+| `make ais-sources` | release 1.2: copies of the RTL, model and bench with the patches of `eco/ais/` applied, under `build/ais` |
+| `make synth-ais`, `make synth-sky130-ais` | the patched RTL through the IHP and the sky130 synthesis |
+| `make bench-1-2`, `make model-check-ais` | the patched bench under the sign-off, and the model check on the patched copy with an AIS sequence |
+| `make ais-eco` | release 1.2: the netlist patch on 1.1's routed database, the route of the changed nets alone, the GDS, the chain report and the spare list |
+| `make views-1-2`, `make picture-1-2` | the hand-off views of 1.2, and `runs/layout_1_2.png` with the used spares' clusters marked |
+| `make compare-lef-1-2`, `make mask-layers` | 1.2's LEF against 1.1's, and the GDS layers that differ between them |
+| `make compare-kits-ais`, `make ais-paths`, `make prove-points` | the kit comparison with an AIS sequence, the slack through each changed net, and the proof of the points that equivalence leaves undecided |
+| `make signoff` | every stage of the three releases to GDS, their views, the sign-off of each and the project's own checks on each database (`signoff-1-0`, `signoff-1-1`, `signoff-1-2`; `SIGNOFF_ARGS=--record` in the environment records the figures) |
 
 `.ci/run` installs what is missing and runs `make ci`.
