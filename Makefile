@@ -457,9 +457,10 @@ early-sky130: $(SKY130_STAMP)
 # SIGN-OFF
 # The whole flow is rebuilt up to the GDS and the views of every release before the command judges
 # them: release 1.0, then the spares' ECO on its database, then line AIS on that. Stages that do
-# not depend on each other are built three at a time. The command then judges the four
-# configurations side by side, and the project's own checks of the three releases follow side by
-# side, each release's in a folder of its own. Every one runs, and any failure fails the target.
+# not depend on each other are built three at a time. The command then judges the configurations
+# two releases at a time, since three runs side by side exhausted the memory with their DRC decks
+# (run release_1_2), and the project's own checks of the three releases follow side by side, each
+# release's in a folder of its own. Every one runs, and any failure fails the target.
 # SIGNOFF_ARGS (--record, say) comes from the environment, so that it stays out of the stage keys.
 # The own checks read the release that CHECK_RESULTS, CHECK_VIEWS and CHECK_NAME give, also from
 # the environment; by default release 1.0.
@@ -477,20 +478,25 @@ RELEASE_STAGES = $(FINAL_STAMP) $(VIEWS_STAMP) $(SKY130_STAMP) $(SPARES_STAMP) $
 
 releases: $(RELEASE_STAGES)
 
+# A recipe line that names $(MAKE) runs even under make -n, so the judging stands on lines of its
+# own, which pass their status on through a file, and only the lines that call make name it.
 signoff:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target releases
 	status=0; \
-	pids=""; \
-	for name in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$name.toml -j $(CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$name.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do \
+	judge() { signoff run signoff/$$1.toml -j $(CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$1.log 2>&1; }; \
+	judge ipoh_txf_sky130 & reference=$$!; \
+	judge ipoh_txf & first=$$!; \
+	judge ipoh_txf_1_1 & second=$$!; \
+	wait $$first || status=1; \
+	judge ipoh_txf_1_2 & third=$$!; \
+	for pid in $$reference $$second $$third; do \
 	  wait $$pid || status=1; \
 	done; \
 	for name in $(SIGNOFF_CONFIGS); do \
 	  tail -n 2 $(BUILD)/signoff-$$name.log; \
 	done; \
+	echo $$status > $(BUILD)/signoff.status
+	status=$$(cat $(BUILD)/signoff.status); \
 	$(MAKE) --no-print-directory -j 3 --output-sync=target -k checks-1-0 checks-1-1 checks-1-2 || status=1; \
 	exit $$status
 
@@ -498,20 +504,22 @@ signoff-1-0: $(FINAL_STAMP) $(VIEWS_STAMP) $(SKY130_STAMP)
 	status=0; \
 	signoff run signoff/ipoh_txf.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	echo $$status > $(BUILD)/signoff-1-0.status
+	status=$$(cat $(BUILD)/signoff-1-0.status); \
 	$(MAKE) --no-print-directory checks-1-0 || status=1; \
 	exit $$status
 
 signoff-1-1: $(SPARES_STAMP) $(SPARES_VIEWS_STAMP)
-	status=0; \
-	signoff run signoff/ipoh_txf_1_1.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ipoh_txf_1_1.toml -j $(CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff-1-1.status
+	status=$$(cat $(BUILD)/signoff-1-1.status); \
 	$(MAKE) --no-print-directory checks-1-1 || status=1; \
-	exit $$status
+	test $$status -eq 0
 
 signoff-1-2: $(AIS_SOURCES_STAMP) $(AIS_SYNTH_STAMP) $(AIS_ECO_STAMP) $(AIS_VIEWS_STAMP)
-	status=0; \
-	signoff run signoff/ipoh_txf_1_2.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ipoh_txf_1_2.toml -j $(CORES) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff-1-2.status
+	status=$$(cat $(BUILD)/signoff-1-2.status); \
 	$(MAKE) --no-print-directory checks-1-2 || status=1; \
-	exit $$status
+	test $$status -eq 0
 
 checks-1-0:
 	status=0; \

@@ -5,6 +5,11 @@ Release 1.2 lets the host send line AIS (CONTROL bit 6, ``doc/interface.rst``) t
 The run ``ais_dev`` built the patch on the 1.1 database of run ``release_1_1`` (the same build folder, with 1.0 and 1.1 as that run left them), then ran ``signoff run signoff/ipoh_txf_1_2.toml`` and the own checks of 1.2 on it.
 It is a development run: the configuration's views were committed from it afterwards, and it ran without ``--record``.
 
+.. image:: layout_1_2.png
+   :alt: routed layout of release 1.2 with the five clusters whose spares line AIS uses marked
+
+The five marked clusters are, from the south, 53 and 01 by the register block, then 08, 51 and 50 by the frame timer and the inserter (``make picture-1-2``).
+
 The patch
 ---------
 
