@@ -7,7 +7,7 @@ The outline, the edge assignment and the pin order were frozen at RTL freeze and
 
 The block is signed off and released as 1.0. The whole run ``release``, from an empty build folder on commit ``4e92598``, ended ``SIGNOFF PASS ipoh_txf``, and the project's own checks passed on its database (``runs/release.rst``).
 Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below). Its whole run ``release_1_1``, on commit ``b38e628``, ended ``SIGNOFF PASS ipoh_txf_1_1`` (``runs/release_1_1.rst``).
-Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below). Its state is given in that section.
+Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below). Its whole run ``release_1_2``, on commit ``1740f45``, ended ``SIGNOFF OPEN ipoh_txf_1_2`` with equivalence open on a fault of the check (``runs/release_1_2.rst``), so 1.2 is not released yet.
 Each figure names the run that gave it.
 
 Outline

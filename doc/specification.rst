@@ -724,4 +724,4 @@ The run records hold every figure above. In short:
 - The Liberty timing models of those views carried no OCV derate and failed the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
 - With each input's buffer at its pin and the derate in the models' input checks, the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``release``, commit ``4e92598``), with setup met by +0.550 ns and hold by +0.075 ns, and every own check passes on that database, the timing-model check included (``runs/release.rst``). This is release 1.0.
 - Release 1.1 adds the spare cells above by ECO on release 1.0's routed database. One whole run rebuilt 1.0 exactly and then the ECO, and ended ``SIGNOFF PASS`` for both releases (``release_1_1``, commit ``b38e628``). The frozen check reads no change to 1.0's placement, pins, outline, clock tree or logic, 405 tie nets rerouted and no other net, and every timing figure is within 0.4 ps of 1.0's (``runs/release_1_1.rst``).
-- Release 1.2 adds line AIS by the netlist patch above on release 1.1's database. Its development run passed every check of the sign-off but equivalence, which leaves seven B1 parity registers undecided and which ``tests/prove_points.py`` proves, and every own check that it ran (``ais_dev``, ``runs/release_1_2.rst``). Setup is unchanged at +0.550 ns and hold is met by +0.021 ns.
+- Release 1.2 adds line AIS by the netlist patch above on release 1.1's database. The whole run ``release_1_2`` (commit ``1740f45``) rebuilt the three releases exactly and ended ``SIGNOFF OPEN ipoh_txf_1_2`` with 29 checks passed. Only equivalence stays open, which leaves seven B1 parity registers undecided and which ``tests/prove_points.py`` proves (a ``tool:`` row), so 1.2 is not released. Every own check passed on its database. Setup is unchanged at +0.550 ns and hold is met by +0.021 ns (``runs/release_1_2.rst``).

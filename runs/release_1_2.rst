@@ -2,8 +2,8 @@ Release 1.2: line AIS by metal alone
 ====================================
 
 Release 1.2 lets the host send line AIS (CONTROL bit 6, ``doc/interface.rst``) through a netlist patch on release 1.1's routed database (``eco/ais_patch.tcl``, ``make ais-eco``).
-The run ``ais_dev`` built the patch on the 1.1 database of run ``release_1_1`` (the same build folder, with 1.0 and 1.1 as that run left them), then ran ``signoff run signoff/ipoh_txf_1_2.toml`` and the own checks of 1.2 on it.
-It is a development run: the configuration's views were committed from it afterwards, and it ran without ``--record``.
+Two runs decided it. The development run ``ais_dev`` built the patch on the 1.1 database of run ``release_1_1`` and ran ``signoff run signoff/ipoh_txf_1_2.toml`` and the own checks of 1.2 on it, without ``--record``; the configuration's views were committed from it.
+The whole run ``release_1_2`` then rebuilt the three releases from an empty build folder on commit ``1740f45`` and judged them (section Release run below).
 
 .. image:: layout_1_2.png
    :alt: routed layout of release 1.2 with the five clusters whose spares line AIS uses marked
@@ -167,3 +167,31 @@ check                              bad input                                   w
 =================================  ==========================================  ==================================================
 
 Not run in ``ais_dev``: ``check-abstract`` and ``model-check-ais`` on this database, and the whole run from an empty build folder.
+
+Release run
+-----------
+
+``release_1_2`` is ``make signoff`` on commit ``1740f45`` from an empty build folder, with ``SIGNOFF_ARGS=--record``.
+Its stages rebuilt every release exactly: release 1.0's routed database is byte-identical to that of run ``release_1_1``, as are 1.1's and 1.2's to those of ``release_1_1`` and ``ais_dev``, and the 1.2 spare list equals the committed one.
+The stages took 74 minutes, with the independent ones three at a time.
+
+The judging did not run as the commit's Makefile planned. It started the four configurations side by side, and after about 18 minutes, with the DRC decks of three IHP runs at about 40 GB together, the kernel stopped the 1.2 run:
+
+.. code-block:: text
+
+   Out of memory: Killed process 9119 (python3) total-vm:11373492kB, anon-rss:6326456kB, file-rss:16kB, shmem-rss:0kB, UID:0 pgtables:13596kB oom_score_adj:0
+
+Some 45 minutes later, ``make -n signoff`` in the development checkout ran that recipe's judging line, which names ``$(MAKE)`` and so runs under ``-n``, and started four more sign-off runs on the development build. The shell that held both was restarted, which ended the release run's 1.0 and 1.1 runs as well.
+We then ran the command again on the same build folder, each configuration with ``--record``: 1.0, 1.2 and the sky130 reference side by side, 1.1 once 1.0's DRC neared its end, and the project's own checks by their make targets, each release's in a folder of its own.
+The Makefile now judges two IHP releases at a time (commit ``4e2cbc3``).
+
+.. code-block:: text
+
+   SIGNOFF PASS ipoh_txf: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 5 passed; open: gatesim, equiv, ... (its pending rows)
+   SIGNOFF OPEN ipoh_txf_1_2 (not signed off): 29 passed; open: equiv; not applicable: lock, levels, faults, record
+   OPEN  equiv        5 of 6 items passed, 255 s
+
+The only open item of 1.2 is the ``tool:`` row for the seven B1 parity registers, and ``make prove-points`` proved them again on this build.
+Every figure of 1.2 equals that of ``ais_dev``: setup +0.549895 ns, hold +0.021028 ns, 51 nets rerouted and no cell changed, DRC and LVS clean, 16.5 s of simulated bench time.
+

@@ -54,3 +54,4 @@ buffers_trial (input buffers at their pins; own build folder; signoff --only tim
 release (whole make signoff from an empty build folder on 4e92598; --record; SIGNOFF PASS; every own check passes),sign-off,0.550,0.000,0.075,0,0,986565
 release_1_1 (whole make signoff from an empty build folder on b38e628; --record; rebuilt 1.0 exactly then the spare ECO; SIGNOFF PASS on 1.0 and on 1.1),sign-off,0.550,0.000,0.075,0,0,1003684
 ais_dev (1.2 ECO and signoff run signoff/ipoh_txf_1_2.toml on the release_1_1 build; development; 29 passed; equiv undecided on 7 B1 parity registers, rebuilt and record not yet),sign-off,0.550,0.000,0.021,0,0,1003684
+release_1_2 (whole make signoff from an empty build folder on 1740f45; --record; rebuilt 1.0 and 1.1 exactly then the AIS ECO; sign-off runs repeated on that build after an out-of-memory stop; SIGNOFF PASS on 1.0 and 1.1; SIGNOFF OPEN on 1.2 with equiv a tool: row),sign-off,0.550,0.000,0.021,0,0,1003684

@@ -20,25 +20,30 @@ held. No cell is added, removed, moved or resized. The RTL, model and bench of 1
 released; their 1.2 changes are patches in `eco/ais/` that make applies to copies
 (`doc/specification.rst`, section Line AIS).
 
-Release 1.2 is not signed off and not released. Its development run `ais_dev` (the 1.2 sign-off and
-own checks on the 1.1 build of run `release_1_1`, before the release commit) passed every check but
-one: the equivalence check leaves seven B1 parity registers undecided, since the fresh synthesis
-of the patched RTL builds the 48-byte B1 fold as another XOR tree than the one that the layout keeps.
-That item stands in `signoff/pending` as a `tool:` row, and `tests/prove_points.py` (`make
-prove-points`) stands in for it: it proves those next states, and the three new registers, equal in
-algebraic normal form. With an open row the 1.2 verdict can be `SIGNOFF OPEN` at best, and
-`--release` cannot pass. The whole release run of all three levels is the next step.
+Release 1.2 is not signed off and not released. The whole run `release_1_2`, `make signoff` from
+an empty build folder on commit `1740f45` with `--record`, rebuilt 1.0, 1.1 and 1.2 exactly and
+ended `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv`: the equivalence check leaves seven B1
+parity registers undecided, since the fresh synthesis of the patched RTL builds the 48-byte B1 fold
+as another XOR tree than the one that the layout keeps. That item stands in `signoff/pending` as a
+`tool:` row, and `tests/prove_points.py` (`make prove-points`) stands in for it: it proves those
+next states, and the three new registers, equal in algebraic normal form. With the row open,
+`--release` cannot pass on 1.2. Every own check passed on the 1.2 database. The run's sign-off part
+was run again on its build after the kernel stopped one of three runs side by side for memory
+(`runs/release_1_2.rst`).
 
-Releases 1.0 and 1.1 are signed off, and their configurations and views stay as released.
+Releases 1.0 and 1.1 are signed off, and their configurations and views stay as released. The same
+run gave `SIGNOFF PASS ipoh_txf: 29 passed` for 1.0 again.
 
 | release | commit | configuration | run | verdict |
 |---|---|---|---|---|
 | 1.0 | `4e92598` | `signoff/ipoh_txf.toml` | `release` | `SIGNOFF PASS ipoh_txf: 30 passed`; `--release`: 31 passed |
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` | `release_1_1` | `SIGNOFF PASS ipoh_txf_1_1: 30 passed`; `--release`: 31 passed (record 21 of 21) |
-| 1.2 | not released | `signoff/ipoh_txf_1_2.toml` | `ais_dev` | every check passes but `equiv` (`tool:` row); no whole run yet |
+| 1.2 | not released (run on `1740f45`) | `signoff/ipoh_txf_1_2.toml` | `release_1_2` | `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (`tool:` row) |
 
-The table of targets below is from run `ais_dev` for 1.2, with release 1.1's figure from run
-`release_1_1` (commit `b38e628`) beside it. The RTL of 1.0 and 1.1 is that of the freeze, commit
+The table of targets below is from run `release_1_2` (commit `1740f45`) for 1.2, whose figures
+equal those of the development run `ais_dev`, with release 1.1's figure from run `release_1_1`
+(commit `b38e628`) beside it. Commits after `1740f45` change the documents, `runs/` and the
+sign-off target's order of runs in the Makefile. The RTL of 1.0 and 1.1 is that of the freeze, commit
 `35cb546`; 1.2's is that RTL with `eco/ais/rtl.patch`.
 
 RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14 um, core
@@ -46,7 +51,7 @@ RTL freeze is declared at commit `35cb546`. The outline (die 2,524.80 x 1,939.14
 (`flow/pin_order.cfg`) are frozen with it. Later RTL changes need a reason from a report, a
 review or a failing test, and coverage (at least 90% of lines and branches) runs in CI.
 
-| target (specification) | limit | release 1.2 (`ais_dev`) | release 1.1 | source |
+| target (specification) | limit | release 1.2 (`release_1_2`) | release 1.1 | source |
 |---|---|---|---|---|
 | line throughput | 39.81 Gb/s | 39.813 Gb/s | 39.813 Gb/s | bench `test=workload` |
 | frame length | 12,960 cycles | 12,960 | 12,960 | bench `test=workload` |
@@ -68,15 +73,15 @@ review or a failing test, and coverage (at least 90% of lines and branches) runs
 | abstract against 1.1's | size, pins and pin layers identical | identical | identical to 1.0's | `make compare-lef-1-2` |
 | ECO change | metal alone | 0 cells added, removed, moved or resized; 51 nets rerouted; 9 of 34 GDS layers differ, all metal and via (Metal1 to Metal5, Via1 to Via4), TopMetal1 and every base layer unchanged | 1,140 cells added, 405 tie nets | sign-off frozen check, `make mask-layers` |
 
-Closed for 1.2 in run `ais_dev`: function (the twelve bench runs with the AIS cases, 16.0 s of
+Closed for 1.2 in run `release_1_2`: function (the twelve bench runs with the AIS cases, 16.5 s of
 simulation; coverage 100% of lines and 99.5% of branches; 29 of 30 and 19 of 20 mutants caught),
 the RTL comparison, structure, crossings, the frozen check against 1.1 and the ECO's goals,
 placement, macros, grid, routing, antennas, electrical, power, IR drop, DRC, LVS, corners,
-parasitics, slack, clocks, port budgets and exceptions, and the own checks run there (scan shift,
-four-state, clock report, TopMetal2, kit comparison, LEF comparison, mask layers, paths through the
-changed nets, the proof of the undecided points). Open for 1.2: `equiv` (a `tool:` row, above), the
-whole run from an empty build folder with `--record`, and with it `rebuilt`, `record`, the timing
-models' check (`check-abstract`) and `model-check-ais` on the 1.2 database.
+parasitics, slack, clocks, port budgets and exceptions, the committed views against the rebuilt
+ones, and every own check (scan shift through all 16 chains, four-state, clock report, TopMetal2,
+the LEF and timing-model checks, the kit comparison with an AIS sequence, the LEF comparison with
+1.1, the mask layers, the model check with AIS frames, the paths through the changed nets and the
+proof of the undecided points). Open for 1.2: `equiv` (a `tool:` row), so 1.2 is not released.
 
 Closed, for releases 1.0 and 1.1 (runs `release` and `release_1_1`): every check of the sign-off
 and every own check, as `runs/release.rst` and `runs/release_1_1.rst` record.
