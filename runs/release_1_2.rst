@@ -189,8 +189,31 @@ The Makefile now judges two IHP releases at a time (commit ``4e2cbc3``).
 
    SIGNOFF PASS ipoh_txf: 29 passed; not applicable: lock, frozen, levels, faults, record
    SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 5 passed; open: gatesim, equiv, ... (its pending rows)
+   SIGNOFF PASS ipoh_txf_1_1: 30 passed; not applicable: lock, levels, faults, record
    SIGNOFF OPEN ipoh_txf_1_2 (not signed off): 29 passed; open: equiv; not applicable: lock, levels, faults, record
    OPEN  equiv        5 of 6 items passed, 255 s
+
+Every own check passed on each database. On 1.2:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 9852 flops, 874 shift cycles
+   XCHECK PASS
+   clock tx_clk slow: 9250 sinks (6 macro), insertion worst 2.247 mean 2.095 ns, skew 0.515 ns, limits 2.70 and 0.60 ns, spef: pass
+   clock tx_clk fast: 9250 sinks (6 macro), insertion worst 1.115 mean 1.015 ns, skew 0.281 ns, limits 2.70 and 0.60 ns, spef: pass
+   TM2 PASS
+   LEF PASS
+   ABSTRACT PASS (slow and fast)
+   38880 line words in 3 frames are equal
+   line AIS in frames 1 2
+   64800 line words in 5 frames are equal
+   COMPARE LEF PASS: size, pins, pin layers, pin shapes and obstructions identical
+   MODEL CHECK PASS
+   mask_layers: 9 of 34 layers differ: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
+   ais_paths: func and shift, slow, typ and fast, 0 failures
+   PROVE PASS (10 of 10 next states proved equal)
+
+On 1.0 and 1.1 the scan shift (9,849 flops), four-state, clock report (9,247 sinks, the figures above), TopMetal2, LEF, timing-model and kit comparisons passed, and on 1.1 also the LEF comparison with 1.0 and the spare list.
 
 The only open item of 1.2 is the ``tool:`` row for the seven B1 parity registers, and ``make prove-points`` proved them again on this build.
 Every figure of 1.2 equals that of ``ais_dev``: setup +0.549895 ns, hold +0.021028 ns, 51 nets rerouted and no cell changed, DRC and LVS clean, 16.5 s of simulated bench time.

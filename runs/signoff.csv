@@ -37,6 +37,25 @@ ipoh_txf_1_1,setup_slack_ns,0.549895
 ipoh_txf_1_1,synth_cells,26979
 ipoh_txf_1_1,timed_endpoints,43682
 ipoh_txf_1_1,wire_length_um,5.15766e+06
+ipoh_txf_1_2,bench_cycles,47647
+ipoh_txf_1_2,bench_frame_cycles,12960
+ipoh_txf_1_2,bench_latency_cycles,2
+ipoh_txf_1_2,bench_line_gbps,39.813
+ipoh_txf_1_2,bench_ohp_beats_per_frame,7592
+ipoh_txf_1_2,bench_ohp_ready_low_per_row,26
+ipoh_txf_1_2,cell_area_um2,1.00368e+06
+ipoh_txf_1_2,core_area_um2,4.76095e+06
+ipoh_txf_1_2,die_area_um2,4.89594e+06
+ipoh_txf_1_2,excepted_endpoints,3192
+ipoh_txf_1_2,exceptions,35
+ipoh_txf_1_2,hold_slack_ns,0.021028
+ipoh_txf_1_2,max_delays_ns,9.6
+ipoh_txf_1_2,period_ns,9.645
+ipoh_txf_1_2,power_mw,51.4702
+ipoh_txf_1_2,setup_slack_ns,0.549895
+ipoh_txf_1_2,synth_cells,27027
+ipoh_txf_1_2,timed_endpoints,43700
+ipoh_txf_1_2,wire_length_um,5.16011e+06
 ipoh_txf_sky130,bench_cycles,47647
 ipoh_txf_sky130,bench_frame_cycles,12960
 ipoh_txf_sky130,bench_latency_cycles,2

@@ -32,7 +32,8 @@ was run again on its build after the kernel stopped one of three runs side by si
 (`runs/release_1_2.rst`).
 
 Releases 1.0 and 1.1 are signed off, and their configurations and views stay as released. The same
-run gave `SIGNOFF PASS ipoh_txf: 29 passed` for 1.0 again.
+run gave `SIGNOFF PASS ipoh_txf: 29 passed` and `SIGNOFF PASS ipoh_txf_1_1: 30 passed` again, and
+every own check passed on both databases.
 
 | release | commit | configuration | run | verdict |
 |---|---|---|---|---|
