@@ -216,5 +216,14 @@ Every own check passed on each database. On 1.2:
 On 1.0 and 1.1 the scan shift (9,849 flops), four-state, clock report (9,247 sinks, the figures above), TopMetal2, LEF, timing-model and kit comparisons passed, and on 1.1 also the LEF comparison with 1.0 and the spare list.
 
 The only open item of 1.2 is the ``tool:`` row for the seven B1 parity registers, and ``make prove-points`` proved them again on this build.
+``signoff run signoff/ipoh_txf_1_2.toml --release`` on that build, where no pending row counts, ended as the row says it must:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 148 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL ipoh_txf_1_2 (not signed off): 30 passed; failed: equiv; not applicable: lock, levels, faults
+
+Its DRC did not run the kit's extra rules at this size, which the whole run had run with no marker.
 Every figure of 1.2 equals that of ``ais_dev``: setup +0.549895 ns, hold +0.021028 ns, 51 nets rerouted and no cell changed, DRC and LVS clean, 16.5 s of simulated bench time.
 

@@ -27,7 +27,8 @@ parity registers undecided, since the fresh synthesis of the patched RTL builds 
 as another XOR tree than the one that the layout keeps. That item stands in `signoff/pending` as a
 `tool:` row, and `tests/prove_points.py` (`make prove-points`) stands in for it: it proves those
 next states, and the three new registers, equal in algebraic normal form. With the row open,
-`--release` cannot pass on 1.2. Every own check passed on the 1.2 database. The run's sign-off part
+`--release` does not pass on 1.2: it ended `SIGNOFF FAIL ipoh_txf_1_2: 30 passed; failed: equiv`,
+the record check among the passed (21 of 21). Every own check passed on the 1.2 database. The run's sign-off part
 was run again on its build after the kernel stopped one of three runs side by side for memory
 (`runs/release_1_2.rst`).
 
@@ -39,7 +40,7 @@ every own check passed on both databases.
 |---|---|---|---|---|
 | 1.0 | `4e92598` | `signoff/ipoh_txf.toml` | `release` | `SIGNOFF PASS ipoh_txf: 30 passed`; `--release`: 31 passed |
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` | `release_1_1` | `SIGNOFF PASS ipoh_txf_1_1: 30 passed`; `--release`: 31 passed (record 21 of 21) |
-| 1.2 | not released (run on `1740f45`) | `signoff/ipoh_txf_1_2.toml` | `release_1_2` | `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (`tool:` row) |
+| 1.2 | not released (run on `1740f45`) | `signoff/ipoh_txf_1_2.toml` | `release_1_2` | `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (`tool:` row); `--release`: `SIGNOFF FAIL`, equiv |
 
 The table of targets below is from run `release_1_2` (commit `1740f45`) for 1.2, whose figures
 equal those of the development run `ais_dev`, with release 1.1's figure from run `release_1_1`
