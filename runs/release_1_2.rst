@@ -227,3 +227,4 @@ The only open item of 1.2 is the ``tool:`` row for the seven B1 parity registers
 Its DRC did not run the kit's extra rules at this size, which the whole run had run with no marker.
 Every figure of 1.2 equals that of ``ais_dev``: setup +0.549895 ns, hold +0.021028 ns, 51 nets rerouted and no cell changed, DRC and LVS clean, 16.5 s of simulated bench time.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME, which now also runs the patched bench and the model check with AIS frames) passed 16 of 16 steps on ``1740f45`` (784 s of steps) and on ``5169d8a`` (809 s).
