@@ -79,6 +79,7 @@ Keystream bit 8j is the most significant bit of keystream byte j, and the sent b
 With ``scramble_enable`` low nothing is scrambled.
 
 While the timer is idle, ``line_data`` is 0 and ``line_fp``, ``spe_ready`` and ``spe_fp`` are low.
+In a frame sent with line AIS, rows 4 to 9 of the transport overhead and every SPE word are all ones before scrambling, as the section Line AIS states.
 
 SPE port
 --------
@@ -106,7 +107,7 @@ This lets the host load the template first.
 Frame set
 ---------
 
-At each frame start the block takes ``tx_enable``, ``scramble_enable``, ``page_mode``, ``page_select``, ``b1_source``, ``b2_source``, ``ais_line`` (release 1.2) and the three masks as one set, and uses that set for the whole frame.
+At each frame start the block takes ``tx_enable``, ``scramble_enable``, ``page_mode``, ``page_select``, ``b1_source``, ``b2_source``, ``ais_line`` and the three masks as one set, and uses that set for the whole frame.
 
 - A register write that reaches the registers at least 16 ``tx_clk`` cycles before a ``line_fp`` applies from that frame. One that reaches them after that ``line_fp`` applies from the next frame. In between, which of the two frames it applies from is free, but it does not apply to part of a frame.
 - Seen from the port, a write to CONTROL or MASK therefore applies from the first frame whose ``line_fp`` comes at least 128 + 16 = 144 ``tx_clk`` cycles after the ``ohp_clk`` edge that accepted it, under the condition of the command latency below. It does not apply to a frame whose ``line_fp`` came before that edge.
@@ -116,9 +117,8 @@ At each frame start the block takes ``tx_enable``, ``scramble_enable``, ``page_m
 Line AIS
 --------
 
-From release 1.2 the host can send line AIS (AIS-L) with ``ais_line``, CONTROL bit 6.
+The host sends line AIS (AIS-L) by setting ``ais_line``, CONTROL bit 6.
 It is part of the frame set, so it is taken at the same frame starts and under the same rule as the other CONTROL bits.
-In releases 1.0 and 1.1 bit 6 reads 0 and a write to it is ignored.
 
 In a frame sent with ``ais_line`` set:
 
@@ -133,6 +133,8 @@ In a frame sent with ``ais_line`` set:
 
 The frame that follows a frame start with ``ais_line`` clear is sent as usual from its first word.
 No frame is forced in part, and the idle line stays 0.
+
+Where ``ais_line`` meets the other settings, and a write that sets or clears it meets a frame start, the outcome is as follows.
 
 =======================================================  ==========================================================
 AIS meets                                                outcome
@@ -161,6 +163,8 @@ CONTROL write in the 16 cycles before a ``line_fp``      applies from that frame
                                                          other bits of the same write, and never to part of a
                                                          frame
 =======================================================  ==========================================================
+
+Releases 1.0 and 1.1 have no line AIS. There bit 6 reads 0 and a write to it is ignored.
 
 Template
 --------
@@ -252,7 +256,7 @@ CONTROL   [2]      ``page_mode``        0 fixed page, 1 alternate pages
 CONTROL   [3]      ``page_select``      page, or first page when alternating
 CONTROL   [4]      ``b1_source``        0 computed, 1 template
 CONTROL   [5]      ``b2_source``        0 computed, 1 template
-CONTROL   [6]      ``ais_line``         1 sends line AIS (release 1.2)
+CONTROL   [6]      ``ais_line``         1 sends line AIS
 MASK      [7:0]    A1/A2 mask           XORed into every A1 and A2 byte
 MASK      [15:8]   B1 mask              XORed into the B1 byte
 MASK      [23:16]  B2 mask              XORed into every B2 byte

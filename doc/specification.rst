@@ -41,8 +41,8 @@ module                 job
 ``txf_template_ctl``   one template access a cycle: insertion reads, then B2 copy and
                        start-sequence writes, then host writes
 ``txf_template_mem``   memory wrapper (kit-specific), six 64-bit slices
-``txf_inserter``       48 byte-lane muxes, A1/A2 generator, underrun fill,
-                       inserter register
+``txf_inserter``       48 byte-lane muxes, A1/A2 generator, underrun and line AIS
+                       fill, inserter register
 ``txf_b2_array``       16 x 384 accumulators, 16-way group select, XOR and write-back
                        in one cycle, copy register
 ``txf_b1``             384-to-8 XOR fold of the line word, B1 accumulator
@@ -144,7 +144,7 @@ For groups 0 to 10 that is row 9 words 1429 to 1439 (SPE slots), and for groups 
 None of these cycles carries an insertion read.
 
 In row 5 words 0 to 15 the read address is the B2 word 432+g when the B2 source is computed, and row 5 word g of the page when the source is template.
-The page, the scrambler enable, the B1 and B2 sources, the masks and the transmit enable are taken as one set at each frame start.
+The page, the scrambler enable, the B1 and B2 sources, line AIS, the masks and the transmit enable are taken as one set at each frame start.
 A frame therefore cannot mix two settings. Host writes and the copy cannot meet either, because their addresses are disjoint.
 
 When transmission starts, the start sequence writes zero into all six slices of the 16 B2 words and clears the computed B1 before the first frame.
@@ -269,6 +269,36 @@ Register writes and reads wait in ``txf_cmd`` until the template write ahead of 
 The bench run ``test=pages`` found an earlier RTL that executed a MASK write, and answered the ID read behind it, 32 cycles before the template write ahead of them reached the port.
 
 The packet format, the registers and the limits that the testbench checks are in the interface specification.
+
+Line AIS
+--------
+
+The host sends line AIS (AIS-L) by setting ``ais_line``, CONTROL bit 6.
+In a frame sent with it, the line overhead (rows 4 to 9 of the transport overhead) and every SPE word are all ones before scrambling, and the section overhead (rows 1 to 3) is sent as usual.
+The interface specification gives the outcome at the ports and where the bit meets each other setting, in its section Line AIS.
+
+The function takes three registers and a few gates:
+
+- CONTROL bit 6 is a register of its own in ``txf_regs``, written and read back like bits 0 to 5.
+- The frame set takes it at each frame start, as ``frame_ais`` in ``txf_frame_timer``, under the same rule as every other setting.
+- A second copy, ``select_ais``, follows the frame's first slot to the inserter's select stage, as described below.
+- In the inserter, ``select_ais`` is ORed into the SPE fill term of every lane, and, together with the slot's B2 update flag at the same stage, into the SPE take term. The B2 update flag is set in rows 4 to 9 and in every SPE column, so those slots send 0xFF in all 48 lanes. The template and constant terms are ORed on top and change nothing there. Rows 1 to 3 of the transport overhead take neither term and are sent as usual.
+- B1 comes from the line word and B2 from the inserter register, so both are computed over what an AIS frame sent, with no change to either unit.
+
+Frame start
+~~~~~~~~~~~
+
+The frame set is taken three slots before the frame's first word reaches the inserter's select stage.
+The flag is therefore copied again, as ``select_ais``, when the frame's first slot is at stage C. The copy travels with the slot, as the scramble flag does, so the forced words begin with the frame's first word and end with its last (review finding E1).
+A copy taken at the timer's frame start would force the last three words of the frame before and let the last three words of the last AIS frame through.
+
+Verification
+~~~~~~~~~~~~
+
+Eight of the twelve testbench runs set ``ais_line``: ``test=reset_tx``, ``masks``, ``sources``, ``pages``, ``noscramble``, ``underrun``, ``packets`` and ``enable``.
+``test=sources`` sets and clears it at nine offsets around a frame end and the cut-off, and checks every word of the frames on either side. A copy taken at the timer's frame start fails five runs.
+A flag that acted up to 48 words late could not be seen at the ports, since the first 48 words of row 1 are never forced.
+The model check compares the sustained workload with line AIS in frames 1 and 2 with the reference model (``make model-check-ais``), and the kit comparison runs a sequence that sets, holds and clears it on both netlists (``make compare-kits-ais``).
 
 Clocks
 ------
@@ -599,11 +629,22 @@ depth  cells at synthesis   flops   placed, by the plan's table
 - The overhead port's back-pressure does. At full rate ``ohp_in_ready`` is low for about 33 minus the depth ``ohp_clk`` cycles in each of rows 2 to 9, derived under Overhead port and measured as 26 at depth 8 (``test=backpressure``).
 - At depth 8 the ``ohp_clk`` flops fill one chain. A larger depth moves them into a second chain.
 
-Spare cells
------------
+Releases 1.0 to 1.2
+-------------------
 
-Release 1.1 adds spare cells to release 1.0's routed database, so that a later change of function can be made in metal alone.
-The ECO (``eco/``) moves, resizes and removes no cell of 1.0, and its only new wires are the spares' tie nets.
+Release 1.0 is the block that the sections above describe, without line AIS.
+Release 1.1 added spare cells to 1.0's routed database, and release 1.2 added line AIS to 1.1's routed database by metal alone.
+Each of the two was an ECO on the database before it, with its own sign-off configuration, the same locked limits and a frozen table.
+
+Each release is rebuilt from its own release commit (1.0 at ``4e92598``, 1.1 at ``b38e628``, 1.2 at ``1740f45``), exported with ``git archive`` and built with that tree's Makefile, configuration and sources, never from the mainline.
+The ECO scripts, the 1.2 patches and the 1.1 and 1.2 sign-off configurations are in those trees.
+The committed views are under ``views/release_1_0``, ``views/release_1_1`` and ``views/release_1_2``.
+
+Spare cells in 1.1
+~~~~~~~~~~~~~~~~~~
+
+The spare cells let a later change of function be made in metal alone.
+The ECO moves, resizes and removes no cell of 1.0, and its only new wires are the spares' tie nets.
 
 Each cluster holds the cells below, all of the kit's smallest drive. Every master but the OR2 was already in the design. The OR2 is in the mix because an OR term would otherwise cost two cells (review finding E2).
 
@@ -632,7 +673,7 @@ There are 55 clusters:
 - 5 beside the registers that the next change is planned to touch: ``take_spe`` and the SPE fill flag, ``constant``, ``first_constant``, the register block and the command decoder.
 
 That is 790 spare cells, 1.99% of the 39,715 cells of release 1.0, with the spare leaf buffers below, and 405 tie cells.
-The spare list (``views/release_1_1/ipoh_txf_spares.csv``, written by ``eco/spare_list.tcl``) gives every cell's place, and its summary counts the spares within 100 um (Manhattan) of the registers of each group:
+The spare list (``views/release_1_1/ipoh_txf_spares.csv``, written by ``eco/spare_list.tcl`` of that tree) gives every cell's place, and its summary counts the spares within 100 um (Manhattan) of the registers of each group:
 
 ============================  =========  =====  ======  ===================================
 registers                     gates      flops  diodes  reason
@@ -654,64 +695,30 @@ Placement rules:
 - Each spare flop has a ``tx_clk`` leaf with at most seven sinks within 100 um, or a spare leaf buffer (sg13g2_buf_16, the tree's usual leaf driver) in its cluster, so that joining it to the tree keeps the fanout limit of eight. 77 of the 110 spare flops have such a leaf within reach (64 um at the median), and the other 33 stand in the 20 clusters that have a spare leaf buffer.
 - Every spare and tie cell is ``dont_touch``, which keeps it from later repairs.
 
-The spare flops join no scan chain. Full scan means that every flop that holds a function is on a chain, and a spare flop holds none until a change uses it. That change links it into its nearest chain by metal, as the 1.2 plan states, and the scan shift simulation counts the unused spare flops apart.
+The spare flops join no scan chain. Full scan means that every flop that holds a function is on a chain, and a spare flop holds none until a change uses it. That change links it into its nearest chain by metal, as 1.2 does, and the scan shift simulation counts the unused spare flops apart.
 
 The detailed router routes again every net that has a non-default rule, whether the change touches it or not: on 1.0's routed database with nothing changed, it rerouted all 68 such nets (the clock trunk and the ``ohp_clk`` root) and 4 signal nets beside them (``runs/release_1_1.rst``).
 Its repair also moves the wires of neighbours near new nets.
-The ECO therefore routes the tie nets in a session of its own, in which every net of 1.0 is a special net with its wires as fixed shapes (``eco/hold_nets.py``), and splices the routed tie nets into 1.0's DEF. The frozen check then reads the 405 tie nets as the only nets rerouted.
+The ECO therefore routes the tie nets in a session of its own, in which every net of 1.0 is held as fixed wires, and the frozen check reads the 405 tie nets as the only nets rerouted.
 
-Line AIS (release 1.2)
-----------------------
+Line AIS in 1.2
+~~~~~~~~~~~~~~~
 
-Release 1.2 lets the host send line AIS with ``ais_line``, CONTROL bit 6, as ``doc/interface.rst`` states in its section on line AIS.
-It is an ECO on release 1.1's routed database that only rewires cells already placed: 16 of the spares, their tie nets and nets of the design.
+Release 1.2 has the line AIS function described above, with the same registers and terms.
+It is made by a netlist patch on 1.1's routed database that only rewires cells already placed: 16 of the spares (11 gates, the three flops and two leaf buffers), their tie nets and nets of the design.
 No cell is added, removed, moved or resized, the fillers stay, and the base layers, the outline, the pins and the abstract are those of 1.1.
-The RTL, model and testbench of 1.0 stay as released. The change to each is a patch in ``eco/ais/``, which make applies to copies under ``build/ais``.
+``runs/release_1_2.rst`` gives each spare that the patch uses and its job, and the patch in that tree (``eco/ais_patch.tcl``) names every pin that it joins to a net.
 
-The function takes three registers and a few gates:
-
-- CONTROL bit 6 is a register of its own in ``txf_regs``, written and read back like bits 0 to 5.
-- The frame set takes it at each frame start, as ``frame_ais`` in ``txf_frame_timer``, under the same rule as every other setting.
-- The frame set is taken three slots before the frame's first word reaches the inserter's select stage. The flag is therefore copied again, as ``select_ais``, when the frame's first slot is at stage C, so that the forced words begin with the frame's first word and end with its last (review finding E1). A copy taken at the timer's frame start would force the last three words of the frame before and let the last three words of the last AIS frame through.
-- In the inserter, ``select_ais`` is ORed into the SPE fill term of every lane, and, together with the slot's B2 update flag at the same stage, into the SPE take term. The B2 update flag is set in rows 4 to 9 and in every SPE column, so those slots send 0xFF in all 48 lanes. The template and constant terms are ORed on top and change nothing there. Rows 1 to 3 of the transport overhead take neither term and are sent as usual.
-- B1 comes from the line word and B2 from the inserter register, so both are computed over what an AIS frame sent, with no change to either unit.
-
-The netlist patch is ``eco/ais_patch.tcl``, one line for each pin that it joins to a net:
-
-=========================  ===============================================  ================================
-RTL                        spares (cluster), and what they join             nets of the design
-=========================  ===============================================  ================================
-``control[6]``             ``spare_53_flop0``, ``spare_53_mux2`` (hold or   ``reg_wr_data[6]``, ``_14831_``
-                           load)                                            (CONTROL write, inverted)
-read-back of bit 6         ``spare_53_inv0``, ``spare_53_nand2``,           ``_14448_`` (index 1, inverted),
-                           ``spare_53_and2``, into the read mux's bit 6     ``_14442_``
-                           term at ``_30573_/B1``
-``frame_ais``              ``spare_51_flop1``, ``spare_08_mux2``            ``net10970`` (the frame set's
-                                                                            hold select)
-``select_ais``             ``spare_51_flop0``, ``spare_51_mux2``            ``u_frame_timer.slot_c[2]`` (the
-                                                                            first-word flag at stage C)
-fill term                  ``spare_50_nor2``, ``spare_50_inv0``, into the   ``spe_fill``
-                           fill term's fanout buffer ``fanout13493``
-take term                  ``spare_50_aoi``, ``spare_50_inv1``,             ``u_inserter.take_spe``,
-                           ``spare_50_buf``, into the take term's three     ``b2_update``
-                           fanout buffers
-clocks                     ``spare_01_clock`` and ``spare_51_clock``        two upper ``tx_clk`` nets with
-                           (sg13g2_buf_16 leaf buffers)                     seven loads each
-=========================  ===============================================  ================================
-
-The three flops take their reset from the ``tx_clk`` domain's reset net and their scan enable from the nearest scan enable net with room for a load.
-Each is linked into its nearest chain by metal (review finding E3): ``control[6]`` after ``u_regs.mask[4]`` in chain 6, ``frame_ais`` after ``frame_b2_source`` and ``select_ais`` after ``template_mask[6]`` in chain 5.
-The chains then hold 615 to 618 flops.
-The scan paths out of ``take_spe`` and ``spe_fill`` used to leave from their fanout trees, which now carry the forced terms. The patch moves them to the registers' own outputs, so that shifting does not pass through the new gates.
-
-No ungated ``tx_clk`` leaf with room for a sink lies near the register block or the inserter. The 1.1 spare list gives each spare flop its nearest leaf with room, but it counts leaves behind clock gates too, and a functional register cannot use those. Of the 107 spare flops that 1.2 leaves unused, 27 have an ungated leaf with at most seven sinks within 100 um (``views/release_1_2/ipoh_txf_spares.csv``, which gives only ungated leaves). The three flops are therefore clocked from two spare leaf buffers, each joined to an upper ``tx_clk`` net that had seven loads and now has eight.
-
-Only the changed nets are routed, in a session that holds every other net of 1.1 as fixed wires, as for the tie nets of 1.1 (``eco/hold_nets.py``, ``eco/route_ais.tcl``, ``eco/splice_ties.py``). The new wires keep to Metal2 to Metal4, so Metal5, TopMetal1 and the vias to them are unchanged.
-Where the router could not reach a pin of an existing cell again beside a fixed wire, the patch took another net or cell. Three such cases were met (``_14450_`` at ``_30586_``, ``net11236`` at ``_32885_`` and the AND2 output in cluster 50). In one more, the neighbour ``_00498_`` is routed again with the patch (``runs/release_1_2.rst``).
-The patch changes 51 nets: 45 routed, and six tie nets whose every load it took, which keep their tie cell and need no wire.
+- The three flops take their reset from the ``tx_clk`` domain's reset net and their scan enable from the nearest scan enable net with room for a load.
+- Each is linked into its nearest chain by metal (review finding E3): ``control[6]`` after ``u_regs.mask[4]`` in chain 6, ``frame_ais`` after ``frame_b2_source`` and ``select_ais`` after ``template_mask[6]`` in chain 5. The chains then hold 615 to 618 flops.
+- The scan paths out of ``take_spe`` and ``spe_fill`` used to leave from their fanout trees, which now carry the forced terms. The patch moves them to the registers' own outputs, so that shifting does not pass through the new gates.
+- No ungated ``tx_clk`` leaf with room for a sink lies near the register block or the inserter. The 1.1 spare list gives each spare flop its nearest leaf with room, but it counts leaves behind clock gates too, and a functional register cannot use those. Of the 107 spare flops that 1.2 leaves unused, 27 have an ungated leaf with at most seven sinks within 100 um (``views/release_1_2/ipoh_txf_spares.csv``, which gives only ungated leaves). The three flops are therefore clocked from two spare leaf buffers, each joined to an upper ``tx_clk`` net that had seven loads and now has eight.
+- Only the changed nets are routed, with every other net of 1.1 held as fixed wires, as for the tie nets of 1.1. The patch changes 51 nets: 45 routed, and six tie nets whose every load it took, which keep their tie cell and need no wire.
+- The new wires keep to Metal2 to Metal4. Nine of the rerouted nets had Metal5 wires in 1.1, which are gone, so TopMetal1 and its vias are unchanged but Metal5 and Via4 are not.
+- Where the router could not reach a pin of an existing cell again beside a fixed wire, the patch took another net or cell. Three such cases were met (``_14450_`` at ``_30586_``, ``net11236`` at ``_32885_`` and the AND2 output in cluster 50), and in one more the neighbour ``_00498_`` is routed again with the patch.
 
 Status
-------
+~~~~~~
 
 The run records hold every figure above. In short:
 
@@ -724,4 +731,4 @@ The run records hold every figure above. In short:
 - The Liberty timing models of those views carried no OCV derate and failed the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
 - With each input's buffer at its pin and the derate in the models' input checks, the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``release``, commit ``4e92598``), with setup met by +0.550 ns and hold by +0.075 ns, and every own check passes on that database, the timing-model check included (``runs/release.rst``). This is release 1.0.
 - Release 1.1 adds the spare cells above by ECO on release 1.0's routed database. One whole run rebuilt 1.0 exactly and then the ECO, and ended ``SIGNOFF PASS`` for both releases (``release_1_1``, commit ``b38e628``). The frozen check reads no change to 1.0's placement, pins, outline, clock tree or logic, 405 tie nets rerouted and no other net, and every timing figure is within 0.4 ps of 1.0's (``runs/release_1_1.rst``).
-- Release 1.2 adds line AIS by the netlist patch above on release 1.1's database. The whole run ``release_1_2`` (commit ``1740f45``) rebuilt the three releases exactly and ended ``SIGNOFF OPEN ipoh_txf_1_2`` with 29 checks passed. Only equivalence stays open, which leaves seven B1 parity registers undecided and which ``tests/prove_points.py`` proves (a ``tool:`` row), so 1.2 is not released. Every own check passed on its database. Setup is unchanged at +0.550 ns and hold is met by +0.021 ns (``runs/release_1_2.rst``).
+- Release 1.2 adds line AIS by metal alone on release 1.1's database. The whole run ``release_1_2`` (commit ``1740f45``) rebuilt the three releases exactly and ended ``SIGNOFF OPEN ipoh_txf_1_2`` with 29 checks passed. Only equivalence stays open, which leaves seven B1 parity registers undecided (a ``tool:`` row). A proof of those next states in algebraic normal form, ``tests/prove_points.py`` of that tree, stands in for it, and 1.2 is not released. Every own check passed on its database. Setup is unchanged at +0.550 ns and hold is met by +0.021 ns (``runs/release_1_2.rst``).
