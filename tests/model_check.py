@@ -5,13 +5,13 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.dont_write_bytecode = True
 
-CONFIG = "signoff/ipoh_txf.toml"
-RUN_FOLDER = "build/signoff/ipoh_txf"
-DESIGN = "design.json"
+CONFIG = "signoff/ipoh_txf_2_0.toml"
+RUN_FOLDER = "build/signoff/ipoh_txf_2_0"
 BUILD_FOLDER = "build/model/bench"
 WORKLOAD = "+test=workload"
 TIMEOUT_SECONDS = 600
@@ -37,22 +37,27 @@ def kit_models(design):
     return models
 
 
-def read_design(path):
+# The design description is the one that the sign-off configuration names, so that both check one bench
+def read_design():
+    with open(os.path.join(ROOT, CONFIG), "rb") as handle:
+        config = tomllib.load(handle)
+    path = config.get("design")
+    if not path:
+        raise SystemExit("MODEL CHECK FAIL: %s names no design" % CONFIG)
     with open(os.path.join(ROOT, path)) as handle:
-        return json.load(handle)
+        return path, json.load(handle)
 
 
-# The workload module beside the design's model, so that a patched copy is checked against its own model
 def load_workload(design):
     sys.path.insert(0, os.path.join(ROOT, os.path.dirname(design["model"])))
     return importlib.import_module("workload")
 
 
-def build_bench(design, design_path, build_folder, plusargs):
+def build_bench(design, design_path, plusargs):
     bench = design["bench"]
     if WORKLOAD not in bench.get("plusargs", []):
         raise SystemExit("MODEL CHECK FAIL: %s has no %s run" % (design_path, WORKLOAD))
-    folder = os.path.join(ROOT, build_folder)
+    folder = os.path.join(ROOT, BUILD_FOLDER)
     os.makedirs(folder, exist_ok=True)
 
     # Same options as the sign-off bench build, so that the kit models read alike
@@ -67,15 +72,16 @@ def build_bench(design, design_path, build_folder, plusargs):
     command += kit_models(design)
     command += [os.path.join(ROOT, path) for path in design["files"] + bench["files"]]
 
-    print("building %s with Verilator in %s" % (bench["top"], build_folder))
+    print("building %s with Verilator in %s" % (bench["top"], BUILD_FOLDER))
     with open(os.path.join(folder, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        raise SystemExit("MODEL CHECK FAIL: Verilator build failed, see %s/build.log" % build_folder)
+        raise SystemExit("MODEL CHECK FAIL: Verilator build failed, see %s/build.log" % BUILD_FOLDER)
 
     period = design["clocks"][0]["period_ns"]
     executable = os.path.join(folder, "obj", "V" + bench["top"])
-    path = os.path.join(folder, "workload.log")
+    name = "_".join(["workload"] + [re.sub(r"[^0-9A-Za-z]+", "_", text).strip("_") for text in plusargs])
+    path = os.path.join(folder, name + ".log")
     run = [WORKLOAD] + plusargs + ["+period_ns=%s" % period]
     print("running %s %s" % (os.path.relpath(executable, ROOT), " ".join(run)))
     with open(path, "w") as log:
@@ -110,44 +116,40 @@ def read_digests(path):
 def main():
     parser = argparse.ArgumentParser(
         description="Compares the frame digests of the testbench's sustained workload (+test=workload) with the "
-                    "reference model. By default it builds the bench from design.json with Verilator under %s, "
-                    "with the options of the sign-off bench build, and runs the workload alone. --log takes a log "
-                    "instead, for example the workload log of 'signoff run %s --only bench' under %s."
-                    % (BUILD_FOLDER, CONFIG, RUN_FOLDER),
+                    "reference model. By default it builds the bench of the design that %s names with Verilator "
+                    "under %s, with the options of the sign-off bench build, and runs the workload alone. --log "
+                    "takes a log instead, for example the workload log of 'signoff run %s --only bench' under %s."
+                    % (CONFIG, BUILD_FOLDER, CONFIG, RUN_FOLDER),
         epilog="Fails on any digest mismatch, a missing frame, fewer than three frames or a workload run that did "
                "not end in BENCH PASS. To see it fail: --corrupt, or --log on a copy of the log with one digest "
-               "changed. Release 1.2 (line AIS in frames 1 and 2): --design build/ais/design.json --plusargs "
-               "+ais=1:2, after make ais-sources.")
+               "changed. Line AIS in frames 1 and 2: --plusargs +ais=1:2.")
     parser.add_argument("--log", help="compare this bench log instead of building and running the bench")
     parser.add_argument("--corrupt", action="store_true", help="flip one bit of the model's first SPE word")
-    parser.add_argument("--design", default=DESIGN,
-                        help="design description whose RTL, bench and model are checked (default %s)" % DESIGN)
     parser.add_argument("--plusargs", nargs="+", default=[], metavar="PLUSARG",
                         help="added to the workload run and passed to the model's workload")
     arguments = parser.parse_args()
 
-    design = read_design(arguments.design)
+    design_path, design = read_design()
     workload = load_workload(design)
-    build_folder = BUILD_FOLDER
-    if os.path.normpath(arguments.design) != DESIGN:
-        build_folder = os.path.join(os.path.dirname(arguments.design), "model_check")
 
-    path = arguments.log or build_bench(design, arguments.design, build_folder, arguments.plusargs)
+    path = arguments.log or build_bench(design, design_path, arguments.plusargs)
     print("bench log: %s" % os.path.relpath(path, ROOT))
     bench, last, failed = read_digests(path)
     failures = []
 
-    if len(bench) < MINIMUM_FRAMES:
-        failures.append("bench printed %d DIGEST lines, at least %d needed" % (len(bench), MINIMUM_FRAMES))
-    frames = max([MINIMUM_FRAMES] + [number + 1 for number in bench])
+    # The frame after the last AIS frame carries B1 and B2 over it, so it is compared too
+    ais = workload.ais_frames(arguments.plusargs)
+    needed = max([MINIMUM_FRAMES] + [number + 2 for number in ais])
+    if ais:
+        print("line AIS in frames %s" % " ".join(str(number) for number in sorted(ais)))
+    if len(bench) < needed:
+        failures.append("bench printed %d DIGEST lines, at least %d needed" % (len(bench), needed))
+    frames = max([needed] + [number + 1 for number in bench])
     for number in range(frames):
         if number not in bench:
             failures.append("frame %d: no DIGEST line from the bench" % number)
 
-    if arguments.plusargs:
-        frames_run = workload.workload_frames(frames, arguments.corrupt, arguments.plusargs)
-    else:
-        frames_run = workload.workload_frames(frames, arguments.corrupt)
+    frames_run = workload.workload_frames(frames, arguments.corrupt, arguments.plusargs)
     model = {frame.number: frame.digest() for frame in frames_run}
     for number in range(frames):
         if number in bench:

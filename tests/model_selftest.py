@@ -1,16 +1,8 @@
-import argparse
 import os
 import sys
 
-parser = argparse.ArgumentParser(description="Checks the reference model against hand-worked cases and a plain "
-                                             "rebuild of three frames. A model with ais_line (release 1.2) also gets "
-                                             "the line AIS cases.")
-parser.add_argument("--model", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"),
-                    help="folder of txf_model.py (default model/, for release 1.2 build/ais/model)")
-arguments = parser.parse_args()
-
 sys.dont_write_bytecode = True
-sys.path.insert(0, os.path.abspath(arguments.model))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from txf_model import (FRAME_WORDS, LANES, ROW_WORDS, Model, Settings, Template, frame_digest, keystream_bytes,
                        lane_byte, splitmix64)
@@ -338,87 +330,86 @@ def ais_rebuild(ais, early=0):
     return frames
 
 
-if "ais_line" in Settings.FIELDS:
-    check("CONTROL bit 6 is ais_line", (Settings.from_registers(0x40, 0).ais_line,
-                                        Settings.from_registers(0x3F, 0).ais_line), (1, 0))
+check("CONTROL bit 6 is ais_line", (Settings.from_registers(0x40, 0).ais_line,
+                                    Settings.from_registers(0x3F, 0).ais_line), (1, 0))
 
-    template = Template()
-    template.fill(0)
-    template.write_word(0, 1, 7, replicate(0x5C))
-    template.write_word(0, 3, 7, replicate(0x3A))
-    frames = run([Settings(**PLAIN), Settings(ais_line=1, a1a2_mask=0x01, b1_mask=0x80, b2_mask=0x3C, **PLAIN),
-                  Settings(b1_mask=0x80, b2_mask=0x3C, **PLAIN)], template, spe_with(0, 3, 0x5A))
-    frame = frames[1]
-    forced = [index for index in range(FRAME_WORDS) if frame.unscrambled[index] == ALL_ONES]
-    check("AIS forces rows 4..9 TOH and every SPE word, nothing else", forced,
-          [index for index in range(FRAME_WORDS) if index % ROW_WORDS >= 48 or index >= 3 * ROW_WORDS])
-    check("AIS keeps A1 with its mask", lane_byte(frame.words[index(1, 3)], 9), 0xF7)
-    check("AIS keeps row 2 template", lane_byte(frame.words[index(2, 7)], 30), 0x5C)
-    check("AIS forces row 4 template", lane_byte(frame.words[index(4, 7)], 30), 0xFF)
-    check("AIS B1 from frame 0 XOR mask", lane_byte(frame.words[index(2, 0)], 0), 0x5A ^ 0x80)
-    check("AIS B2 bytes 0xFF whatever the mask", {byte for w in range(16) for byte in lanes(frame.words[index(5, w)])},
-          {0xFF})
-    after = frames[2]
-    check("B2 after AIS = 0xFF XOR mask, every byte",
-          {byte for w in range(16) for byte in lanes(after.words[index(5, w)])}, {0xFF ^ 0x3C})
-    total = 0
-    for word in frame.words:
-        total ^= word
-    check("B1 after AIS = fold of the AIS frame as sent XOR mask", lane_byte(after.words[index(2, 0)], 0),
-          fold(total) ^ 0x80)
-    check("frame after AIS sent as usual", (after.unscrambled[index(9, 1439)], after.unscrambled[index(4, 7)]),
-          (0, replicate(0x3A)))
+template = Template()
+template.fill(0)
+template.write_word(0, 1, 7, replicate(0x5C))
+template.write_word(0, 3, 7, replicate(0x3A))
+frames = run([Settings(**PLAIN), Settings(ais_line=1, a1a2_mask=0x01, b1_mask=0x80, b2_mask=0x3C, **PLAIN),
+              Settings(b1_mask=0x80, b2_mask=0x3C, **PLAIN)], template, spe_with(0, 3, 0x5A))
+frame = frames[1]
+forced = [index for index in range(FRAME_WORDS) if frame.unscrambled[index] == ALL_ONES]
+check("AIS forces rows 4..9 TOH and every SPE word, nothing else", forced,
+      [index for index in range(FRAME_WORDS) if index % ROW_WORDS >= 48 or index >= 3 * ROW_WORDS])
+check("AIS keeps A1 with its mask", lane_byte(frame.words[index(1, 3)], 9), 0xF7)
+check("AIS keeps row 2 template", lane_byte(frame.words[index(2, 7)], 30), 0x5C)
+check("AIS forces row 4 template", lane_byte(frame.words[index(4, 7)], 30), 0xFF)
+check("AIS B1 from frame 0 XOR mask", lane_byte(frame.words[index(2, 0)], 0), 0x5A ^ 0x80)
+check("AIS B2 bytes 0xFF whatever the mask", {byte for w in range(16) for byte in lanes(frame.words[index(5, w)])},
+      {0xFF})
+after = frames[2]
+check("B2 after AIS = 0xFF XOR mask, every byte",
+      {byte for w in range(16) for byte in lanes(after.words[index(5, w)])}, {0xFF ^ 0x3C})
+total = 0
+for word in frame.words:
+    total ^= word
+check("B1 after AIS = fold of the AIS frame as sent XOR mask", lane_byte(after.words[index(2, 0)], 0),
+      fold(total) ^ 0x80)
+check("frame after AIS sent as usual", (after.unscrambled[index(9, 1439)], after.unscrambled[index(4, 7)]),
+      (0, replicate(0x3A)))
 
-    # SPE words are taken and dropped in an AIS frame, so frame 1 starts at slot 12528
-    frames = run([Settings(ais_line=1, **PLAIN), Settings(**PLAIN)], spe=spe_with(12528, 5, 0xC3))
-    check("AIS frame drops its SPE words", lane_byte(frames[1].words[index(1, 48)], 5), 0xC3)
+# SPE words are taken and dropped in an AIS frame, so frame 1 starts at slot 12528
+frames = run([Settings(ais_line=1, **PLAIN), Settings(**PLAIN)], spe=spe_with(12528, 5, 0xC3))
+check("AIS frame drops its SPE words", lane_byte(frames[1].words[index(1, 48)], 5), 0xC3)
 
-    def underrun_in_ais():
+def underrun_in_ais():
+    yield 0
+    yield None
+    while True:
         yield 0
-        yield None
-        while True:
-            yield 0
 
-    frame = run([Settings(ais_line=1, **PLAIN)], spe=underrun_in_ais())[0]
-    check("underrun in an AIS frame counted", frame.underruns, 1)
+frame = run([Settings(ais_line=1, **PLAIN)], spe=underrun_in_ais())[0]
+check("underrun in an AIS frame counted", frame.underruns, 1)
 
-    frames = run([Settings(ais_line=1, **PLAIN), Settings(tx_enable=0), Settings(b2_mask=0x3C, **PLAIN)])
-    check("restart after AIS clears B2 (mask only)", lane_byte(frames[2].words[index(5, 0)], 0), 0x3C)
+frames = run([Settings(ais_line=1, **PLAIN), Settings(tx_enable=0), Settings(b2_mask=0x3C, **PLAIN)])
+check("restart after AIS clears B2 (mask only)", lane_byte(frames[2].words[index(5, 0)], 0), 0x3C)
 
-    frames = run([Settings(ais_line=1, scramble_enable=0), Settings(ais_line=1)])
-    check("AIS with scrambling off sends 0xFF", frames[0].words[index(7, 900)], ALL_ONES)
-    check("AIS with scrambling on sends the keystream", lane_byte(frames[1].words[index(1, 48)], 0), 0xFF ^ 0xFE)
+frames = run([Settings(ais_line=1, scramble_enable=0), Settings(ais_line=1)])
+check("AIS with scrambling off sends 0xFF", frames[0].words[index(7, 900)], ALL_ONES)
+check("AIS with scrambling on sends the keystream", lane_byte(frames[1].words[index(1, 48)], 0), 0xFF ^ 0xFE)
 
-    template = Template()
-    template.fill(0)
-    template.write_word(1, 0, 40, ALL_ONES)
-    template.write_word(1, 6, 40, ALL_ONES)
-    frames = run([Settings(page_mode=1, ais_line=1, **PLAIN)] * 2 + [Settings(page_mode=1, **PLAIN)] * 2, template)
-    check("pages alternate through AIS", [frame.page for frame in frames], [0, 1, 0, 1])
-    check("AIS page 1 row 1 sent, row 7 forced", [lane_byte(frame.words[index(1, 40)], 0) for frame in frames],
-          [0, 0xFF, 0, 0xFF])
-    check("row 7 of page 1 only outside AIS", [lane_byte(frames[n].words[index(7, 40)], 0) for n in (0, 2, 3)],
-          [0xFF, 0, 0xFF])
+template = Template()
+template.fill(0)
+template.write_word(1, 0, 40, ALL_ONES)
+template.write_word(1, 6, 40, ALL_ONES)
+frames = run([Settings(page_mode=1, ais_line=1, **PLAIN)] * 2 + [Settings(page_mode=1, **PLAIN)] * 2, template)
+check("pages alternate through AIS", [frame.page for frame in frames], [0, 1, 0, 1])
+check("AIS page 1 row 1 sent, row 7 forced", [lane_byte(frame.words[index(1, 40)], 0) for frame in frames],
+      [0, 0xFF, 0, 0xFF])
+check("row 7 of page 1 only outside AIS", [lane_byte(frames[n].words[index(7, 40)], 0) for n in (0, 2, 3)],
+      [0xFF, 0, 0xFF])
 
-    # Four frames, line AIS in frames 1 and 2, against the rebuild, then a framer that forces one word too
-    # early. Its frames must differ in digest where the model check compares them.
-    template = Template()
-    for page in range(2):
-        for row in range(9):
-            for word in range(48):
-                template.write_word(page, row, word,
-                                    int.from_bytes(bytes(byte_template(page, row, word, k) for k in range(48)), "big"))
-    pattern = [0, 1, 1, 0]
-    settings = [Settings(page_mode=1, a1a2_mask=0x11, b1_mask=0x22, b2_mask=0x44, ais_line=ais) for ais in pattern]
-    model_frames = run(settings, template, spe_words())
-    rebuilt = ais_rebuild(pattern)
-    for number in range(len(pattern)):
-        check("AIS rebuild frame %d" % number, rebuilt[number] == model_frames[number].words, True)
-    early = ais_rebuild(pattern, early=1)
-    differ = [number for number in range(len(pattern))
-              if frame_digest(early[number]) != model_frames[number].digest()]
-    check("AIS one word early caught in the frames before and at the end of AIS", 0 in differ and 2 in differ, True)
-    print("    one word early: digests differ in frames %s" % differ)
+# Four frames, line AIS in frames 1 and 2, against the rebuild, then a framer that forces one word too
+# early. Its frames must differ in digest where the model check compares them.
+template = Template()
+for page in range(2):
+    for row in range(9):
+        for word in range(48):
+            template.write_word(page, row, word,
+                                int.from_bytes(bytes(byte_template(page, row, word, k) for k in range(48)), "big"))
+pattern = [0, 1, 1, 0]
+settings = [Settings(page_mode=1, a1a2_mask=0x11, b1_mask=0x22, b2_mask=0x44, ais_line=ais) for ais in pattern]
+model_frames = run(settings, template, spe_words())
+rebuilt = ais_rebuild(pattern)
+for number in range(len(pattern)):
+    check("AIS rebuild frame %d" % number, rebuilt[number] == model_frames[number].words, True)
+early = ais_rebuild(pattern, early=1)
+differ = [number for number in range(len(pattern))
+          if frame_digest(early[number]) != model_frames[number].digest()]
+check("AIS one word early caught in the frames before and at the end of AIS", 0 in differ and 2 in differ, True)
+print("    one word early: digests differ in frames %s" % differ)
 
 failed = results.count(False)
 print("%d passed, %d failed" % (len(results) - failed, failed))

@@ -3,15 +3,17 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # SOURCES
-# The IHP file list of design.json is read from the folder given in place of rtl/, so that a patched copy
-# can be checked.
+# The IHP file list of the design description, with its rtl/ folder replaced by the one given, if any.
+DESIGN=designs/ipoh_txf_2_0.json
 RTL=${1:-rtl}
 OUT=${OUT:-build/xcheck/out_$(basename "$RTL")}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$OUT"
 
-FILES=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#\brtl/#$RTL/#g")
+FILES=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$DESIGN" \
+    | sed "s#\brtl/#$RTL/#g")
+[ -n "$FILES" ] || { echo "no RTL files in $DESIGN"; echo "XCHECK FAIL"; exit 1; }
 for file in $FILES; do
     test -f "$file" || { echo "missing $file"; echo "XCHECK FAIL"; exit 1; }
 done
