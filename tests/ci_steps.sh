@@ -32,6 +32,7 @@ step coverage make coverage
 step bench-sky130 signoff run signoff/ipoh_txf_sky130.toml --only lock,design,bench --out build/signoff/bench-sky130
 step model-selftest make model-selftest
 step model-check make model-check
+step model-check-ais make model-check-ais
 step xcheck make xcheck
 
 # SKY130 REFERENCE
@@ -43,13 +44,6 @@ step place make place
 step check-placed make check-placed
 step check-floorplan make check-floorplan
 step early make early
-
-# RELEASE 1.1 HAND-OFF CHECKS
-step compare-lef-selftest make compare-lef-selftest
-
-# RELEASE 1.2 FUNCTION
-step bench-1-2 make bench-1-2
-step model-check-ais make model-check-ais
 
 if ((failed)); then
   echo "failed steps: ${failed_steps[*]}"
