@@ -90,10 +90,10 @@ KEYSTREAM = keystream_words()
 
 class Settings:
     FIELDS = ("tx_enable", "scramble_enable", "page_mode", "page_select", "b1_source", "b2_source",
-              "a1a2_mask", "b1_mask", "b2_mask")
+              "a1a2_mask", "b1_mask", "b2_mask", "ais_line")
 
     def __init__(self, tx_enable=1, scramble_enable=1, page_mode=0, page_select=0, b1_source=0, b2_source=0,
-                 a1a2_mask=0, b1_mask=0, b2_mask=0):
+                 a1a2_mask=0, b1_mask=0, b2_mask=0, ais_line=0):
         self.tx_enable = tx_enable
         self.scramble_enable = scramble_enable
         self.page_mode = page_mode
@@ -103,12 +103,14 @@ class Settings:
         self.a1a2_mask = a1a2_mask
         self.b1_mask = b1_mask
         self.b2_mask = b2_mask
+        self.ais_line = ais_line
 
     @classmethod
     def from_registers(cls, control, mask):
         return cls(tx_enable=control & 1, scramble_enable=(control >> 1) & 1, page_mode=(control >> 2) & 1,
                    page_select=(control >> 3) & 1, b1_source=(control >> 4) & 1, b2_source=(control >> 5) & 1,
-                   a1a2_mask=mask & 0xFF, b1_mask=(mask >> 8) & 0xFF, b2_mask=(mask >> 16) & 0xFF)
+                   a1a2_mask=mask & 0xFF, b1_mask=(mask >> 8) & 0xFF, b2_mask=(mask >> 16) & 0xFF,
+                   ais_line=(control >> 6) & 1)
 
     def __repr__(self):
         return "Settings(" + ", ".join("%s=%d" % (name, getattr(self, name)) for name in self.FIELDS) + ")"
@@ -224,7 +226,9 @@ class Model:
             # transport overhead
             for word in range(TOH_WORDS):
                 index = base + word
-                if row == 0 and word < 16:
+                if settings.ais_line and row >= 3:
+                    value = all_ones
+                elif row == 0 and word < 16:
                     value = a1_word
                 elif row == 0 and word < 32:
                     value = a2_word
@@ -249,6 +253,8 @@ class Model:
                 value = next(spe)
                 if value is None:
                     underruns += 1
+                    value = all_ones
+                if settings.ais_line:
                     value = all_ones
                 words[index] = value & MASK384
 
@@ -309,6 +315,10 @@ spe_words yields one item per accepted SPE slot (a 384-bit int, or None for an
 underrun). run_frame returns None when tx_enable is low at the frame start, and
 the next enabled frame runs the start sequence (B1 and B2 from zero). A Frame
 holds words (line_data), line_fp, page, b1 and b2_groups.
+
+With ais_line set (CONTROL bit 6) a frame sends line AIS: rows 4 to 9 of the
+transport overhead and every SPE slot are all ones before scrambling, and the
+SPE words are still taken from spe_words.
 
 Run alone, this prints the first keystream bytes. model/workload.py runs the
 sustained workload and prints its digests."""

@@ -65,6 +65,7 @@ module ipoh_txf #(
     logic         page_select;
     logic         b1_source;
     logic         b2_source;
+    logic         ais_line;
     logic [7:0]   a1a2_mask;
     logic [7:0]   b1_mask;
     logic [7:0]   b2_mask;
@@ -89,6 +90,7 @@ module ipoh_txf #(
     logic [7:0]   frame_a1a2_mask;
     logic [7:0]   frame_b1_mask;
     logic [7:0]   frame_b2_mask;
+    logic         select_ais;
     logic         b2_update;
     logic [3:0]   b2_group;
     logic         b2_first;
@@ -246,6 +248,7 @@ module ipoh_txf #(
         .page_select     (page_select),
         .b1_source       (b1_source),
         .b2_source       (b2_source),
+        .ais_line        (ais_line),
         .a1a2_mask       (a1a2_mask),
         .b1_mask         (b1_mask),
         .b2_mask         (b2_mask)
@@ -261,6 +264,7 @@ module ipoh_txf #(
         .page_select     (page_select),
         .b1_source       (b1_source),
         .b2_source       (b2_source),
+        .ais_line        (ais_line),
         .a1a2_mask_in    (a1a2_mask),
         .b1_mask_in      (b1_mask),
         .b2_mask_in      (b2_mask),
@@ -284,6 +288,7 @@ module ipoh_txf #(
         .frame_a1a2_mask (frame_a1a2_mask),
         .frame_b1_mask   (frame_b1_mask),
         .frame_b2_mask   (frame_b2_mask),
+        .select_ais      (select_ais),
         .b2_update       (b2_update),
         .b2_group        (b2_group),
         .b2_first        (b2_first),
@@ -358,6 +363,8 @@ module ipoh_txf #(
         .b1_computed   (b1_computed),
         .spe_word      (spe_word),
         .spe_fill      (spe_fill),
+        .ais           (select_ais),
+        .line_slot     (b2_update),
         .template_word (template_word),
         .insert_data   (insert_data)
     );

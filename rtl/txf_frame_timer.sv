@@ -8,6 +8,7 @@ module txf_frame_timer (
     input  logic       page_select,
     input  logic       b1_source,
     input  logic       b2_source,
+    input  logic       ais_line,
     input  logic [7:0] a1a2_mask_in,       // mask register
     input  logic [7:0] b1_mask_in,
     input  logic [7:0] b2_mask_in,
@@ -31,6 +32,7 @@ module txf_frame_timer (
     output logic [7:0] frame_a1a2_mask,
     output logic [7:0] frame_b1_mask,
     output logic [7:0] frame_b2_mask,
+    output logic       select_ais,         // stage D, in step with the inserter's selects
     output logic       b2_update,          // stage D
     output logic [3:0] b2_group,
     output logic       b2_first,
@@ -140,6 +142,7 @@ module txf_frame_timer (
     logic frame_page;
     logic frame_alternate;
     logic frame_b2_source;
+    logic frame_ais;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,6 +151,7 @@ module txf_frame_timer (
             frame_alternate <= 1'b0;
             frame_b1_source <= 1'b0;
             frame_b2_source <= 1'b0;
+            frame_ais       <= 1'b0;
             frame_a1a2_mask <= '0;
             frame_b1_mask   <= '0;
             frame_b2_mask   <= '0;
@@ -157,6 +161,7 @@ module txf_frame_timer (
             frame_alternate <= page_mode;
             frame_b1_source <= b1_source;
             frame_b2_source <= b2_source;
+            frame_ais       <= ais_line;
             frame_a1a2_mask <= a1a2_mask_in;
             frame_b1_mask   <= b1_mask_in;
             frame_b2_mask   <= b2_mask_in;
@@ -240,6 +245,18 @@ module txf_frame_timer (
     assign slot_a2       = slot_c.a2;
     assign slot_b1       = slot_c.b1;
     assign slot_b2       = slot_c.b2;
+
+    // LINE AIS
+    // The frame set is taken three slots before the frame's first word reaches the inserter's
+    // select stage, so the AIS flag is copied again when that word gets there. The last slots of
+    // the frame before are then never forced, and those of the last AIS frame always are.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_ais <= 1'b0;
+        end else if (slot_c.late.first) begin
+            select_ais <= frame_ais;
+        end
+    end
 
     assign b2_update     = slot_d.b2_update;
     assign b2_group      = slot_d.group;

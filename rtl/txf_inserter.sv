@@ -15,6 +15,8 @@ module txf_inserter (
     input  logic [7:0]   b1_computed,
     input  logic [383:0] spe_word,
     input  logic         spe_fill,         // SPE slot without a valid word
+    input  logic         ais,              // line AIS, select stage
+    input  logic         line_slot,        // slot outside the section overhead, select stage
     input  logic [383:0] template_word,
     output logic [383:0] insert_data
 );
@@ -71,11 +73,16 @@ module txf_inserter (
     end
 
     // LANE MUXES
-    // An SPE slot without a valid word is sent as all ones.
+    // An SPE slot without a valid word is sent as all ones. Line AIS sends every slot outside the
+    // section overhead the same way, through the SPE fill and take terms.
+    logic         fill_ones;
+    logic         take_lanes;
     logic [383:0] spe_lanes;
     logic [383:0] lane_data;
 
-    assign spe_lanes = (spe_word | {384{spe_fill}}) & {384{take_spe}};
+    assign fill_ones  = spe_fill || ais;
+    assign take_lanes = take_spe || (ais && line_slot);
+    assign spe_lanes  = (spe_word | {384{fill_ones}}) & {384{take_lanes}};
 
     assign lane_data[383 -: 8] = spe_lanes[383 -: 8]
                                | ((template_word[383 -: 8] ^ first_template_mask) & {8{first_take_template}})

@@ -16,6 +16,7 @@ module txf_regs (
     output logic        page_select,
     output logic        b1_source,
     output logic        b2_source,
+    output logic        ais_line,
     output logic [7:0]  a1a2_mask,
     output logic [7:0]  b1_mask,
     output logic [7:0]  b2_mask
@@ -27,9 +28,9 @@ module txf_regs (
     localparam logic [7:0] INDEX_STATUS = 8'd3;
     localparam logic [7:0] INDEX_FRAME_COUNT = 8'd4;
     localparam logic [31:0] ID_VALUE = 32'h0768_0100;
-    localparam logic [5:0] CONTROL_RESET = 6'b000010;    // scrambler on, transmit off
+    localparam logic [6:0] CONTROL_RESET = 7'b0000010;   // scrambler on, transmit off
 
-    logic [5:0]  control;
+    logic [6:0]  control;
     logic [23:0] mask;
     logic        underrun_seen;
     logic        error_seen;
@@ -61,7 +62,7 @@ module txf_regs (
             mask <= '0;
         end else begin
             if (write_control) begin
-                control <= reg_wr_data[5:0];
+                control <= reg_wr_data[6:0];
             end
 
             if (write_mask) begin
@@ -104,7 +105,7 @@ module txf_regs (
     always_comb begin
         case (reg_index)
             INDEX_ID: read_word = ID_VALUE;
-            INDEX_CONTROL: read_word = {26'd0, control};
+            INDEX_CONTROL: read_word = {25'd0, control};
             INDEX_MASK: read_word = {8'd0, mask};
             INDEX_STATUS: read_word = {30'd0, error_seen, underrun_seen};
             INDEX_FRAME_COUNT: read_word = frame_count;
@@ -121,6 +122,7 @@ module txf_regs (
     assign page_select = control[3];
     assign b1_source = control[4];
     assign b2_source = control[5];
+    assign ais_line = control[6];
     assign a1a2_mask = mask[7:0];
     assign b1_mask = mask[15:8];
     assign b2_mask = mask[23:16];

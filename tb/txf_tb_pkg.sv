@@ -18,7 +18,8 @@ package txf_tb_pkg;
   localparam logic [7:0] REG_STATUS = 8'd3;
   localparam logic [7:0] REG_FRAME_COUNT = 8'd4;
   localparam logic [31:0] ID_VALUE = 32'h0768_0100;
-  localparam logic [5:0] CONTROL_RESET = 6'h02;
+  typedef logic [6:0] control_t;
+  localparam control_t CONTROL_RESET = 7'h02;
   localparam logic [31:0] LOST_READ = 32'hBAD0_BAD0;
 
   // CONTROL FIELDS
@@ -28,6 +29,7 @@ package txf_tb_pkg;
   localparam int PAGE_SELECT = 3;
   localparam int B1_SOURCE = 4;
   localparam int B2_SOURCE = 5;
+  localparam int AIS_LINE = 6;
 
   // OPCODES
   localparam logic [3:0] OP_TEMPLATE = 4'd1;
