@@ -8,9 +8,15 @@ foreach name {ODB VIEW VIEWS_DIR PLATFORM_DIR} {
   }
 }
 set view $::env(VIEW)
-# A corner's model takes two sessions, VIEW=slow_ports and VIEW=slow, and so for fast.
-set session [expr { [string match "*_ports" $view] ? "ports" : "model" }]
-set view [string map {_ports ""} $view]
+# A corner's model takes three sessions in this order: VIEW=slow_ports, VIEW=slow (functional
+# mode) and VIEW=slow_shift (shift mode, which completes the model), and so for fast.
+set session $view
+set corner slow
+set mode func
+if { [regexp {^(slow|fast)(_ports|_shift)?$} $view -> corner suffix] } {
+  set session [expr { $suffix eq "_ports" ? "ports" : "model" }]
+  set mode [expr { $suffix eq "_shift" ? "shift" : "func" }]
+}
 set views $::env(VIEWS_DIR)
 set design ipoh_txf
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -34,7 +40,6 @@ proc name_generator { file open close } {
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 array set rc_scale {slow 1.12 fast 0.88}
-set corner [expr { $view eq "fast" ? "fast" : "slow" }]
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner($corner).lib
 read_liberty $sram_views/lib/${sram}_$sram_corner($corner).lib
 read_db $::env(ODB)
@@ -49,7 +54,7 @@ proc write_constraints { sdc name } {
   write_sdc -no_timestamp $::views/sdc/${::design}_$name.sdc
 }
 
-if { $view eq "abstract" } {
+if { $session eq "abstract" } {
   file mkdir $views/lef $views/netlist
   write_abstract_lef -bloat_occupied_layers $views/lef/$design.lef
   name_generator $views/lef/$design.lef "#" ""
@@ -66,22 +71,23 @@ if { $view eq "abstract" } {
   exit
 }
 
-if { $view eq "shift" } {
+if { $session eq "shift" } {
   write_constraints constraints/shift.sdc shift
   exit
 }
 
-# Each corner's model takes two sessions. The first extracts the parasitics and records the
-# slew at every input port as the sign-off's driving cell gives it. The second writes the model
-# without the driving cell, since write_timing_model counts a port's driver into every arc, and
-# sets those slews on the ports in its place.
-if { ![info exists cell_corner($view)] } {
-  puts stderr "views: VIEW is abstract, shift, slow_ports, slow, fast_ports or fast, not $::env(VIEW)"
+# The first session of a corner extracts the parasitics and records the slew at every input port
+# as the sign-off's driving cell gives it. The model sessions write the model without the driving
+# cell, since write_timing_model counts a port's driver into every arc, and set those slews on the
+# ports in its place.
+if { $session ni {ports model} } {
+  puts stderr "views: VIEW is abstract, shift, slow_ports, slow, slow_shift, fast_ports, fast or fast_shift,\
+    not $::env(VIEW)"
   exit 1
 }
 file mkdir $views/spef $views/model
-set spef $views/spef/${design}_$view.spef
-set port_slews $views/model/${design}_${view}_port_slews.tcl
+set spef $views/spef/${design}_$corner.spef
+set port_slews $views/model/${design}_${corner}_port_slews.tcl
 
 if { $session eq "ports" } {
   # PARASITICS
@@ -90,9 +96,9 @@ if { $session eq "ports" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set nominal $views/spef/${design}_${view}_nominal.spef
+  set nominal $views/spef/${design}_${corner}_nominal.spef
   write_spef $nominal
-  scale_spef $nominal $spef $rc_scale($view)
+  scale_spef $nominal $spef $rc_scale($corner)
   file delete $nominal
 
   # PORT SLEWS UNDER THE SIGN-OFF'S DRIVING CELL
@@ -101,8 +107,8 @@ if { $session eq "ports" } {
   # A load set in this session is timed wrongly until the parasitics are read again.
   read_spef $spef
   set stream [open $port_slews w]
-  puts $stream "# Written by flow/views.tcl (VIEW=${view}_ports): slew at each input port under the\
-    sign-off's driving cell, $cell_corner($view)."
+  puts $stream "# Written by flow/views.tcl (VIEW=${corner}_ports): slew at each input port under the\
+    sign-off's driving cell, $cell_corner($corner)."
   foreach port [lsort [lmap object [all_inputs] { get_name $object }]] {
     set object [get_ports $port]
     foreach side {max min} {
@@ -116,11 +122,19 @@ if { $session eq "ports" } {
   exit
 }
 
+# The shift session completes the functional model of its corner.
+set functional $views/model/${design}_${corner}_func.lib
+if { $mode eq "shift" && ![file readable $functional] } {
+  puts stderr "views: $functional is missing, run VIEW=$corner first"
+  exit 1
+}
+
 # TIMING MODEL CONSTRAINTS
-# The functional constraints without set_driving_cell, and the recorded slews in its place. The
-# source latency is zero, so the arcs carry the block's own insertion alone.
-set source [open constraints/func.sdc]
-set model_sdc $views/sdc/${design}_model.sdc
+# The mode's constraints without set_driving_cell, and the recorded slews in its place. The
+# source latency is zero, so the arcs carry the block's own insertion alone. The slews were
+# recorded in the functional mode, and they do not depend on the mode.
+set source [open constraints/$mode.sdc]
+set model_sdc $views/sdc/${design}_model_$mode.sdc
 file mkdir $views/sdc
 set target [open $model_sdc w]
 foreach line [split [read $source] "\n"] {
@@ -130,16 +144,15 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 source $model_sdc
 source $port_slews
 read_spef $spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-set model $views/lib/${design}_$view.lib
-file mkdir $views/lib
-write_timing_model -library_name ${design}_$view $model
+set model $views/model/${design}_${corner}_$mode.lib
+write_timing_model -library_name ${design}_$corner $model
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -232,7 +245,7 @@ proc derate_checks { file } {
   return $changed
 }
 set changed [derate_checks $model]
-set report [open $views/model/${design}_${view}_derate.tsv w]
+set report [open $views/model/${design}_${corner}_${mode}_derate.tsv w]
 puts $report "# Written by flow/views.tcl (VIEW=$view): what the OCV derate adds to each input's constraints (ns)."
 puts $report "port\tsetup\thold"
 foreach port $inputs {
@@ -244,4 +257,107 @@ foreach port $inputs {
 }
 close $report
 puts "views: derate added to $changed constraint tables of [llength [array names offset]] input checks"
-name_generator $model "/*" "*/"
+if { $mode eq "func" } {
+  exit
+}
+
+# SCAN PORTS FROM THE SHIFT MODE
+# The hand-off model is the functional one with the pin groups of scan_in and scan_out replaced
+# by this session's, which were timed with scan_en and test_mode at 1 and the 25 MHz shift clocks.
+# Both models come from the same netlist, parasitics and port slews. A table template that the
+# taken groups name must read the same in both files, since only the functional one's is kept.
+proc liberty_groups { file } {
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set entries {}
+  set depth 0
+  set key ""
+  foreach line $lines {
+    if { $key eq "" &&
+         (($depth == 1 && [regexp {^\s*(lu_table_template)\s*\(\s*(\w+)\s*\)\s*\{} $line -> kind name]) ||
+          ($depth == 2 && [regexp {^\s*(pin|bus)\s*\(\s*"([^"]+)"\s*\)\s*\{} $line -> kind name])) } {
+      set key "$kind $name"
+      set start $depth
+      set text {}
+    }
+    incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+    if { $key eq "" } {
+      lappend entries "" $line
+      continue
+    }
+    lappend text $line
+    if { $depth == $start } {
+      lappend entries $key [join $text "\n"]
+      set key ""
+    }
+  }
+  if { $key ne "" || $depth != 0 } {
+    puts stderr "views: $file ends inside a group"
+    exit 1
+  }
+  return $entries
+}
+
+proc scan_group { key } {
+  return [regexp {^(pin|bus) scan_(in|out)(\[\d+\])?$} $key]
+}
+
+set functional_entries [liberty_groups $functional]
+set shift_entries [liberty_groups $model]
+set shift_groups [dict filter $shift_entries script {key text} { scan_group $key }]
+set merged {}
+set taken {}
+foreach {key text} $functional_entries {
+  if { [scan_group $key] } {
+    if { ![dict exists $shift_groups $key] } {
+      puts stderr "views: the shift model has no group $key"
+      exit 1
+    }
+    set text [dict get $shift_groups $key]
+    lappend taken $key
+  }
+  lappend merged $text
+}
+if { [llength $taken] == 0 || [lsort $taken] ne [lsort [dict keys $shift_groups]] } {
+  puts stderr "views: scan groups differ, functional model: [lsort $taken], shift model: [lsort [dict keys $shift_groups]]"
+  exit 1
+}
+foreach key $taken {
+  foreach {- template} [regexp -all -inline {\w+\((\w+)\)\s*\{} [dict get $shift_groups $key]] {
+    set name "lu_table_template $template"
+    set ours [dict filter $functional_entries key $name]
+    if { $template ne "scalar" && ($ours eq "" || $ours ne [dict filter $shift_entries key $name]) } {
+      puts stderr "views: table template $template of the shift model differs from the functional model's"
+      exit 1
+    }
+  }
+}
+
+set handoff $views/lib/${design}_$corner.lib
+file mkdir $views/lib
+set stream [open $handoff w]
+puts -nonewline $stream [join $merged "\n"]
+close $stream
+name_generator $handoff "/*" "*/"
+
+# SHIFT ARCS BY PORT
+set pin ""
+set clock ""
+foreach key $taken {
+  foreach line [split [dict get $shift_groups $key] "\n"] {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set arcs($pin) {}
+    }
+    regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock
+    if { [regexp {timing_type\s*:\s*(\w+)} $line -> type] } {
+      lappend arcs($pin) "$clock $type"
+    }
+  }
+}
+set total 0
+foreach pin [lsort -dictionary [array names arcs]] {
+  puts "views: shift arcs $pin: [expr { [llength $arcs($pin)] ? [join $arcs($pin) {, }] : {none} }]"
+  incr total [llength $arcs($pin)]
+}
+puts "views: [llength $taken] scan groups from the shift model, $total arcs on [array size arcs] pins, in [file tail $handoff]"

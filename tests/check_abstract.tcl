@@ -1,6 +1,7 @@
-# Usage: CORNER=slow|fast TECH_LEF=... BLOCK_LEF=... BLOCK_LIB=... CELL_LIB=... BLOCK_SDC=... FLAT_FACTS=...
-#        [ABSTRACT_DIR=...] openroad -no_init -no_splash -exit tests/check_abstract.tcl
-# BLOCK_SDC is the hand-off functional SDC and FLAT_FACTS the sta.tsv of the flat sign-off at the same corner.
+# Usage: MODE=func|shift CORNER=slow|fast TECH_LEF=... BLOCK_LEF=... BLOCK_LIB=... CELL_LIB=... BLOCK_SDC=...
+#        FLAT_FACTS=... [ABSTRACT_DIR=...] openroad -no_init -no_splash -exit tests/check_abstract.tcl
+# BLOCK_SDC is the hand-off SDC of the mode and FLAT_FACTS the sta.tsv of the flat sign-off in the same mode
+# and corner.
 
 set design ipoh_txf
 set instance u_block
@@ -19,6 +20,13 @@ proc result { name passed message } {
   }
 }
 
+proc sample { items } {
+  if { [llength $items] == 0 } {
+    return ""
+  }
+  return " ([join [lrange [lsort -dictionary $items] 0 4] {, }])"
+}
+
 proc stop { message } {
   puts "FAIL load: $message"
   puts "ABSTRACT FAIL"
@@ -26,10 +34,14 @@ proc stop { message } {
 }
 
 # INPUTS
-foreach name {CORNER TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS} {
+foreach name {MODE CORNER TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     stop "set $name"
   }
+}
+set mode $::env(MODE)
+if { $mode ni {func shift} } {
+  stop "MODE is func or shift, not $mode"
 }
 set corner $::env(CORNER)
 if { $corner ni {slow fast} } {
@@ -45,18 +57,29 @@ if { [info exists ::env(ABSTRACT_DIR)] } {
   set work_dir $::env(ABSTRACT_DIR)
 }
 file mkdir $work_dir
-puts "check_abstract: $corner corner, block $::env(BLOCK_LIB)"
+puts "check_abstract: $mode mode, $corner corner, block $::env(BLOCK_LIB)"
 
 # PORT BUDGETS OF THE SPECIFICATION
 # group {ports clock direction outside_ns}
-set groups {
-  spe_in   {{spe_data[*] spe_valid} tx_clk input 3.9}
-  spe_out  {{spe_ready spe_fp} tx_clk output 4.3}
-  line_out {{line_data[*] line_fp} tx_clk output 4.8}
-  ohp_in   {{ohp_in_data[*] ohp_in_last ohp_in_valid ohp_rd_ready} ohp_clk input 8.0}
-  ohp_out  {{ohp_in_ready ohp_rd_data[*] ohp_rd_valid} ohp_clk output 7.2}
+# A scan port takes the clock of the flop at its end of the chain, which the hand-off SDC gives.
+if { $mode eq "func" } {
+  set groups {
+    spe_in   {{spe_data[*] spe_valid} tx_clk input 3.9}
+    spe_out  {{spe_ready spe_fp} tx_clk output 4.3}
+    line_out {{line_data[*] line_fp} tx_clk output 4.8}
+    ohp_in   {{ohp_in_data[*] ohp_in_last ohp_in_valid ohp_rd_ready} ohp_clk input 8.0}
+    ohp_out  {{ohp_in_ready ohp_rd_data[*] ohp_rd_valid} ohp_clk output 7.2}
+  }
+  array set period {tx_clk 9.645 ohp_clk 16.0}
+  set test_controls 0
+} else {
+  set groups {
+    scan_in  {{scan_in[*]} chain input 16.0}
+    scan_out {{scan_out[*]} chain output 16.0}
+  }
+  array set period {tx_clk 40.0 ohp_clk 40.0}
+  set test_controls 1
 }
-array set period {tx_clk 9.645 ohp_clk 16.0}
 array set setup_uncertainty {tx_clk 0.3 ohp_clk 0.5}
 set hold_uncertainty 0.05
 
@@ -72,14 +95,17 @@ proc group_of { port } {
 }
 
 # FLAT SIGN-OFF FACTS
-# Worst slack a port in each direction, and the mean clock arrival at the register that the
-# flat run's port delays refer to.
+# Worst slack a port in each direction, the mean clock arrival at the register that the flat
+# run's port delays refer to, and the clock periods, which tell the mode.
 set facts [open $::env(FLAT_FACTS)]
 while { [gets $facts line] >= 0 } {
   set fields [split $line \t]
   switch [lindex $fields 0] {
     reference {
       set reference([lindex $fields 1]) [lindex $fields 3]
+    }
+    clock {
+      set flat_period([lindex $fields 1]) [lindex $fields 2]
     }
     slack {
       lassign $fields - side role on_port slack endpoint startpoint
@@ -100,6 +126,10 @@ close $facts
 foreach clock {tx_clk ohp_clk} {
   if { ![info exists reference($clock)] } {
     stop "$::env(FLAT_FACTS) gives no reference arrival for $clock"
+  }
+  if { ![info exists flat_period($clock)] || abs($flat_period($clock) - $period($clock)) > 1e-3 } {
+    stop "$::env(FLAT_FACTS) clocks $clock at [expr { [info exists flat_period($clock)] ? $flat_period($clock) : {no} }]\
+      ns, not at the $mode mode's $period($clock) ns"
   }
 }
 if { [array size flat] == 0 } {
@@ -164,48 +194,19 @@ if { [catch {
   stop "cannot link the abstract in a scratch top: $message"
 }
 
-# CONSTRAINTS
-# The budgets count from the clock at the block's port registers. The flat run refers every port
-# delay to the register nearest the mean arrival, at its late arrival in setup and its early
-# arrival in hold, which the 5% derate puts at 1.05 and 0.95 of the mean.
-set sdc [open $work_dir/scratch_top_$corner.sdc w]
-foreach clock {tx_clk ohp_clk} {
-  puts $sdc "create_clock -name $clock -period $period($clock) \[get_ports $clock\]"
-  puts $sdc "set_clock_uncertainty -setup $setup_uncertainty($clock) \[get_clocks $clock\]"
-  puts $sdc "set_clock_uncertainty -hold $hold_uncertainty \[get_clocks $clock\]"
-}
-puts $sdc "set_propagated_clock \[all_clocks\]"
-puts $sdc "set_case_analysis 0 \[get_ports test_mode\]"
-puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
-puts $sdc "set_driving_cell -lib_cell $driver \[all_inputs\]"
-puts $sdc "set_load $load_pf \[all_outputs\]"
-
-# The model's delay arcs carry no derate, so the block's delays are derated with the top's cells.
-# Its setup and hold constraints carry the derate already (flow/views.tcl), and a cell-delay
-# derate does not reach a constraint.
-puts $sdc "set_timing_derate -early [expr { 1 - $derate }] -cell_delay"
-puts $sdc "set_timing_derate -late [expr { 1 + $derate }] -cell_delay"
-
 foreach {group spec} $groups {
-  lassign $spec patterns clock kind outside
-  set late [expr { $reference($clock) * (1 + $derate) }]
-  set early [expr { $reference($clock) * (1 - $derate) }]
-  set objects "\[get_ports {$patterns}\]"
-  if { $kind eq "input" } {
-    puts $sdc "set_input_delay -clock $clock -max [expr { $outside + $late }] $objects"
-    puts $sdc "set_input_delay -clock $clock -min $early $objects"
-  } else {
-    puts $sdc "set_output_delay -clock $clock -max [expr { $outside - $late }] $objects"
-    puts $sdc "set_output_delay -clock $clock -min [expr { -$early }] $objects"
-  }
+  set members($group) {}
 }
-close $sdc
-if { [catch { read_sdc $work_dir/scratch_top_$corner.sdc } message] } {
-  stop "cannot read the scratch top's constraints: $message"
+foreach name [array names direction] {
+  set group [group_of $name]
+  if { $group ne "" } {
+    lappend members($group) $name
+  }
 }
 
 # HAND-OFF SDC BUDGETS
-# Every budgeted port of the block's own constraints carries the specification's figure.
+# Every budgeted port of the block's own constraints carries the specification's figure, on
+# the group's clock or, for a scan port, on either clock.
 set wrong {}
 set budgeted 0
 set constraints [open $::env(BLOCK_SDC)]
@@ -220,14 +221,79 @@ while { [gets $constraints line] >= 0 } {
   }
   lassign [dict get $groups $group] - expected_clock expected_kind outside
   set expected [expr { $side eq "max" ? $outside : 0.0 }]
+  set clock_right [expr { $expected_clock eq "chain" ? [info exists period($clock)] : $clock eq $expected_clock }]
   incr budgeted
-  if { $clock ne $expected_clock || $kind ne $expected_kind || abs($value - $expected) > 1e-4 } {
+  if { !$clock_right || $kind ne $expected_kind || abs($value - $expected) > 1e-4 } {
     lappend wrong "$port $kind $side $value on $clock"
+  }
+  if { $side eq "max" } {
+    set port_clock($port) $clock
   }
 }
 close $constraints
-result sdc [expr { $budgeted > 0 && [llength $wrong] == 0 }] \
-  "$budgeted port delays in [file tail $::env(BLOCK_SDC)], [llength $wrong] off the budget [join [lrange $wrong 0 4] {, }]"
+set unbudgeted {}
+foreach {group spec} $groups {
+  foreach port $members($group) {
+    if { ![info exists port_clock($port)] } {
+      lappend unbudgeted $port
+    }
+  }
+}
+result sdc [expr { $budgeted > 0 && [llength $wrong] == 0 && [llength $unbudgeted] == 0 }] \
+  "$budgeted port delays in [file tail $::env(BLOCK_SDC)], [llength $wrong] off the budget[sample $wrong],\
+   [llength $unbudgeted] ports without one[sample $unbudgeted]"
+
+# CONSTRAINTS
+# The budgets count from the clock at the block's port registers. The flat run refers every port
+# delay to the register nearest the mean arrival, at its late arrival in setup and its early
+# arrival in hold, which the 5% derate puts at 1.05 and 0.95 of the mean.
+set sdc [open $work_dir/scratch_top_${mode}_$corner.sdc w]
+foreach clock {tx_clk ohp_clk} {
+  puts $sdc "create_clock -name $clock -period $period($clock) \[get_ports $clock\]"
+  puts $sdc "set_clock_uncertainty -setup $setup_uncertainty($clock) \[get_clocks $clock\]"
+  puts $sdc "set_clock_uncertainty -hold $hold_uncertainty \[get_clocks $clock\]"
+}
+puts $sdc "set_propagated_clock \[all_clocks\]"
+puts $sdc "set_case_analysis $test_controls \[get_ports test_mode\]"
+puts $sdc "set_case_analysis $test_controls \[get_ports scan_en\]"
+puts $sdc "set_driving_cell -lib_cell $driver \[all_inputs\]"
+puts $sdc "set_load $load_pf \[all_outputs\]"
+
+# The model's delay arcs carry no derate, so the block's delays are derated with the top's cells.
+# Its setup and hold constraints carry the derate already (flow/views.tcl), and a cell-delay
+# derate does not reach a constraint.
+puts $sdc "set_timing_derate -early [expr { 1 - $derate }] -cell_delay"
+puts $sdc "set_timing_derate -late [expr { 1 + $derate }] -cell_delay"
+
+foreach {group spec} $groups {
+  lassign $spec patterns clock kind outside
+  set on_clock [dict create]
+  if { $clock eq "chain" } {
+    foreach port [lsort -dictionary $members($group)] {
+      if { [info exists port_clock($port)] } {
+        dict lappend on_clock $port_clock($port) $port
+      }
+    }
+  } else {
+    dict set on_clock $clock $patterns
+  }
+  dict for {clock ports} $on_clock {
+    set late [expr { $reference($clock) * (1 + $derate) }]
+    set early [expr { $reference($clock) * (1 - $derate) }]
+    set objects "\[get_ports {[join $ports]}\]"
+    if { $kind eq "input" } {
+      puts $sdc "set_input_delay -clock $clock -max [expr { $outside + $late }] $objects"
+      puts $sdc "set_input_delay -clock $clock -min $early $objects"
+    } else {
+      puts $sdc "set_output_delay -clock $clock -max [expr { $outside - $late }] $objects"
+      puts $sdc "set_output_delay -clock $clock -min [expr { -$early }] $objects"
+    }
+  }
+}
+close $sdc
+if { [catch { read_sdc $work_dir/scratch_top_${mode}_$corner.sdc } message] } {
+  stop "cannot read the scratch top's constraints: $message"
+}
 
 # MODEL SLACKS
 foreach side {max min} {
@@ -257,12 +323,6 @@ set tolerance_ps 25.0
 puts [format "%-9s %-5s %6s %9s %9s %8s %8s %5s  %s" group check ports model flat "group d" "port d" over "worst port"]
 foreach {group spec} $groups {
   set kind [lindex $spec 2]
-  set members {}
-  foreach name [array names direction] {
-    if { [group_of $name] eq $group } {
-      lappend members $name
-    }
-  }
   foreach side {max min} {
     set model_worst ""
     set flat_worst ""
@@ -271,7 +331,7 @@ foreach {group spec} $groups {
     set over {}
     set unconstrained {}
     set compared 0
-    foreach port $members {
+    foreach port $members($group) {
       if { ![info exists model($side,$port)] } {
         lappend unconstrained $port
         continue
@@ -300,16 +360,16 @@ foreach {group spec} $groups {
     set check [expr { $side eq "max" ? "setup" : "hold" }]
     if { $compared == 0 || [llength $unconstrained] } {
       puts [format "%-9s %-5s %6d %9s %9s" $group $check $compared - -]
-      result $group.$check 0 "[llength $members] ports, $compared compared with the flat run,\
-        [llength $unconstrained] without a model path [join [lrange [lsort $unconstrained] 0 4]]"
+      result $group.$check 0 "[llength $members($group)] ports, $compared compared with the flat run,\
+        [llength $unconstrained] without a model path[sample $unconstrained]"
       continue
     }
     set group_difference [expr { ($model_worst - $flat_worst) * 1000.0 }]
     puts [format "%-9s %-5s %6d %9.3f %9.3f %+8.1f %+8.1f %5d  %s" $group $check $compared $model_worst $flat_worst \
             $group_difference $port_difference [llength $over] $worst_port]
     result $group.$check [expr { abs($group_difference) <= $tolerance_ps && [llength $over] == 0 }] \
-      "[llength $members] ports, $compared compared with the flat run, group worst apart by\
-       [format %+.1f $group_difference] ps, [llength $over] ports over $tolerance_ps ps [join [lrange [lsort $over] 0 4]]"
+      "[llength $members($group)] ports, $compared compared with the flat run, group worst apart by\
+       [format %+.1f $group_difference] ps, [llength $over] ports over $tolerance_ps ps[sample $over]"
   }
 }
 
