@@ -7,6 +7,8 @@ set pair_pitch 200.0
 set first_pair 50.0
 set pair_spacing 20.0
 
+# With POWER_TOML set, the points are compared with the [power] sources of that sign-off
+# configuration instead of printed, and any difference fails.
 if { ![info exists ::env(ODB)] || ![file exists $::env(ODB)] } {
   puts stderr "power_sources: set ODB to a database with the power grid"
   exit 1
@@ -57,12 +59,53 @@ foreach net_name {VDD VSS} {
     puts stderr "power_sources: no TopMetal1 strap of $net_name crosses the chip's straps"
     exit 1
   }
+  set found($net_name) $points
   lappend lines "sources.$net_name = \["
   for { set index 0 } { $index < [llength $points] } { incr index 4 } {
     lappend lines "  [join [lrange $points $index [expr { $index + 3 }]] {, }],"
   }
   lappend lines "\]"
 }
-foreach line $lines {
-  puts $line
+
+if { ![info exists ::env(POWER_TOML)] } {
+  foreach line $lines {
+    puts $line
+  }
+  exit 0
 }
+
+# AGAINST THE CONFIGURATION
+set handle [open $::env(POWER_TOML) r]
+set text [read $handle]
+close $handle
+if { ![regexp {\n\[power\]\n(.*?)(?:\n\[|$)} $text -> section] } {
+  puts "power_sources: FAIL no \[power\] section in $::env(POWER_TOML)"
+  exit 1
+}
+set differences 0
+foreach net_name {VDD VSS} {
+  if { ![regexp "sources\\.$net_name = \\\[(.*?)\n\\\]" $section -> listed] } {
+    puts "power_sources: FAIL no sources.$net_name in the \[power\] section"
+    incr differences
+    continue
+  }
+  set listed [regexp -all -inline {\["\w+", [-\d.]+, [-\d.]+\]} $listed]
+  set missing {}
+  foreach point $found($net_name) {
+    if { $point ni $listed } {
+      lappend missing $point
+    }
+  }
+  set extra {}
+  foreach point $listed {
+    if { $point ni $found($net_name) } {
+      lappend extra $point
+    }
+  }
+  puts [format "power_sources: %s %d feed points from the grid, %d in the configuration, %d missing there, %d not on the grid%s" \
+    $net_name [llength $found($net_name)] [llength $listed] [llength $missing] [llength $extra] \
+    [expr { [llength $missing] + [llength $extra] ? ", first [lindex [concat $missing $extra] 0]" : "" }]]
+  incr differences [expr { [llength $missing] + [llength $extra] }]
+}
+puts "power_sources: [expr { $differences ? "FAIL" : "PASS" }] [file tail $::env(ODB)] against $::env(POWER_TOML)"
+exit [expr { $differences > 0 }]

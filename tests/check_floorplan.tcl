@@ -1,15 +1,20 @@
-# Usage: FLOORPLAN_ODB=<run>/3_3_place_gp.odb openroad -no_init -exit tests/check_floorplan.tcl
-# MIN_ROUTING_LAYER and MAX_ROUTING_LAYER are read from the environment when the flow sets them,
-# OUTLINE_MK replaces flow/outline.mk as the frozen outline.
+# Usage: FLOORPLAN_ODB=<run>/3_place.odb MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+#   PLATFORM_DIR=<flow>/platforms/ihp-sg13g2 openroad -no_init -exit tests/check_floorplan.tcl
+# OUTLINE_MK replaces flow/outline.mk as the frozen outline, PENDING replaces tb/pending.
+# TRIAL_ROUTE=<folder> adds the trial global route, which takes minutes, and writes its congestion
+# report and picture there (CONGESTION_PNG names another picture file); run it with
+# QT_QPA_PLATFORM=offscreen.
 
 set test_dir [file dirname [file normalize [info script]]]
 set flow_dir [file join [file dirname $test_dir] flow]
 source [file join $flow_dir bands.tcl]
+source [file join $test_dir mouths.tcl]
 
 set utilization_target 52.0
 # Cell area at global placement lacks the repair and tree cells, and the FIFO depth may still
 # move by 1,200 cells. Two points are about 10% of the planned cell area.
 set utilization_tolerance 2.0
+set utilization_key floorplan_utilization ;# row of the pending list for a miss
 set aspect_target 1.3
 set aspect_tolerance 0.01
 set chain_target 16
@@ -36,6 +41,30 @@ proc check { name body } {
   if { [catch { uplevel 1 $body } message] } {
     result $name 0 "cannot run: $message"
   }
+}
+
+# PENDING LIST
+# A miss passes only while the project's pending list holds a row for it under its key, with
+# its figure and cause. The reason text of the row, or an empty string.
+set pending_file [file join [file dirname $test_dir] tb pending]
+if { [info exists ::env(PENDING)] } {
+  set pending_file $::env(PENDING)
+}
+
+proc pending_row { key } {
+  global pending_file
+  set handle [open $pending_file r]
+  set reason ""
+  while { [gets $handle line] >= 0 } {
+    if { [lindex [split [string trim $line]] 0] == $key } {
+      set reason [string trim [string range [string trim $line] [string length $key] end]]
+      if { $reason == "" } {
+        set reason "(no reason given)"
+      }
+    }
+  }
+  close $handle
+  return $reason
 }
 
 if { ![info exists ::env(FLOORPLAN_ODB)] || ![file exists $::env(FLOORPLAN_ODB)] } {
@@ -109,9 +138,18 @@ check utilization {
   }
   set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
   set utilization [expr { 100 * ($cell_area + $macro_area) / $core_area }]
-  result utilization [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
-    [format "%.2f%% of the core, cells %.0f um2 and macros %.0f um2 (target %.0f +- %.0f)" \
-      $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+  set figure [format "%.2f%% of the core, cells %.0f um2 and macros %.0f um2 (target %.0f +- %.0f)" \
+    $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+  set met [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }]
+  set listed [pending_row $utilization_key]
+  if { $met } {
+    result utilization [expr { $listed == "" }] [expr { $listed == "" ? $figure : \
+      "$figure, met, but listed as a miss under $utilization_key in $pending_file: remove the row" }]
+  } elseif { $listed != "" } {
+    puts "MISS utilization: $figure (listed: $listed)"
+  } else {
+    result utilization 0 "$figure, a miss with no row $utilization_key in $pending_file"
+  }
 }
 
 # MACROS
@@ -383,6 +421,96 @@ check pins {
   result pins [expr { [llength $problems] == 0 }] [format "west %d, east %d, south %d, north %d%s" \
     [dict get $counted west] [dict get $counted east] [dict get $counted south] [dict get $counted north] \
     [expr { [llength $problems] > 0 ? "; [llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" : " as in flow/pin_order.cfg" }]]
+}
+
+# PIN RULES
+# The edge rules of the specification, read from the database alone: no west pin level with a
+# macro, each 128-bit group of spe_data within its strip and of line_data within its band, the
+# clock and reset within 50 um of the southwest corner, and the overhead port below the main
+# region.
+set corner_reach 50.0
+
+proc bus_band { name } {
+  if { [regexp {^(?:spe|line)_data\[(\d+)\]$} $name -> bit] } {
+    return [expr { $bit / 128 }]
+  }
+  if { [regexp {^(?:spe_valid|spe_ready|spe_fp|line_fp)$} $name] } {
+    return 1
+  }
+  return ""
+}
+
+check pin_rules {
+  set geometry [txf_bands]
+  set bands [dict get $geometry bands]
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set rows [lmap inst $macros { lrange [box_um [$inst getBBox]] 1 3 }]
+  set problems {}
+  set counted [dict create level 0 strip 0 band 0 corner 0 main 0]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if { [llength $pins] != 1 } {
+      lappend problems "$name has [llength $pins] pins"
+      continue
+    }
+    lassign [box_um [[lindex $pins 0] getBBox]] x0 y0 x1 y1
+    set x [expr { ($x0 + $x1) / 2 }]
+    set y [expr { ($y0 + $y1) / 2 }]
+    set band [bus_band $name]
+
+    if { abs($x0 - $die_x0) < 0.01 } {
+      dict incr counted level
+      foreach row $rows {
+        lassign $row row_y0 row_x1 row_y1
+        if { $y1 > $row_y0 && $y0 < $row_y1 } {
+          lappend problems [format "%s at y %.2f is level with the macro row %.2f to %.2f" $name $y $row_y0 $row_y1]
+          break
+        }
+      }
+      if { $band != "" } {
+        dict incr counted strip
+        set limits [lindex $bands $band]
+        if { $y0 < [dict get $limits strip_y0] || $y1 > [dict get $limits strip_y1] } {
+          lappend problems [format "%s at y %.2f is outside strip %d" $name $y $band]
+        }
+      }
+    } elseif { abs($x1 - $die_x1) < 0.01 && $band != "" } {
+      dict incr counted band
+      set limits [lindex $bands $band]
+      if { $y0 < [dict get $limits band_y0] || $y1 > [dict get $limits band_y1] } {
+        lappend problems [format "%s at y %.2f is outside band %d" $name $y $band]
+      }
+    }
+
+    if { $name in {tx_clk tx_rst_n} } {
+      dict incr counted corner
+      set distance [expr { hypot($x - $die_x0, $y - $die_y0) }]
+      if { abs($y0 - $die_y0) > 0.01 || $distance > $corner_reach } {
+        lappend problems [format "%s at (%.2f, %.2f) is %.1f um from the southwest corner" $name $x $y $distance]
+      }
+    }
+    if { [string match ohp_* $name] } {
+      dict incr counted main
+      if { abs($y0 - $die_y0) > 0.01 || $x0 < [dict get $geometry main_x0] || $x1 > $core_x1 } {
+        lappend problems [format "%s at (%.2f, %.2f) is not below the main region" $name $x $y]
+      }
+    }
+  }
+  # Port counts of the specification, so that a renamed port cannot slip past every rule
+  foreach { key expected } { strip 387 band 385 corner 2 main 103 } {
+    if { [dict get $counted $key] != $expected } {
+      lappend problems "[dict get $counted $key] pins found for the $key rule, $expected expected"
+    }
+  }
+  result pin_rules [expr { [llength $problems] == 0 }] [format \
+    "checked %d west pins against %d macros and %d against their strips, %d east pins against their bands, %d against %.0f um of the southwest corner, %d ohp pins against the main region%s" \
+    [dict get $counted level] [llength $rows] [dict get $counted strip] [dict get $counted band] \
+    [dict get $counted corner] $corner_reach [dict get $counted main] \
+    [expr { [llength $problems] > 0 ? "; [llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" : "" }]]
 }
 
 # SCAN CHAINS
@@ -686,6 +814,112 @@ check routing_layers {
   }
   result routing_layers [expr { [llength $problems] == 0 }] \
     [expr { [llength $problems] == 0 ? "$origin, nothing on TopMetal2" : [join $problems "; "] }]
+}
+
+# MOUTH TRACK BUDGETS
+# Nets through each strip mouth against the horizontal tracks across it that the flow's global
+# route can use. The budget holds at one net a track.
+set budget_ratio 1.0
+set route_settings [expr { ![catch { txf_route_settings $flow_dir } route_error] }]
+
+check mouth_budgets {
+  if { !$route_settings } {
+    error "route settings of the flow: $route_error"
+  }
+  set mouths [txf_mouths]
+  set nets [txf_mouth_nets $mouths]
+  set layers [txf_horizontal_layers]
+  set problems {}
+  set figures {}
+  set index 0
+  foreach mouth $mouths {
+    set usable 0
+    set parts {}
+    foreach layer $layers {
+      set tracks [txf_mouth_tracks $layer $mouth]
+      incr usable [dict get $tracks usable]
+      lappend parts [format "%s %d of %d (%d under %d straps, adjustment %.2f)" [$layer getName] \
+        [dict get $tracks usable] [dict get $tracks tracks] [dict get $tracks blocked] \
+        [dict get $tracks straps] [dict get $tracks adjustment]]
+    }
+    set count [lindex $nets $index]
+    set ratio [expr { $usable > 0 ? double($count) / $usable : 1e9 }]
+    puts [format "mouth %d: x %.2f, y %.2f to %.2f: %d nets, %d tracks, ratio %.2f; %s" $index \
+      [dict get $mouth x] [dict get $mouth y0] [dict get $mouth y1] $count $usable $ratio [join $parts ", "]]
+    lappend figures [format "strip %d %d/%d" $index $count $usable]
+    if { $ratio > $budget_ratio } {
+      lappend problems [format "strip %d has %d nets for %d tracks" $index $count $usable]
+    }
+    incr index
+  }
+  result mouth_budgets [expr { [llength $problems] == 0 }] \
+    "nets/tracks [join $figures {, }][expr { [llength $problems] > 0 ? "; [join $problems {; }]" : "" }]"
+}
+
+# TRIAL GLOBAL ROUTE
+# The placed database routed as the flow's global route stage would route it, and the router's
+# overflow summed in each mouth box. The floorplan passes only with no overflow at a mouth.
+if { [info exists ::env(TRIAL_ROUTE)] } {
+  check mouth_overflow {
+    if { !$route_settings } {
+      error "route settings of the flow: $route_error"
+    }
+    set route_dir $::env(TRIAL_ROUTE)
+    file mkdir $route_dir
+    set congestion_report [file join $route_dir congestion.rpt]
+    file delete $congestion_report
+
+    set started [clock seconds]
+    global_route -congestion_report_file $congestion_report -congestion_iterations 30 -verbose \
+      -allow_congestion
+    set seconds [expr { [clock seconds] - $started }]
+    if { ![grt::have_routes] } {
+      error "the global route left no routes"
+    }
+
+    # The router writes the report only where overflow is left
+    set mouths [txf_mouths]
+    set sums [txf_mouth_overflow $congestion_report $mouths]
+    set figures {}
+    set problems {}
+    for { set index 0 } { $index < [llength $mouths] } { incr index } {
+      lappend figures "strip $index [lindex $sums $index]"
+      if { [lindex $sums $index] > 0 } {
+        lappend problems "strip $index"
+      }
+    }
+
+    # CONGESTION PICTURE
+    # The router's usage of the horizontal layers, which carry the strip buses through the
+    # mouths. Gcells under 60% are left clear.
+    set picture [file join $route_dir congestion.png]
+    if { [info exists ::env(CONGESTION_PNG)] } {
+      set picture $::env(CONGESTION_PNG)
+    }
+    file delete $picture
+    set ::congestion_picture $picture
+    gui::show {
+      gui::fit
+      gui::set_display_controls "*" visible false
+      gui::set_display_controls "Instances/*" visible true
+      gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+      gui::set_heatmap Routing Direction Horizontal
+      gui::set_heatmap Routing DisplayMin 60
+      gui::set_heatmap Routing ShowLegend 1
+      gui::set_heatmap Routing rebuild
+      save_image -resolution 4.5 $::congestion_picture
+    } false
+    if { ![file exists $picture] } {
+      lappend problems "no picture written"
+    }
+
+    result mouth_overflow [expr { [llength $problems] == 0 }] [format \
+      "overflow by mouth box: %s; total %d over the die; routed in %d s; report %s, picture %s%s" \
+      [join $figures ", "] [lindex $sums end] $seconds $congestion_report $picture \
+      [expr { [llength $problems] > 0 ? "; failed at [join $problems {, }]" : "" }]]
+  }
+} else {
+  puts "NOT RUN mouth_overflow: the trial global route runs with TRIAL_ROUTE set"
 }
 
 if { $failures > 0 } {
