@@ -241,6 +241,11 @@ E2   Without OR2 and AND2 among the spares, each OR    high      OR2 and AND2 ar
      40 cells against a 30-gate budget, with too few             lane.                                           1.2 patch: 16 spares,
      cells within 100 um of the inserter at a 200 um                                                             11 gates, 3 flops, 2
      pitch.                                                                                                      leaf buffers (closed)
+                                                                                                                 In 2.0: the spare
+                                                                                                                 list's count of
+                                                                                                                 spares within 100 um
+                                                                                                                 of each register
+                                                                                                                 group
 E3   The two spare flops that 1.2 uses would stay      high      A spare flop that a change uses is linked into  1.2 scan shift
      outside every chain, so full scan of the 16                 its nearest chain by metal in the same change.  simulation on the
      chains would no longer hold.                                1.2 uses three, in chains 5 and 6.              patched database:
@@ -254,6 +259,9 @@ E4   A long new net to a small spare gate can break    medium    Every cluster h
                                                                                                                  over, no diode needed,
                                                                                                                  longest new net 521 um
                                                                                                                  (closed)
+                                                                                                                 In 2.0: the spare
+                                                                                                                 list (a diode in
+                                                                                                                 every cluster)
 E5   Every gated clock copy ends in full leaves of     medium    Each spare flop has a ``tx_clk`` leaf with at   release 1.1 spare list
      eight sinks, so a spare flop joined to a nearby             most seven sinks within 100 um, or a spare      (each spare flop's leaf,
      leaf by metal breaks the fanout limit of eight.             leaf buffer in its cluster. The spare list      sink count and
@@ -265,7 +273,86 @@ E5   Every gated clock copy ends in full leaves of     medium    Each spare flop
                                                                                                                  8 loads above them,
                                                                                                                  9,250 sinks, skew
                                                                                                                  unchanged (closed)
+                                                                                                                 In 2.0: the spare
+                                                                                                                 list, which fails a
+                                                                                                                 spare flop more than
+                                                                                                                 50 um from its
+                                                                                                                 cluster's leaf buffer
 ===  ================================================  ========  ==============================================  =====================
 
 The review found sound: all ones in every lane from the inserter's existing terms, B2 words included; the frames on either side of an AIS change, since B2 comes from the inserter register and B1 from the line word; the row flag that already separates the section overhead; the SPE ready pattern, page mode, the B2 copy and host writes; the touched paths, which are short control paths away from the SRAM read path; insertion and skew margins; scan balance; the 1.2 keep list; and the absence of a new clock-domain crossing.
 Whether fillers that give way to spares count as removed cells under the placement keep was not checked by the review. The sign-off's frozen check on release 1.1 counts no filler as removed (run ``release_1_1``).
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 puts the block into the next chip's smaller slot as a full new implementation of 1.2's function.
+Its plan was reviewed in the same way, twice and independently, with the requirements, the plan, the released design's scripts and records, and the macro LEF.
+Both reviews found F1 to F4.
+
+===  ================================================  ========  ==============================================  =====================
+id   failing case                                      severity  fix, or reason for none                         covered by
+===  ================================================  ========  ==============================================  =====================
+F1   Once rtl/, model/ and tb/ carry line AIS, the     high      Each release is built from its own release      releases.mk (make
+     1.0 and 1.1 configurations, which read the                  commit's tree (1.0 at ``4e92598``, 1.1 at       signoff-releases):
+     mainline's design description, build a 1.0 with             ``b38e628``, 1.2 at ``1740f45``) with that      the three trees
+     AIS. Its views then differ from the committed               tree's Makefile, configuration and sources,     rebuilt and held to
+     ones, 1.1's spare sites and 1.2's named nets                never from the mainline. 2.0 has its own        their committed
+     move, and 1.2's patches no longer apply, which              design description, flow configuration and      views,
+     stops the CI steps of the 1.2 bench and model               stage keys.                                     runs/release_trees.rst;
+     check. The 2.0 flow changes would also change                                                               again in the 2.0
+     1.0's stage keys.                                                                                           release run
+F2   The 2.0 main fences, about 0.97 mm2 after         high      The B2 groups, selects and copy register stay   first_placement_2_0
+     channels, would hold 1.x's main registers and               whole in the main fence, with the one-cycle B2  (fence fills, mouth
+     logic (about 0.55 mm2) at 92% of their 0.62                 loop. Each band's byte-lane muxes and inserter  track budgets, trial
+     fill, with no room left for the port, the FIFOs,            register move to the east end of its strip, so  global route overflow
+     the timer and the command logic. Spreading the              128 bits leave a strip instead of 256. The      by mouth, congestion
+     B2 groups into the strips, as the plan first had            overhead port and FIFOs go to strip 0, and the  picture);
+     it, is what overflowed 1.x's first and second               timer, template control, command decoder and    tests/check_floorplan.tcl
+     placements (130 and 27) at the mouth of strip 1,            registers to strip 1. Each mouth has a track
+     and the 2.0 mouths are 16% shorter.                         budget, a floorplan passes only with no
+                                                                 overflow at any mouth in a trial global route,
+                                                                 and no fence is filled over 0.62.
+F3   The slot gives 60.6% utilization at 1.x's         medium    A miss by construction, and listed. The next    the floorplan check's
+     synthesis area against the specification's 52%,             chip's slot sets 2.0's outline, and 52% would   listed miss; README
+     and the floorplan check holds 52 +/- 2%, so                 need 1.x's 4.9 mm2. Release 1.x keeps 52%. The  targets table
+     every 2.0 run would fail it with no miss stated.            floorplan check keeps its target and passes
+                                                                 the miss only while the pending list names it
+                                                                 under ``floorplan_utilization``.
+F4   Positions scaled to the new outline put 6 to 8    medium    The pin order and pin rules stay those of 1.x.  floorplan check (pins
+     ``spe_data`` pins of each strip level with a                flow/pins.tcl places every group from the 2.0   within their strip
+     macro, since the strips shrink by 0.84 and the              geometry, each west group within its strip.     and band spans); the
+     edge by 0.93, and move ``ohp_clk`` about 115 um             The integration notes give the positions from   integration notes'
+     west of the main region.                                    the 2.0 LEF, through a generated list           positions from the
+                                                                 (flow/pin_positions.py).                        LEF
+F5   The plan expected the shorter buses to help the   low       Claim dropped. The margin comes from the SRAM   flow/clock_report.tcl
+     worst setup path. That path is an SRAM read into            clock pins' early arrival and the capture       (SRAM clock pins'
+     the capture register at the macro pins (clock to            registers' place at the pins, which are         arrival) from the
+     ``A_DOUT`` about 7.35 ns, plus a 0.18 ns output             floorplan and tree rules. The tree aims the     first tree on; the
+     buffer), which bus length does not touch.                   SRAM clock pins 0.2 ns before the latest        worst setup paths at
+                                                                 register tap.                                   each stage
+F6   "At most 3% per rail" for the block loses the     low       The split stays. The feed points are taken      tests/check_ir_share.py:
+     split that 1.x's integration notes give, 2.0%               from the 2.0 grid (flow/power_sources.tcl) and  the 2.0 sign-off's
+     for the chip up to the feed points and 1.0% for             stand in the sign-off's power sources.          drop at the feed
+     the block's own grid.                                                                                       points against 1.0%
+===  ================================================  ========  ==============================================  =====================
+
+The review found sound:
+
+- the outline arithmetic and the pin fit on every edge
+- the insertion delay, since the corner-to-corner path falls from about 4.40 to 4.08 mm
+- the skew without the SPE fill flag's lone branch (0.373 ns in 1.x), and hold at fast once that branch is built to the depth of the others
+- the IR drop at the same straps, well inside 1.0%
+- the scan balance (9,852 flops, 16 chains of 615 to 616) and the port budgets, since no port path is longer
+- the template port schedule, the B2 copy, the resets and the crossings
+- the AIS copy that travels with its slot (E1), and the kit comparison with AIS set, held and cleared
+- equivalence against 2.0's own synthesis, the spares' area, and the locked 2.0 limits, which differ from 1.x's only in the die-area goal
+
+Where a run has been made, it shows the following.
+
+- F1: the rebuild of the three releases from their own trees is recorded in runs/release_trees.rst.
+- F2: at the first 2.0 placement every fence fills to 0.59 or less, the nets through the mouths of strips 0, 1 and 2 take 0.68, 0.42 and 0.38 of their usable tracks, and the trial global route leaves no overflow at any mouth or elsewhere on the die (``first_placement_2_0``). The router needed 18 of its 30 extra iterations, and the box of strip 0 cleared last. The second placement, with the command decoder and the registers in the control fence, passed the same checks.
+- F3: with the row in a copy of the pending list, the floorplan check reports 59.29% of the core as a listed miss (``first_placement_2_0``). The committed pending list has no such row yet, so the check fails there.
+- F4: both pin checks passed on the first placement: the order against flow/pin_order.cfg, and the rules read from the database alone.
+- F5: no 2.0 clock tree has a record yet, so neither the SRAM clock pins' arrival nor the worst setup paths of 2.0 have been measured.
+- F6: tests/check_ir_share.py passed on release 1.0's sign-off report from run ``release_1_2`` (0.0755% of ``VDD`` and 0.0629% of ``VSS``). The 2.0 grid gives 270 ``VDD`` and 279 ``VSS`` feed points, the same as the sign-off configuration lists. No 2.0 sign-off has run.

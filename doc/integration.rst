@@ -3,17 +3,40 @@ Ipoh-TXF integration notes
 
 Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as an abstract.
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
-The outline, the edge assignment and the pin order were frozen at RTL freeze and have not changed since.
+The edge assignment and the pin order were frozen at RTL freeze and have not changed since.
+Releases 1.0 to 1.2 share the outline that was frozen with them. Release 2.0 takes the next chip's smaller slot with the same edges and pin order (section Release 2.0 below).
 
-The block is signed off and released as 1.0. The whole run ``release``, from an empty build folder on commit ``4e92598``, ended ``SIGNOFF PASS ipoh_txf``, and the project's own checks passed on its database (``runs/release.rst``).
-Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below). Its whole run ``release_1_1``, on commit ``b38e628``, ended ``SIGNOFF PASS ipoh_txf_1_1`` (``runs/release_1_1.rst``).
-Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below). Its whole run ``release_1_2``, on commit ``1740f45``, ended ``SIGNOFF OPEN ipoh_txf_1_2`` with equivalence open on a fault of the check (``runs/release_1_2.rst``), so 1.2 is not released yet.
+==========  ===========  ===============  ====================================================  =========================
+release     commit       run              verdict                                               status
+==========  ===========  ===============  ====================================================  =========================
+1.0         ``4e92598``  ``release``      ``SIGNOFF PASS ipoh_txf``                             released, signed off
+1.1         ``b38e628``  ``release_1_1``  ``SIGNOFF PASS ipoh_txf_1_1``                         released, signed off
+1.2         ``1740f45``  ``release_1_2``  ``SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open:         released, not signed off
+                                          equiv``, and with ``--release`` ``SIGNOFF FAIL
+                                          ipoh_txf_1_2: 30 passed; failed: equiv`` (record 21
+                                          of 21)
+2.0         none yet     none yet         not yet run                                           being built
+==========  ===========  ===============  ====================================================  =========================
+
+Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
+Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below, ``runs/release_1_1.rst``).
+Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below, ``runs/release_1_2.rst``).
+
+The one open item of 1.2 is equivalence, which stands as a ``tool:`` row, a fault of the check.
+After resynthesis the check leaves seven B1 parity registers undecided, because its miter does not decide two associations of one XOR tree.
+``tests/prove_points.py`` at commit ``1740f45`` (``make prove-points``) decides them, and proved them and the three new registers equal in the release run.
+With such a row, work and releases go on from the best routed database, so 1.2 is released with its verdicts as they stand, and it is not signed off.
+Every own check passed on its database.
+
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits by ``releases.mk`` (``make signoff-releases``), each with its own tree's Makefile, configuration and sources (``runs/release_trees.rst``).
+The make targets and sign-off configurations that the sections on 1.0 to 1.2 name are those of each release's tree.
+The sections up to Release 1.2 give the figures of 1.0, which 1.1 and 1.2 keep unless their sections say otherwise.
 Each figure names the run that gave it.
 
 Outline
 -------
 
-The outline is set in ``flow/outline.mk`` from the first synthesis, at 52% utilization and an aspect of 1.3.
+The outline of releases 1.0 to 1.2 was set in ``flow/outline.mk`` of their trees from the first synthesis, at 52% utilization and an aspect of 1.3.
 
 ============  ==============================================  ==================================
 item          figure                                          run
@@ -176,7 +199,7 @@ We ask the chip grid for the following:
 
 The specification's 3% per rail covers the whole path, and the drops of the two levels add.
 The block keeps the other 1.0% for its own grid.
-Its IR run took the sparsest grid that the list above allows, with ideal sources at the crossings (``flow/power_sources.tcl``, the ``[power]`` table of ``signoff/ipoh_txf.toml``):
+Its IR run took the sparsest grid that the list above allows, with ideal sources at the crossings (``flow/power_sources.tcl``, the ``[power]`` table of ``signoff/ipoh_txf.toml`` at commit ``4e92598``):
 
 - ``VDD`` straps at y = 65.12 + 200 k um and ``VSS`` straps 20 um north of each, k = 0 to 9
 - 330 feed points a rail, one at each crossing with a strap of the same net
@@ -211,13 +234,13 @@ Not checked at block level
 - Antennas on the chip's wires into the pins. The block's own wires pass the antenna check, and the LEF carries no antenna figures for the pins.
 - The block against its neighbours. No check of spacing or of shapes across the die edge was run.
 - Timing against the real mapper, gearbox and host. The block meets the budgets above, and the chip's side of each is the chip's.
-- The shift mode in the Liberty views. No shift model is written, so the scan ports are timed only in the flat sign-off.
+- The shift mode in the Liberty views of 1.0 to 1.2. No shift model is written for them, so their scan ports are timed in shift mode only in the flat sign-off. The 2.0 views carry the shift arcs (section Release 2.0).
 
 Hand-off views
 --------------
 
 ``make views`` builds each view from the routed database of a clean checkout.
-The released views are those of run ``release`` (commit ``4e92598``). The LEF and the two Liberty files are committed under ``views/``, written from a trial build of the same flow, and every whole sign-off run compares them with the views that it rebuilds; the release run found them equal (``[[rebuilt]]``, 3 of 3).
+The released views are those of run ``release`` (commit ``4e92598``). The LEF and the two Liberty files are committed under ``views/release_1_0/``, written from a trial build of the same flow, and every whole sign-off run compares them with the views that it rebuilds; the release run found them equal (``[[rebuilt]]``, 3 of 3).
 
 ==================  ==============================================================
 view                content
@@ -243,12 +266,12 @@ The top-level owner takes in:
 - The GDS, LEF and Liberty of 1.1 from ``make views-1-1``. The LEF and the Liberty files are committed under ``views/release_1_1/``. The LEF equals 1.0's in size, pins, pin layers, pin shapes and obstructions (``make compare-lef``), so the chip's floorplan and routing to the block stand. Only the order of the pins in the file differs: 1.1 lists ``VDD`` and ``VSS`` first, since its database is read from DEF. The Liberty files list those two supply pins first too. Their timing agrees with 1.0's within 5 ps at every port but two: the setup and hold constraints of ``spe_data[60]`` and ``spe_data[192]`` moved by up to 10.4 ps at slow (3.0 ps at fast), from tie nets beside their input nets (``runs/release_1_1.rst``).
 - The spare list, ``views/release_1_1/ipoh_txf_spares.csv``: each spare and tie cell with its master, place and orientation, and for each spare flop its nearest ``tx_clk`` leaf with room for a sink, that leaf's sink count and its distance. The specification's section on spare cells gives the mix and the counts near the registers of the planned change.
 
-What did not change: the port budgets, the clocks and their insertion at the port registers, the supply pins and the feed points, and the timing figures above, which the 1.1 sign-off measured again (``runs/release_1_1.rst``). The 1.0 views stay as released under ``views/``.
+What did not change: the port budgets, the clocks and their insertion at the port registers, the supply pins and the feed points, and the timing figures above, which the 1.1 sign-off measured again (``runs/release_1_1.rst``). The 1.0 views stay as released under ``views/release_1_0/``.
 
 Release 1.2
 -----------
 
-Release 1.2 lets the host send line AIS (AIS-L). It is an ECO on release 1.1's routed database that only rewires 16 of its spare cells, their tie nets and nets of the design. No cell is added, removed, moved or resized, and the base layers, the outline, the pins, the pin order and the abstract are those of 1.1 (``signoff/ipoh_txf_1_2.toml``, ``runs/release_1_2.rst``).
+Release 1.2 lets the host send line AIS (AIS-L). It is released at commit ``1740f45`` without sign-off, as the start of these notes explains. It is an ECO on release 1.1's routed database that only rewires 16 of its spare cells, their tie nets and nets of the design. No cell is added, removed, moved or resized, and the base layers, the outline, the pins, the pin order and the abstract are those of 1.1 (``signoff/ipoh_txf_1_2.toml``, ``runs/release_1_2.rst``).
 
 For the top-level owner:
 
@@ -258,4 +281,112 @@ For the top-level owner:
 - The spare list, ``views/release_1_2/ipoh_txf_spares.csv``, marks the 16 spares that 1.2 uses, with the pins and nets each joins. For the unused spare flops it gives the nearest ``tx_clk`` leaf without a clock gate that has room for a sink.
 - The masks that differ from 1.1's are those that the mask comparison of the two GDS files lists (``make mask-layers``, ``runs/release_1_2.rst``). Every base layer and TopMetal1 are unchanged.
 
-What did not change: the port budgets, the clocks, the supply pins and the feed points, the pins and the pin order. The ``tx_clk`` tree gains the three flops and two leaf buffers, and its insertion and skew over every sink are unchanged at 2.247 ns and 0.515 ns at slow. The 1.0 and 1.1 views stay as released under ``views/`` and ``views/release_1_1/``.
+What did not change: the port budgets, the clocks, the supply pins and the feed points, the pins and the pin order. The ``tx_clk`` tree gains the three flops and two leaf buffers, and its insertion and skew over every sink are unchanged at 2.247 ns and 0.515 ns at slow. The 1.0 and 1.1 views stay as released under ``views/release_1_0/`` and ``views/release_1_1/``.
+
+Release 2.0
+-----------
+
+Release 2.0 puts the block into the next chip's slot, 14% smaller than that of 1.x.
+Every layer is new, since 2.0 is a full implementation of release 1.2's function and not an ECO.
+The design in the abstract is still ``ipoh_txf``. Its sign-off level is ``ipoh_txf_2_0`` (``signoff/ipoh_txf_2_0.toml``), whose locked limits differ from those of 1.x only in the die area.
+Release 2.0 is being built. The figures below are those of its first placement (``runs/first_placement_2_0.rst``) or are derived from its scripts, and no routed 2.0 block has been signed off yet.
+
+What does not change for the top level:
+
+- the ports, packets, registers and resets, line AIS included, as the interface specification gives them
+- the port budgets, the clocks, their limits, and the latency of 2 cycles
+- the edge of every pin, the pin order (``flow/pin_order.cfg``), the pin layers and size, and the rules of section Pins and edges
+- the supply pins, vertical TopMetal1 straps of the same width and pitch, and the keep-outs, with no TopMetal2 or TopVia2 in the block
+- the 3% static drop per rail and its split, 2.0% for the chip and 1.0% for the block
+
+What changes is the outline, the pin positions, the feed points and the arrivals of the clocks at the port registers, and the timing models now carry the shift mode at the scan ports.
+
+Outline
+~~~~~~~
+
+==============  ===========================================================  ============================
+item            figure                                                       source
+==============  ===========================================================  ============================
+die             0, 0 to 2,340.00, 1,800.00 um (4.212 mm2, aspect 1.30)       the chip's slot,
+                                                                             ``flow/outline.mk``
+core            15.36, 15.12 to 2,324.64, 1,784.16 um                        ``flow/outline.mk``
+strips          y 15.12 to 268.38, 604.84 to 858.06 and 1,194.52 to          ``flow/bands.tcl``
+                1,447.70 um
+main region     x 1,614.32 um to the east core edge                          ``flow/bands.tcl``
+utilization     59.29% at the first placement, against the specification's   ``first_placement_2_0``
+                52%
+==============  ===========================================================  ============================
+
+The macros stay flush with the west core edge, so the west edge again takes pins only at the heights of the three strips, which are about 253 um tall in 2.0.
+The utilization is a miss by construction, because the slot sets the outline and 52% would need 1.x's 4.9 mm2. Releases 1.0 to 1.2 keep 52%.
+
+Pin positions
+~~~~~~~~~~~~~
+
+``flow/pins.tcl`` places every group from the 2.0 geometry, evenly over its strip, band or stretch of the south edge with 10 um kept clear at each end, and snaps each pin to a track.
+The 1.x positions do not carry over. Scaled to the new outline they would put some ``spe_data`` pins level with a macro (design review, F4).
+
+==============  =======  =====  ========================================  ==========
+group           layer    pins   spread over, um                           pitch, um
+==============  =======  =====  ========================================  ==========
+west strip 2    Metal3   128    y 1,204.52 to 1,437.70                    1.82
+west strip 1    Metal3   131    y 614.84 to 848.06                        1.78
+west strip 0    Metal3   128    y 25.12 to 258.38                         1.82
+east band 2     Metal3   128    y 1,204.52 to 1,774.16                    4.45
+east band 1     Metal3   129    y 614.84 to 1,184.52                      4.42
+east band 0     Metal3   128    y 25.12 to 594.84                         4.45
+south corner    Metal2   2      x 20 to 40 (``tx_clk``, ``tx_rst_n``)     10.0
+south, macros   Metal2   34     x 60 to 1,594.32 (``test_mode`` first)    45.1
+south, main     Metal2   103    x 1,624.32 (``ohp_clk`` first) to         6.70
+                                2,314.64
+==============  =======  =====  ========================================  ==========
+
+The spans and pitches above are the script's aim. The placed centre of every signal pin, read from the 2.0 LEF, is listed in ``views/release_2_0/ipoh_txf_pins.csv`` (name, edge, layer, x and y in um), which ``flow/pin_positions.py`` writes from the LEF. The list runs in the order of ``flow/pin_order.cfg``.
+
+Feed points and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's TopMetal1 straps keep 1.x's width, pitch and origin, so 2.0 has 30 ``VDD`` straps at x = 72.06 + 75.6 k um (k = 0 to 29) and 31 ``VSS`` straps at x = 34.26 + 75.6 k um (k = 0 to 30).
+We ask the chip grid for what section Power asks in 1.x: TopMetal2 pairs across the full width at a pitch of at most 200 um, the first within 50 um of the south core edge, a TopVia2 array at every crossing with a strap of the same net, and at most 2.0% of each rail from the pads to the crossings.
+In the 2.0 slot the sparsest such grid has 9 pairs, ``VDD`` at y = 65.12 + 200 k um and ``VSS`` 20 um north of each, k = 0 to 8.
+That gives 270 feed points on ``VDD`` and 279 on ``VSS``.
+
+The feed points are the ``[power]`` sources of ``signoff/ipoh_txf_2_0.toml``, printed from the grid by ``flow/power_sources.tcl``. Given the configuration, the same script compares them with the grid of a database and fails on any difference. The placed 2.0 grid gave exactly these points (``first_placement_2_0``).
+The sign-off's IR run feeds the block at these points alone, and ``tests/check_ir_share.py`` holds each rail's drop to the block's 1.0% and fails on a drop that was not taken at the feed points.
+
+=====  ==============  ======  ==========================
+rail   drop            share   run
+=====  ==============  ======  ==========================
+VDD    not yet run     1.0%    2.0 sign-off
+VSS    not yet run     1.0%    2.0 sign-off
+=====  ==============  ======  ==========================
+
+A chip grid with other strap positions needs the IR run again with its own feed points, as in 1.x.
+
+Clocks
+~~~~~~
+
+The ``tx_clk`` tree is built as in 1.x, with the block's own trunk from the southwest corner.
+Every clock gate copy now has at least one leaf level, so a copy with few registers is no longer a level early. In 1.x the SPE fill flag, alone on its copy, came 0.14 ns before every other sink and set the skew.
+The SRAM clock pins are aimed 0.2 ns before the latest register tap.
+The arrivals at the port registers, which the chip's branch to the gearbox must match (section Clocks), change with the new tree. The 2.0 figures of that table have not been measured yet.
+
+Views
+~~~~~
+
+``make views`` builds the 2.0 views from the routed database, as for 1.0: GDS, LEF, Liberty at slow and fast, netlist, SPEF and the SDC of each mode.
+The LEF, the Liberty models and the generated lists of the release run are committed under ``views/release_2_0/``:
+
+- the LEF, ``lef/ipoh_txf.lef``
+- the Liberty models, ``lib/ipoh_txf_slow.lib`` and ``lib/ipoh_txf_fast.lib``
+- the spare list, ``ipoh_txf_spares.csv``
+- the pin positions, ``ipoh_txf_pins.csv``
+
+The feed points stand in ``signoff/ipoh_txf_2_0.toml``, as above.
+
+The Liberty models now carry the scan ports' arcs as the shift mode times them: setup and hold at each ``scan_in`` and clock to output at each ``scan_out``, on the clock of the flop at that end of the chain (``runs/views_2_0.rst``).
+A top can therefore time ``scan_in`` and ``scan_out`` in shift mode from the models.
+The reset pins keep their functional arcs, so a top that times reset release in test mode must take it from the flat run, and ``scan_en`` and ``test_mode`` have no arcs in either mode.
+
+The 55 spare clusters are designed into the placement before the clock tree. Each holds 1.1's mix and a spare sg13g2_buf_16 leaf buffer beside its two flops, which makes 825 spare cells and 275 tie cells. All are fixed and ``dont_touch``.
+The spare list gives each spare's master and place, and for each spare flop its nearest ungated ``tx_clk`` leaf with room for a sink and its cluster's leaf buffer.

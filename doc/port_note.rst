@@ -7,6 +7,7 @@ The sky130 build, ``ipoh_txf_sky130``, stays as a synthesis-only reference, and 
 At run ``release`` the final IHP netlist and the sky130 reference netlist gave 38,880 equal line words over 3 frames.
 
 The IHP block is signed off and released as 1.0 (run ``release``, commit ``4e92598``, ``SIGNOFF PASS ipoh_txf``).
+Releases 1.1 and 1.2 are changes on its routed database and keep its outline. Release 2.0 implements the block again in the next chip's smaller slot (section Release 2.0 outline).
 Every measured figure below names the run that gave it, so that it can be brought up to a later run row by row.
 A figure that rests on the sky130 SRAM's typical-only Liberty view is marked as an estimate.
 
@@ -87,7 +88,7 @@ Constraints
 -----------
 
 Both kits read the same two files, ``constraints/func.sdc`` and ``constraints/shift.sdc``.
-The IHP flow times the functional mode (``flow/config.mk``), and the sign-off and the hand-off views take both modes (``signoff/ipoh_txf.toml``, ``flow/views.tcl``).
+The IHP flow times the functional mode (``flow/ipoh_txf_2_0.mk``, and ``flow/config.mk`` in the trees of 1.0 to 1.2), and the sign-off and the hand-off views take both modes (``signoff/ipoh_txf_2_0.toml``, ``signoff/ipoh_txf.toml`` in the 1.0 tree, ``flow/views.tcl``).
 The sky130 synthesis reads ``constraints/func.sdc`` (``flow/sky130.mk``, with ABC at 9,645 ps), and ``make early-sky130`` holds both modes to the sky130 limits on the synthesized netlist (``signoff/ipoh_txf_sky130.toml``).
 The sky130 limits give no port budgets of their own, but the SDC still sets the IHP figures.
 
@@ -195,9 +196,34 @@ The 10% SRAM derate of the sky130 constraints covers the same typical-only view 
 The static IR drop is itself an estimate, because it rests on the IHP macro's typical power view and on feed points that the chip's grid has not yet fixed (integration notes, Power).
 The derivations of the IHP figures are in the specification.
 
+Release 2.0 outline
+-------------------
+
+Release 2.0 implements 1.2's function again, on every layer, in the slot that the next chip gives the block.
+The kits, cells, corners, constraints and port budgets above stay as they are, and the sky130 reference follows the mainline, line AIS included.
+What changes is the outline and what follows from it.
+
+===============  ==========================================  ==========================================
+item             releases 1.0 to 1.2                         release 2.0
+===============  ==========================================  ==========================================
+die              2,524.80 x 1,939.14 um (4.896 mm2), set     2,340.00 x 1,800.00 um (4.212 mm2), set
+                 from 52% utilization at an aspect of 1.3    by the chip's slot
+core             15.36, 15.12 to 2,509.44, 1,924.02 um       15.36, 15.12 to 2,324.64, 1,784.16 um
+utilization      52.00% at synthesis, 54.0% routed           59.29% at the first placement, a listed
+                 (``first_synthesis``, ``release``)          miss (``first_placement_2_0``)
+strip height     299.8 um                                    about 253 um
+main region      905 um wide                                 about 710 um wide
+west pin pitch   2.16 to 2.18 um                             1.78 to 1.82 um, as aimed
+east pin pitch   4.80 to 4.81 um                             4.42 to 4.45 um, as aimed
+IR drop          1.0% of the 3% for the block's grid         the same split
+===============  ==========================================  ==========================================
+
+Releases 1.0 to 1.2 keep their own outline, frozen with their RTL at 52%. For 2.0 the utilization is a miss by construction, since 52% would need 1.x's 4.9 mm2.
+Every measured IHP figure in the tables above is that of 1.0. The 2.0 figures (setup and hold slack, insertion and skew, hold and tie cells, cell counts, IR drop and power) will come from its release run, and none has been measured yet.
+
 Not run
 -------
 
 - The sky130 reference is not placed, routed or timed with parasitics, so its macro figures come from the typical Liberty view alone.
-- The whole sign-off of the sky130 reference passed every check that needs only the sources and the synthesized netlist (``sky130_reference``). Its routed-database checks stand in ``signoff/pending``, since the reference has no routed database.
+- The whole sign-off of the sky130 reference passed every check that needs only the sources and the synthesized netlist (``sky130_reference``). Its routed-database checks stand in the pending list (``tb/pending``), since the reference has no routed database.
 - The IHP figures are from ``release`` unless a row names another run. The earlier run ``third_route_eco`` ended OPEN on electrical, and ``closure`` was the first to sign off (``runs/fourth_route.rst``).

@@ -410,7 +410,7 @@ From south to north the core holds strip 0, macro row 0 (slices 4 and 5), strip 
 - East of the macros the main region is 2,494 - 1,589 = 905 um wide and full height (1.73 mm2).
 - The template buses do not cross the macros. The macros block Metal1 to Metal4, and only Metal5 passes over them, carrying the power grid there.
 
-``flow/regions.tcl`` places the datapath in six exclusive fences, one main area and one strip register row for each band.
+``flow/regions.tcl`` of releases 1.0 to 1.2 places the datapath in six exclusive fences, one main area and one strip register row for each band. Release 2.0's fences are given in its own section.
 It finds the registers by name with the band rules of ``flow/bands.tcl`` (a bit of the word, a slice or a 128-bit part gives the band).
 
 - A band's main area lies east of the macros at the band's height, behind a 40 um channel at the mouth of the strips. It holds the band's byte-lane muxes, B2 accumulators and selects, copy register, inserter, scrambler and line registers.
@@ -731,4 +731,130 @@ The run records hold every figure above. In short:
 - The Liberty timing models of those views carried no OCV derate and failed the check against the flat sign-off at the input ports (``runs/view_checks.rst``).
 - With each input's buffer at its pin and the derate in the models' input checks, the whole sign-off from an empty build folder ends ``SIGNOFF PASS ipoh_txf`` (``release``, commit ``4e92598``), with setup met by +0.550 ns and hold by +0.075 ns, and every own check passes on that database, the timing-model check included (``runs/release.rst``). This is release 1.0.
 - Release 1.1 adds the spare cells above by ECO on release 1.0's routed database. One whole run rebuilt 1.0 exactly and then the ECO, and ended ``SIGNOFF PASS`` for both releases (``release_1_1``, commit ``b38e628``). The frozen check reads no change to 1.0's placement, pins, outline, clock tree or logic, 405 tie nets rerouted and no other net, and every timing figure is within 0.4 ps of 1.0's (``runs/release_1_1.rst``).
-- Release 1.2 adds line AIS by metal alone on release 1.1's database. The whole run ``release_1_2`` (commit ``1740f45``) rebuilt the three releases exactly and ended ``SIGNOFF OPEN ipoh_txf_1_2`` with 29 checks passed. Only equivalence stays open, which leaves seven B1 parity registers undecided (a ``tool:`` row). A proof of those next states in algebraic normal form, ``tests/prove_points.py`` of that tree, stands in for it, and 1.2 is not released. Every own check passed on its database. Setup is unchanged at +0.550 ns and hold is met by +0.021 ns (``runs/release_1_2.rst``).
+- Release 1.2 adds line AIS by metal alone on release 1.1's database. The whole run ``release_1_2`` (commit ``1740f45``) rebuilt the three releases exactly and ended ``SIGNOFF OPEN ipoh_txf_1_2`` with 29 checks passed. Only equivalence stays open, which leaves seven B1 parity registers undecided (a ``tool:`` row). A proof of those next states in algebraic normal form, ``tests/prove_points.py`` of that tree, stands in for it. 1.2 is released on that basis, with its verdicts as they stand, and is not signed off. Every own check passed on its database. Setup is unchanged at +0.550 ns and hold is met by +0.021 ns (``runs/release_1_2.rst``).
+
+Release 2.0
+-----------
+
+The next tape-out of the line chip gives the block a slot of 2,340.00 x 1,800.00 um (4.212 mm2, aspect 1.30), 14% less than the 4.896 mm2 of releases 1.0 to 1.2.
+All layers are new, so 2.0 is a full implementation of release 1.2's function, built from the mainline RTL with line AIS, and not an ECO.
+The interface (ports, packets, registers and resets), the timing budgets, the latency of 2 cycles, the registers and the pin order are those of 1.x, and every target of this specification holds for 2.0 unchanged except the utilization.
+
+2.0 has its own design description (``designs/ipoh_txf_2_0.json``), flow configuration (``flow/ipoh_txf_2_0.mk``) and stage keys, so that its flow never changes the build of a released version.
+Its sign-off level is ``ipoh_txf_2_0`` (``signoff/ipoh_txf_2_0.toml``), with equivalence against its own synthesis and no frozen table. Its locked limits differ from those of 1.x only in the die-area goal.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The core keeps the margins of 1.x (32 sites west and east, 4 rows south) and ends on the last whole row, at 15.36, 15.12 to 2,324.64, 1,784.16 um (``flow/outline.mk``).
+That is 2,309.28 x 1,769.04 um, or 4.085 mm2.
+
+- Each strip is (1,769.04 - 3 x 336.46) / 3 = 253.2 um tall, against 299.8 um in 1.x. On the row grid the macro rows stand at y = 268.38, 858.06 and 1,447.70 um, and the strips span 15.12 to 268.38, 604.84 to 858.06 and 1,194.52 to 1,447.70 um.
+- The macro columns stand at x = 15.36 and 819.84 um, so the macros end at 1,604.32 um. The main region starts 10 um further east, past the halo, and is 2,324.64 - 1,614.32 = 710.3 um wide and full height, or 1.257 mm2, against 905 um in 1.x.
+- The main fences sit behind channels of 40 um at the strip mouths, 20 um along the core edges, 30 um between bands and 14 um between columns (``flow/regions.tcl``). That leaves six columns of 96.7 um, 580.3 um across, over 1,669.0 um of height, so the main fences can take at most 580.3 x 1,669.0 um = 0.969 mm2.
+
+Floorplan
+~~~~~~~~~
+
+We keep the three 128-bit bands, the two macro columns flush with the west core edge and the macro pins facing south into each band's strip.
+
+1.x's split does not fit. Its main fences hold 7,392 registers, about 0.55 mm2 with their logic, which would fill the 2.0 main fences to 0.55 / 0.969 = 0.57, or 92% of 0.62, the largest fill that any fence may take, and leave no room for the port, the FIFOs, the timer and the command logic.
+Logic must therefore leave the main region, and it must be logic that cuts the nets through the strip mouths.
+Spreading the B2 groups into the strips is no way out, because that is what overflowed 1.x's first and second placements (130 and 27) at the mouth of strip 1, and the 2.0 mouths are 16% shorter (design review, F2).
+
+So the B2 loop stays whole in the main region, and the logic that meets the strip buses moves into the strips:
+
+- Each band's B2 groups, selects, copy register and line register stay in its main fence, with the one-cycle B2 loop inside it.
+- Each band's byte-lane muxes and inserter register move to the east end of its strip, where the SPE and template words meet, so 128 bits leave a strip eastward instead of 256.
+- The overhead port and both FIFOs go into strip 0, nearest their pins on the south edge, at a lower fill, since the strip buses pass them on their way to the mouth.
+- The frame timer, template control, command decoder and registers go into strip 1, in the middle of the die.
+
+``flow/bands.tcl`` names the registers of each fence, and ``flow/regions.tcl`` joins the logic between them and builds eleven exclusive fences.
+
+=================  ==========  ==========================================================  ========
+fence              where       holds                                                       fill aim
+=================  ==========  ==========================================================  ========
+main               each band   B2 groups and selects, copy register, line register,        0.58
+                               east of the mouth at the band's height
+strip registers    each strip  SPE input register, template capture and write registers,   the row
+                               in a row 60 um deep under the macro pins
+inserter           each strip  byte-lane muxes and inserter register, at the east end of   0.58
+                               the strip below the register row
+port               strip 0     overhead port logic, command and response FIFOs, west of    0.48
+                               the inserter fence
+control            strip 1     frame timer, template control, command decoder,             0.58
+                               registers, west of the inserter fence
+=================  ==========  ==========================================================  ========
+
+No fence may be filled over 0.62, and ``flow/regions.tcl`` stops on one that is.
+Each mouth also has a track budget, which sets the nets that must cross it against the horizontal Metal3 and Metal5 tracks across it, less those under the grid's Metal5 straps and derated as the global route derates them.
+A floorplan is accepted only when a trial global route shows no overflow at any mouth. ``tests/check_floorplan.tcl`` holds the placed database to the budgets and to the trial route.
+
+====================================  ====================  ====================
+figure                                1.0, release          2.0, first placement
+                                      placement
+====================================  ====================  ====================
+nets through mouths 0, 1, 2           644, 427, 421         530, 331, 292
+usable tracks at mouths 0, 1, 2       920, 931, 917         779, 782, 776
+nets over tracks                      0.70, 0.46, 0.46      0.68, 0.42, 0.38
+trial global route, overflow          not run               0 at every mouth and
+                                                            over the die
+largest fence fill                                          0.59 (main)
+====================================  ====================  ====================
+
+Moving the byte-lane muxes and inserter register into the strips took more nets off the mouths than the shorter strips took tracks (``first_placement_2_0``).
+The margin is thinner than the ratios suggest: the router needed 18 of its 30 extra iterations, and the box of strip 0, over its port and inserter fences, cleared last.
+A second placement with the command decoder and the registers in the control fence passed the same checks, with fences at 0.59 at most.
+
+Pins
+~~~~
+
+The pin order, edges, layers and rules are those of 1.x (``flow/pin_order.cfg``), and ``flow/pins.tcl`` places them from the 2.0 geometry rather than scaling 1.x's positions, which would put some ``spe_data`` pins level with a macro (design review, F4).
+Each west group is spread over its strip less 10 um at each end, 233 um for 128 pins (131 in strip 1), at 1.78 to 1.82 um.
+Each east group takes its band less 10 um at each end, 570 um for 128 pins (129 in band 1), at 4.42 to 4.45 um.
+``tx_clk`` and ``tx_rst_n`` stay within 50 um of the southwest corner, and the ``ohp_*`` pins stay on the south edge below the main region, from x = 1,624.32 um.
+The integration notes give the positions from the 2.0 LEF.
+
+Clock
+~~~~~
+
+The path from the southwest pin to the farthest sink is at least 2,309 + 1,769 = 4,078 um, against 4,403 um in 1.x, so the 1.x tree carries over, with our own trunk (``flow/cts_trunk.tcl``), double-width clock nets on Metal4 and Metal5, and leaves of at most eight.
+
+- Every clock gate copy now gets at least one leaf level, as a full copy of 64 registers needs. In 1.x the SPE fill flag, alone on its copy, arrived at 1.733 ns at slow, 0.14 ns before every other sink (1.874 to 2.247 ns), and set the skew of 0.515 ns (``release``). With the extra level the fill flag should arrive with the others, so that it neither sets the skew nor gives the worst hold path through its scan link.
+- The worst setup path of 1.x is an SRAM read into the capture register at the macro pins, which takes about 7.35 ns from the clock to ``A_DOUT`` at slow and the 0.18 ns of the buffer that the output's capacitance limit needs. Bus length does not touch it. Its margin comes from the SRAM clock pins' early arrival and from the capture registers' place at the pins, so the tree aims the six SRAM clock pins 0.2 ns before the latest register tap (design review, F5).
+- ``flow/clock_report.tcl`` gives the SRAM clock pins' arrival beside every other sink, from the first tree on.
+
+We aim at 1.x's signed-off margins, +0.550 ns of setup at slow and +0.075 ns of hold at fast. No 2.0 tree has been measured yet.
+
+Power
+~~~~~
+
+The grid keeps 1.x's straps and pitch (section Power grid). In the 2.0 core that makes 30 TopMetal1 straps of ``VDD`` and 31 of ``VSS``.
+With the chip's TopMetal2 pairs as the integration notes ask for them, the sparsest chip grid crosses the block in 9 pairs, which gives 270 feed points on ``VDD`` and 279 on ``VSS``.
+``flow/power_sources.tcl`` takes them from the 2.0 grid, and they stand as the ``[power]`` sources of the sign-off, which feeds the block there alone (``first_placement_2_0``).
+
+The 3% static drop per rail keeps 1.x's split, 2.0% for the chip up to the feed points and 1.0% for the block's own grid (design review, F6).
+``tests/check_ir_share.py`` holds the sign-off's drop at the feed points to 1.0%. It has not yet run on 2.0. On release 1.0 the drop was 0.076% of ``VDD`` and 0.063% of ``VSS`` (``release``).
+
+Spare cells
+~~~~~~~~~~~
+
+In 2.0 the spare cells are part of the placement, before the clock tree, instead of an ECO after routing.
+``flow/spares.tcl`` places them once after the first detailed placement, in sites that the placement left free.
+
+- Each cluster holds 1.1's mix (section Spare cells in 1.1) and a spare sg13g2_buf_16 leaf buffer beside its two flops, so a spare flop can always join the tree through its own leaf within the fanout limit. That is 15 spare cells and 5 sg13g2_tielo a cluster.
+- There are 55 clusters: seven beside the registers that a change is likeliest to touch (the inserter register of each strip, the inserter's select registers, the register block, the command decoder and the SPE fill flag), 24 on a grid of three columns and eight rows over the main region, and 24 along the middle of the strips, eight to a strip.
+- That makes 825 spare cells and 275 tie cells, 1,100 cells in all. They are FIRM and ``dont_touch``, so that no legalization, fence or repair moves or removes them.
+- Their inputs are tied and their outputs open as in 1.1. ``constraints/spares.sdc`` clocks the tied spare flop clock pins at the period of ``tx_clk``, since the timer would otherwise take them as unconstrained.
+
+``flow/spare_list.tcl`` writes the spare list (``views/release_2_0/ipoh_txf_spares.csv``) from the routed database: each spare's master and place, and for each spare flop its nearest ungated ``tx_clk`` leaf with room for a sink and its cluster's leaf buffer.
+It fails on a spare that is no longer held, an open input, a tie cell over the fanout limit, or a spare flop with neither an ungated leaf with room within 100 um nor its leaf buffer within 50 um.
+
+Utilization
+~~~~~~~~~~~
+
+The slot sets the outline, so 2.0 misses the 52% utilization of this specification by construction.
+At 1.x's synthesis area (0.892 mm2 of cells, section Outline) it is (1.584 + 0.892) / 4.085 = 60.6%. At the first placement it is 59.29%, with 0.839 mm2 of cells (``first_placement_2_0``).
+52% would need a core of (1.584 + 0.892) / 0.52 = 4.76 mm2, which is 1.x's core inside its die of 4.9 mm2.
+Releases 1.0 to 1.2 keep 52%.
+For 2.0 the figure is a listed miss with its cause, in the README and in the floorplan check, whose target stays 52 +/- 2% and which passes the miss only while the pending list holds it under ``floorplan_utilization`` (design review, F3).
