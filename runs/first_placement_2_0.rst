@@ -10,7 +10,9 @@ commit: ``tests/check_floorplan.tcl`` with its trial global route, ``tests/check
 ``flow/power_sources.tcl`` and ``tests/check_ir_share.py``.
 
 The placement met every rule of the floorplan that the checks hold it to. Utilization is a
-miss by construction, and no gcell at a strip mouth overflowed in the trial global route.
+miss by construction, and no gcell at a strip mouth overflowed in the trial global route of the
+placed database. The tree's database of the next placement did overflow at two mouths with the
+same route settings, and passed once Metal3 was given more room.
 
 Fences
 ------
@@ -180,6 +182,37 @@ control fence 0.54, the port fence 0.47).
 Under the new rules the first database fails the band check (``FAIL bands: 211 registers outside
 their band``), as it should.
 
+After the clock tree
+--------------------
+
+The trial is meant for the placed database, which has neither the clock tree nor the repair
+buffers of the flow's global route stage. We therefore ran the same check on the tree's
+database of the second placement (``4_cts.odb``), once with this record's adjustment of 0.50 on
+Metal3 (a scratch copy of the flow scripts) and once with ``flow/global_route.tcl`` as it now
+stands, which leaves 60% of Metal3 to the router (adjustment 0.40):
+
+.. code-block:: text
+
+   FAIL mouth_overflow: overflow by mouth box: strip 0 18, strip 1 2, strip 2 0; total 47 over the
+     die; routed in 988 s
+   PASS mouth_overflow: overflow by mouth box: strip 0 0, strip 1 0, strip 2 0; total 0 over the
+     die; routed in 89 s
+
+===============================  =================  =================
+``4_cts.odb``                    Metal3 at 0.50     Metal3 at 0.40
+===============================  =================  =================
+utilization in the check         61.35%             61.35%
+nets through mouths 0, 1, 2      421, 367, 335      421, 367, 335
+usable tracks at mouths 0, 1, 2  779, 782, 776      839, 842, 836
+overflow in mouth boxes 0, 1, 2  18, 2, 0           0, 0, 0
+overflow over the die            47                 0
+===============================  =================  =================
+
+So the placed database alone passed a floorplan that overflowed at two mouths once the tree was
+in, and the budget passed at a ratio of 0.54 where the route overflowed. The trial route is the
+criterion, and it must also run on the tree's database. The first run took 16 minutes with the
+machine loaded by other runs and the router using all 30 extra iterations.
+
 Checks seen failing
 -------------------
 
@@ -224,8 +257,10 @@ Not run and not checked
 
 - The trial route leaves out the router's pin access step, which the flow's stage runs first
   (100 s on 8 threads), and takes each pin at its shape.
-- It routes the clock nets before the tree is built, ``tx_clk`` with 1,632 terminals, which the
-  flow's stage sees as some 1,700 small nets on Metal4 and Metal5.
+- On the placed database it routes the clock nets before the tree is built, ``tx_clk`` with 1,632
+  terminals, where the flow's stage sees some 1,700 small nets on Metal4 and Metal5.
+- The budgets and the trial on the placed databases above were taken with Metal3 at 0.50. They
+  were not run again at the flow's present 0.40.
 - The mouth box is a choice: overflow just west of it or beyond 100 um into the main region is
   counted only in the total.
 - No routed 2.0 database exists, so the routed grid has not been compared with the feed points,
