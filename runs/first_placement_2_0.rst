@@ -171,7 +171,7 @@ release 1.0's report from the whole run ``release_1_2``:
    PASS VSS: 0.0629% (0.755 mV) from 330 feed points, block share 1.0%
    IR SHARE PASS (ipoh_txf, .../signoff/ipoh_txf/report.json)
 
-Second placement
+Later placements
 ----------------
 
 Before this record was written, the band rules moved the command decoder and the registers into
@@ -181,6 +181,12 @@ every mouth, 111 s), with the figures in the table above. Its fences fill to 0.5
 control fence 0.54, the port fence 0.47).
 Under the new rules the first database fails the band check (``FAIL bands: 211 registers outside
 their band``), as it should.
+
+The third placement adds 1,100 spare cells after detailed placement. The placed check holds them
+(``PASS kept: 6 macros and 1100 spare cells``), and the scan check now leaves the 110 unused spare
+flops out of its count of flops that must be in a chain, which it failed before (``FAIL
+scan_chains: ... 110 scan flops are in no chain``). Its budgets at the flow's present Metal3
+adjustment of 0.40 are 408/839, 364/842 and 327/836. Its trial route was not run for this record.
 
 After the clock tree
 --------------------
@@ -234,7 +240,10 @@ mouths              a ``VSS`` stripe on Metal3 and Metal5, 40 x 140 um, across m
                     5993 over the die``
 placed              macro slice 5 moved 40 um east and one inserter register 300 um west: ``FAIL
                     kept: ... u_template_mem.u_slice_5 moved from 819840 268380 R0 to 859840 268380
-                    R0`` and ``FAIL fences: ... u_inserter.insert_data[157] outside insert_band1``
+                    R0`` and ``FAIL fences: ... u_inserter.insert_data[157] outside insert_band1``.
+                    The third placement with ``spare_54_tie3`` moved 4.8 um east, against the
+                    unchanged database: ``FAIL kept: ... spare_54_tie3 moved from 1476000 1319220 MX
+                    to 1480800 1319220 MX``
 feed points         the 2.0 grid against release 1.0's ``[power]`` sources: ``power_sources: FAIL
                     2_floorplan.odb against ...``, with 60 ``VDD`` and 51 ``VSS`` points not on the grid
 IR share            release 1.0's report with the ``VDD`` drop set to 1.2%: ``FAIL VDD: 1.2000%

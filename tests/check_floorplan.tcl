@@ -640,9 +640,16 @@ proc first_stage { inst } {
 }
 
 check scan_chains {
+  # Unused spare flops join no chain, since they hold no function
   set scan_flops {}
+  set spare_flops 0
   foreach inst $cells {
-    if { [$inst findITerm SCD] != "NULL" } {
+    if { [$inst findITerm SCD] == "NULL" } {
+      continue
+    }
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+    } else {
       lappend scan_flops $inst
     }
   }
@@ -730,8 +737,14 @@ check scan_chains {
     lappend lengths $length
   }
 
-  if { [dict size $visited] != [llength $scan_flops] } {
-    lappend problems "[expr { [llength $scan_flops] - [dict size $visited] }] scan flops are in no chain"
+  set unchained 0
+  foreach inst $scan_flops {
+    if { ![dict exists $visited [$inst getName]] } {
+      incr unchained
+    }
+  }
+  if { $unchained > 0 } {
+    lappend problems "$unchained scan flops are in no chain"
   }
   if { $plain_flops > 0 } {
     lappend problems "$plain_flops flops without scan"
@@ -743,8 +756,8 @@ check scan_chains {
   if { $mean == 0 || ($longest - $shortest) / $mean > $chain_balance } {
     lappend problems "lengths $lengths are not within [expr { int(100 * $chain_balance) }]%"
   }
-  result scan_chains [expr { [llength $problems] == 0 }] [format "%d chains, %d flops, lengths %s to %s, %d lockup latches%s" \
-    [llength $lengths] $total $shortest $longest $lockups \
+  result scan_chains [expr { [llength $problems] == 0 }] [format "%d chains, %d flops, lengths %s to %s, %d lockup latches, %d spare flops exempt%s" \
+    [llength $lengths] $total $shortest $longest $lockups $spare_flops \
     [expr { [llength $problems] > 0 ? "; [llength $problems] faults, first: [join [lrange $problems 0 2] {; }]" : "" }]]
 }
 
