@@ -44,7 +44,8 @@ PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/ties.tcl fl
 CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl flow/limits.tcl)
 ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/limits.tcl flow/scale_spef.tcl
-VIEWS_INPUTS = flow/views.tcl flow/scale_spef.tcl flow/spare_list.tcl constraints/func.sdc constraints/shift.sdc
+VIEWS_INPUTS = flow/views.tcl flow/scale_spef.tcl flow/spare_list.tcl flow/pin_positions.py constraints/func.sdc \
+               constraints/shift.sdc
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
                 constraints/func.sdc
 
@@ -78,7 +79,7 @@ endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
         ci mutants coverage clock-report model-selftest model-check-ais xcheck check-placed early-sky130 compare-kits compare-kits-ais scan-shift check-tm2 \
-        cts grt route eco final views spare-list picture power-sources check-lef check-abstract signoff-2-0 checks-2-0
+        cts grt route eco final views spare-list picture power-sources check-mouths check-power-sources check-ir-share check-lef check-abstract signoff-2-0 checks-2-0
 
 # FUNCTION
 bench:
@@ -208,6 +209,7 @@ endef
 $(VIEWS_STAMP): | $(FINAL_STAMP)
 	$(call write_views,$(IHP_RESULTS),$(VIEWS))
 	CHECK_RESULTS=$(IHP_RESULTS) CHECK_VIEWS=$(VIEWS) $(MAKE) --no-print-directory spare-list
+	$(PYTHON) flow/pin_positions.py $(VIEWS)/lef/ipoh_txf.lef $(VIEWS)/ipoh_txf_pins.csv
 	$(call new_stamp,views)
 
 # Writes runs/layout.png, the routing view of the final database.
@@ -217,24 +219,45 @@ picture: $(FINAL_STAMP)
 	test -s runs/layout.png
 
 # Prints the [power] sources of the sign-off configuration from the routed grid.
-power-sources: $(FINAL_STAMP)
-	ODB=$(ROUTED_ODB) openroad -no_init -no_splash -exit flow/power_sources.tcl
+power-sources: $(FLOORPLAN_STAMP)
+	ODB=$(IHP_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+# The routed grid's feed points against the [power] sources of the sign-off configuration
+check-power-sources: $(FINAL_STAMP)
+	ODB=$(CHECK_RESULTS)/6_final.odb POWER_TOML=signoff/$(CHECK_NAME).toml \
+	  openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+# The block's share of the static drop, 1.0% of each rail, from the sign-off's figures
+check-ir-share:
+	$(PYTHON) tests/check_ir_share.py $(BUILD)/signoff/$(CHECK_NAME)/report.json --name $(CHECK_NAME)
 
 cells: $(PLACE_STAMP)
 	ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit flow/count_cells.tcl
 
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/ipoh_txf_2_0.mk)
 
+floorplan_env = MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+                MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
 check-floorplan: $(PLACE_STAMP)
-	FLOORPLAN_ODB=$(PLACED_ODB) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	FLOORPLAN_ODB=$(PLACED_ODB) $(floorplan_env) \
 	  openroad -no_init -no_splash -exit -threads $(CORES) tests/check_floorplan.tcl
+
+# The trial global route by strip mouth, on the placed database and on the tree's, which carries
+# the clock nets with their wire rule and overflowed where the placed database did not
+check-mouths: $(CTS_STAMP)
+	for stage in 3_place 4_cts; do \
+	  FLOORPLAN_ODB=$(CHECK_RESULTS)/$$stage.odb $(floorplan_env) \
+	    TRIAL_ROUTE=$(BUILD)/trial_route/$(CHECK_NAME)/$$stage QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads 4 tests/check_floorplan.tcl || exit 1; \
+	done
 
 early: $(PLACE_STAMP)
 	signoff run signoff/ipoh_txf_2_0.toml -j $(CORES) --early $(PLACED_ODB)
 
 check-placed: $(PLACE_STAMP)
-	PLACED_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit tests/check_placed.tcl
+	PLACED_ODB=$(PLACED_ODB) REFERENCE_ODB=$(IHP_RESULTS)/2_floorplan.odb \
+	  openroad -no_init -no_splash -exit tests/check_placed.tcl
 
 # SKY130 REFERENCE
 synth-sky130: $(SKY130_STAMP)
@@ -263,7 +286,8 @@ CHECK_VIEWS ?= $(VIEWS)
 CHECK_NAME ?= ipoh_txf_2_0
 CHECK_CHAINS ?= $(IHP_REPORTS)/scan_chains.rpt
 CHECK_RTL ?= rtl
-OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef check-abstract spare-list
+OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef check-abstract spare-list \
+             check-mouths check-power-sources check-ir-share
 
 # A recipe line that names $(MAKE) runs even under make -n, so the judging stands on lines of its
 # own, which pass their status on through a file, and only the lines that call make name it.

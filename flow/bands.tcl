@@ -92,20 +92,25 @@ proc txf_slice_place { slice } {
 }
 
 # BAND MEMBERS
-# Registers of the byte-lane datapath by name, each with the index that gives its band: a bit of
-# the 384-bit word (lane = (383 - bit) / 8, slice = lane / 8), a slice number, or a 128-bit part
-# of the word (part 0 in bits 383 to 256, the north band). The main area
-# lies east of the macros at the band's height, the strip under the band's macro pins. Names are
-# matched with the backslashes of the database names removed.
+# Registers by name, each with the index that gives its band: a bit of the 384-bit word
+# (lane = (383 - bit) / 8, slice = lane / 8), a slice number, a 128-bit part of the word (part 0
+# in bits 383 to 256, the north band), or a fixed band. The main area lies east of the macros at
+# the band's height and holds the B2 groups and the line register. A strip holds its band's
+# registers under the macro pins, and below them, at its east end, the byte-lane muxes and the
+# inserter register, where the SPE and template words meet. Strip 0 also holds the overhead port
+# and its FIFOs, and strip 1 the frame timer, template control, command decoder and registers.
+# Names are matched with the backslashes of the database names removed.
 set ::txf_band_rules {
-  main  bit   {^u_b2_array\.g_group\[\d+\]\.value\[(\d+)\]}
-  main  bit   {^u_b2_array\.copy_data\[(\d+)\]}
-  main  bit   {^u_inserter\.insert_data\[(\d+)\]}
-  main  bit   {^u_scrambler\.line_data\[(\d+)\]}
-  main  part  {^u_b2_array\.g_select\[(\d+)\]\.}
-  strip bit   {^u_spe_in\.spe_word\[(\d+)\]}
-  strip slice {^u_template_mem\.g_slice\[(\d+)\]\.}
-  strip slice {^u_template_mem\.(?:address|enable|write|read|read_done)_q\[(\d+)\]}
+  main    bit   {^u_b2_array\.g_group\[\d+\]\.value\[(\d+)\]}
+  main    bit   {^u_b2_array\.copy_data\[(\d+)\]}
+  main    bit   {^u_scrambler\.line_data\[(\d+)\]}
+  main    part  {^u_b2_array\.g_select\[(\d+)\]\.}
+  insert  bit   {^u_inserter\.insert_data\[(\d+)\]}
+  strip   bit   {^u_spe_in\.spe_word\[(\d+)\]}
+  strip   slice {^u_template_mem\.g_slice\[(\d+)\]\.}
+  strip   slice {^u_template_mem\.(?:address|enable|write|read|read_done)_q\[(\d+)\]}
+  port    band0 {^u_(?:ohp_rx|cmd_fifo|resp_fifo)\.}
+  control band1 {^u_(?:frame_timer|template_ctl|cmd|regs)\.}
 }
 
 proc txf_slice_band { slice } {
@@ -127,6 +132,9 @@ proc txf_band_member { name } {
         }
         part {
           set band [expr { 2 - $number }]
+        }
+        default {
+          set band [string range $key 4 end]
         }
       }
       return [list $area $band $index]

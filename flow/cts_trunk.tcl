@@ -17,6 +17,7 @@ set ::hub_merge 100.0 ;# microns, a cluster this near the region hub shares it
 set ::macro_clearance 3.0 ;# microns outside a macro halo
 set ::gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set ::clone_size 64 ;# registers at most on one copy
+set ::gate_leaf_levels 1 ;# leaf levels under every gate copy, as under a full copy
 set ::leaf_master sg13g2_buf_8
 set ::leaf_span 150.0 ;# microns of box half perimeter above which a leaf takes the trunk buffer
 set ::leaf_prefix clock_leaf_
@@ -602,7 +603,7 @@ puts "clock trunk: [llength $::trunk_nets] buffers, [llength $tap_nets] tap nets
 # built here: the loads of a net are cut into groups of at most eight along the longer side of
 # their box, each group gets a buffer at its centre, and so on up until the net drives eight or
 # fewer. A widely spread leaf group gets the strong buffer.
-proc build_leaves { net name } {
+proc build_leaves { net name { min_levels 0 } } {
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
@@ -610,7 +611,7 @@ proc build_leaves { net name } {
     }
   }
   set level 0
-  while { [llength $loads] > $::tap_fanout } {
+  while { [llength $loads] > $::tap_fanout || $level < $min_levels } {
     set items [lmap iterm $loads { concat [iterm_xy $iterm] [list $iterm] }]
     set count [expr { int(ceil([llength $items] / double($::tap_fanout))) }]
     set next {}
@@ -639,13 +640,15 @@ foreach name $tap_nets {
 }
 
 # A gate drives one strong buffer beside it, since the gate cell is too weak for a net that
-# spans its cluster.
+# spans its cluster. Every gate copy gets at least the one leaf level that a full copy of 64
+# registers needs, so that a copy with a few registers is not a level early. In release 1.x
+# the SPE fill flag, alone on its copy, came 0.14 ns before every other sink and set the skew.
 foreach net [$::block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isOutputSignal] && [lsearch $::gate_masters [[$inst getMaster] getName]] >= 0 } {
       set name gate[incr leaf_count]
-      build_leaves $net $name
+      build_leaves $net $name $::gate_leaf_levels
       lassign [$inst getLocation] x y
       set loads {}
       foreach load [$net getITerms] {

@@ -1,8 +1,11 @@
 # LAYER CAPACITY
 # Detailed routing is slowest where Metal2 is crowded, so the global route leaves a third of
-# Metal2 and half of Metal3 free. Placement keeps the moderate adjustment of the floorplan.
+# Metal2 and part of Metal3 free. Placement keeps the moderate adjustment of the floorplan. In
+# the 2.0 slot the strips carry their buses past the port and inserter logic, and with half of
+# Metal3 held back the trial global route overflowed across strip 0 (36 gcells, horizontal), so
+# Metal3 keeps 60% of its tracks.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # CLOCK LAYERS

@@ -10,6 +10,8 @@ set band_channel 30.0 ;# microns, between the main areas of two bands
 set mouth_channel 40.0 ;# microns, where the strip buses enter the main region
 set edge_channel 20.0 ;# microns, port buffers along the east and south edges
 set fill 0.58 ;# cell area over main fence area, under the placement density
+set port_fill 0.48 ;# the port fence sits where the strip buses meet at the mouth
+set logic_gap 80.0 ;# microns between two logic fences of a strip, where the strip buses pass
 set max_fill 0.62 ;# limit for every fence
 set net_limit 24 ;# pins, larger nets are controls and join no cells
 
@@ -108,8 +110,10 @@ foreach seed [$block getInsts] {
   set cluster_bands [lsort -unique [lmap bound $bounds { lindex [split $bound ,] 1 }]]
   if { [lsearch -exact $bounds free] < 0 && [llength $cluster_bands] == 1 } {
     set target [lindex $bounds 0]
-    if { [lsearch -exact $bounds "main,$cluster_bands"] >= 0 } {
-      set target "main,$cluster_bands"
+    foreach area { insert main } {
+      if { [lsearch -exact $bounds "$area,$cluster_bands"] >= 0 } {
+        set target "$area,$cluster_bands"
+      }
     }
     foreach inst $cluster {
       set joined([$inst getName]) $target
@@ -125,10 +129,9 @@ foreach name [array names joined] {
 # FENCE BOXES
 # The main area of a band is cut into columns and the strip into pieces, so that a buffer that
 # the later steps drop inside a fence is legalized at most half a column away. A band's main
-# fence is as tall as its cells need at the fill below and stands at the top of the band, so
-# the room under it takes the logic that no fence holds: the overhead port logic along the
-# south edge under band 0, and the frame timer and template control under band 1, in the
-# middle of the die.
+# fence is as tall as its cells need at the fill below and stands at the top of the band. Under
+# each strip's register row, the inserter fence takes the east end of the strip, against the
+# mouth, and the port fence (strip 0) and control fence (strip 1) lie west of it.
 
 # Box edges lie on the site and row grid, inside the wanted box, since the legalizer's region
 # check fails every cell that a box edge cuts (DPL-0008)
@@ -167,11 +170,9 @@ proc cell_area { names } {
 foreach name [array names group_of] {
   lappend members($group_of($name)) $name
 }
-foreach area { main strip } {
-  for { set band 0 } { $band < 3 } { incr band } {
-    if { ![info exists members($area,$band)] } {
-      error "regions: no cell belongs to ${area}_band$band"
-    }
+foreach key { main,0 main,1 main,2 strip,0 strip,1 strip,2 insert,0 insert,1 insert,2 port,0 control,1 } {
+  if { ![info exists members($key)] } {
+    error "regions: no cell belongs to [string map {, _band} $key]"
   }
 }
 
@@ -180,6 +181,8 @@ set main_x0 [expr { [dict get $geometry main_x0] + $mouth_channel }]
 set main_x1 [expr { $core_x1 - $edge_channel }]
 set column_count [llength [columns $main_x0 $main_x1 0 1]]
 set column_share [expr { 1 - ($column_count - 1) * $channel / ($main_x1 - $main_x0) }]
+set strip_x0 [expr { $core_x0 + $edge_channel }]
+set strip_x1 [expr { [dict get $geometry macros_x1] - $::txf_halo_x }]
 set band_index 0
 foreach band [dict get $geometry bands] {
   set low [expr { $band_index == 0 ? $core_y0 + $edge_channel : [dict get $band band_y0] + $band_channel / 2 }]
@@ -189,8 +192,22 @@ foreach band [dict get $geometry bands] {
   set boxes(main,$band_index) [columns $main_x0 $main_x1 [expr { max($low, $high - $need) }] $high]
 
   lassign [txf_register_row $band_index] row_y0 row_y1
-  set boxes(strip,$band_index) [columns [expr { $core_x0 + $edge_channel }] \
-    [expr { [dict get $geometry macros_x1] - $::txf_halo_x }] $row_y0 $row_y1]
+  set boxes(strip,$band_index) [columns $strip_x0 $strip_x1 $row_y0 $row_y1]
+
+  # Logic rows under the register row, east to west: inserter, then port or control
+  set logic_y0 [expr { $band_index == 0 ? $core_y0 + $edge_channel : [dict get $band strip_y0] + $::txf_halo_y + $channel }]
+  set logic_y1 [expr { $row_y0 - $channel }]
+  set logic_x1 $strip_x1
+  foreach area { insert port control } {
+    if { ![info exists members($area,$band_index)] } {
+      continue
+    }
+    set area_fill [expr { $area == "port" ? $port_fill : $fill }]
+    set width [expr { [cell_area $members($area,$band_index)] / $area_fill / ($logic_y1 - $logic_y0) }]
+    set width [expr { $column_width * ceil($width / $column_width) + $channel * (ceil($width / $column_width) - 1) }]
+    set boxes($area,$band_index) [columns [expr { $logic_x1 - $width }] $logic_x1 $logic_y0 $logic_y1]
+    set logic_x1 [expr { $logic_x1 - $width - $logic_gap }]
+  }
   incr band_index
 }
 
