@@ -212,11 +212,11 @@ $(VIEWS_STAMP): | $(FINAL_STAMP)
 	$(PYTHON) flow/pin_positions.py $(VIEWS)/lef/ipoh_txf.lef $(VIEWS)/ipoh_txf_pins.csv
 	$(call new_stamp,views)
 
-# Writes runs/layout.png, the routing view of the final database.
+# Writes runs/layout_2_0.png, the routing view of the final database.
 picture: $(FINAL_STAMP)
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ROUTED_ODB) PICTURE_PNG=runs/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ROUTED_ODB) PICTURE_PNG=runs/layout_2_0.png \
 	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
-	test -s runs/layout.png
+	test -s runs/layout_2_0.png
 
 # Prints the [power] sources of the sign-off configuration from the routed grid.
 power-sources: $(FLOORPLAN_STAMP)

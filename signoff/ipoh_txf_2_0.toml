@@ -13,8 +13,9 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # RELEASED VIEWS
-# The LEF and the Liberty models are committed as generated files (flow/views.tcl, make views),
-# and every whole run compares them with the views that it rebuilds.
+# The LEF, the Liberty models, the spare list and the pin positions are committed as generated
+# files (flow/views.tcl, flow/spare_list.tcl, flow/pin_positions.py, make views), and every whole
+# run compares them with the views that it rebuilds.
 [[rebuilt]]
 committed = "views/release_2_0/lef/ipoh_txf.lef"
 built = "build/views/lef/ipoh_txf.lef"
@@ -26,6 +27,14 @@ built = "build/views/lib/ipoh_txf_slow.lib"
 [[rebuilt]]
 committed = "views/release_2_0/lib/ipoh_txf_fast.lib"
 built = "build/views/lib/ipoh_txf_fast.lib"
+
+[[rebuilt]]
+committed = "views/release_2_0/ipoh_txf_spares.csv"
+built = "build/views/ipoh_txf_spares.csv"
+
+[[rebuilt]]
+committed = "views/release_2_0/ipoh_txf_pins.csv"
+built = "build/views/ipoh_txf_pins.csv"
 
 # POWER
 # Feed points where the chip's TopMetal2 straps, as the integration notes give them for the 2.0
