@@ -79,7 +79,7 @@ endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
         ci mutants coverage clock-report model-selftest model-check-ais xcheck check-placed early-sky130 compare-kits compare-kits-ais scan-shift check-tm2 \
-        cts grt route eco final views spare-list picture power-sources check-mouths check-power-sources check-ir-share check-lef check-abstract signoff-2-0 checks-2-0
+        cts grt route eco final views spare-list pin-positions picture power-sources check-mouths check-power-sources check-ir-share check-lef check-abstract signoff-2-0 checks-2-0
 
 # FUNCTION
 bench:
@@ -108,6 +108,10 @@ xcheck:
 # and a run that sets line AIS for two frames and clears it
 compare-kits: $(FINAL_STAMP) $(SKY130_STAMP)
 	OUT=$(BUILD)/compare_kits/$(CHECK_NAME) tests/compare_kits/run.sh $(CHECK_RESULTS)/6_final.v $(SKY130_NETLIST)
+
+# The position of every signal pin, from the hand-off LEF
+pin-positions: $(VIEWS_STAMP)
+	$(PYTHON) flow/pin_positions.py $(CHECK_VIEWS)/lef/ipoh_txf.lef $(CHECK_VIEWS)/ipoh_txf_pins.csv
 
 # The spare list of the routed block, with its checks of placement, ties and leaves
 spare-list: $(FINAL_STAMP)
