@@ -350,9 +350,9 @@ The review found sound:
 
 Where a run has been made, it shows the following.
 
-- F1: the rebuild of the three releases from their own trees is recorded in runs/release_trees.rst.
-- F2: at the first 2.0 placement every fence fills to 0.59 or less, the nets through the mouths of strips 0, 1 and 2 take 0.68, 0.42 and 0.38 of their usable tracks, and the trial global route leaves no overflow at any mouth or elsewhere on the die (``first_placement_2_0``). The router needed 18 of its 30 extra iterations, and the box of strip 0 cleared last. The second placement, with the command decoder and the registers in the control fence, passed the same checks.
-- F3: with the row in a copy of the pending list, the floorplan check reports 59.29% of the core as a listed miss (``first_placement_2_0``). The committed pending list has no such row yet, so the check fails there.
+- F1: in run ``release_trees`` releases 1.0, 1.1 and 1.2 were rebuilt from ``4e92598``, ``b38e628`` and ``1740f45``. Their routed databases are byte-identical to those of run ``release_1_2``, and their views equal the committed ones (rebuilt 3 of 3, 4 of 4 and 4 of 4, runs/release_trees.rst). Run ``release_2_0_b`` judges them from their own trees (make signoff-releases with ``--record`` on the build of ``release_2_0``). 1.0 gave ``SIGNOFF PASS ipoh_txf: 29 passed; not applicable: lock, frozen, levels, faults, record``, and 1.1 and 1.2 are judged in the same run.
+- F2: at the first 2.0 placement every fence fills to 0.59 or less, the nets through the mouths of strips 0, 1 and 2 take 0.68, 0.42 and 0.38 of their usable tracks, and the trial global route leaves no overflow at any mouth or elsewhere on the die (``first_placement_2_0``). The router needed 18 of its 30 extra iterations, and the box of strip 0 cleared last. The second placement, with the command decoder and the registers in the control fence, passed the same checks. Both overflowed in strip 0 at global route on the tree's database, so the third placement widened the gap between the logic fences of each strip and set the Metal3 adjustment to 0.4. It fills the main fences to 0.59, 0.59 and 0.59, the inserter fences to 0.53, 0.53 and 0.52, the strip register rows to 0.35, 0.35 and 0.39, the port fence to 0.47 and the control fence to 0.54. Its mouths take 408 of 839, 364 of 842 and 327 of 836 usable tracks, and its global route left no overflow on any layer after 17 extra iterations (``route_2_0``).
+- F3: with the row in a copy of the pending list, the floorplan check reports 59.29% of the core as a listed miss (``first_placement_2_0``). At the third placement it reads 59.82% (``route_2_0``), and the committed pending list now holds the miss under ``floorplan_utilization``.
 - F4: both pin checks passed on the first placement: the order against flow/pin_order.cfg, and the rules read from the database alone.
-- F5: no 2.0 clock tree has a record yet, so neither the SRAM clock pins' arrival nor the worst setup paths of 2.0 have been measured.
-- F6: tests/check_ir_share.py passed on release 1.0's sign-off report from run ``release_1_2`` (0.0755% of ``VDD`` and 0.0629% of ``VSS``). The 2.0 grid gives 270 ``VDD`` and 279 ``VSS`` feed points, the same as the sign-off configuration lists. No 2.0 sign-off has run.
+- F5: the worst setup path at slow was +0.220, +0.455 and +0.626 ns after the tree at placements 1 to 3, +0.345 ns at global route (``route_2_0``) and +0.258 ns at sign-off (``signoff_2_0_dev``). At sign-off it is the command FIFO read into the command decoder (``u_cmd_fifo.rd_index[0]`` to ``u_cmd.beat_data[25]``), from the port fence in strip 0 to the control fence in strip 1 over ten sg13g2_buf_4 repeaters, and the SRAM read into its capture register has +0.626 ns. The six SRAM clock pins are the earliest sinks, at 1.697 to 1.969 ns at slow against the registers' 1.897 to 2.132 ns (flow/clock_report.tcl, ``route_2_0``).
+- F6: tests/check_ir_share.py passed on release 1.0's sign-off report from run ``release_1_2`` (0.0755% of ``VDD`` and 0.0629% of ``VSS``). The 2.0 grid gives 270 ``VDD`` and 279 ``VSS`` feed points, the same as the sign-off configuration lists. Fed there, the 2.0 sign-off gave a static drop of 0.060% of ``VDD`` (0.722 mV) and 0.063% of ``VSS`` (0.752 mV), against the block's 1.0% (tests/check_ir_share.py, ``signoff_2_0_dev``).

@@ -6,21 +6,24 @@ The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhea
 The edge assignment and the pin order were frozen at RTL freeze and have not changed since.
 Releases 1.0 to 1.2 share the outline that was frozen with them. Release 2.0 takes the next chip's smaller slot with the same edges and pin order (section Release 2.0 below).
 
-==========  ===========  ===============  ====================================================  =========================
-release     commit       run              verdict                                               status
-==========  ===========  ===============  ====================================================  =========================
-1.0         ``4e92598``  ``release``      ``SIGNOFF PASS ipoh_txf``                             released, signed off
-1.1         ``b38e628``  ``release_1_1``  ``SIGNOFF PASS ipoh_txf_1_1``                         released, signed off
-1.2         ``1740f45``  ``release_1_2``  ``SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open:         released, not signed off
-                                          equiv``, and with ``--release`` ``SIGNOFF FAIL
-                                          ipoh_txf_1_2: 30 passed; failed: equiv`` (record 21
-                                          of 21)
-2.0         none yet     none yet         not yet run                                           being built
-==========  ===========  ===============  ====================================================  =========================
+==========  ===========  ===================  ====================================================  =========================
+release     commit       run                  verdict                                               status
+==========  ===========  ===================  ====================================================  =========================
+1.0         ``4e92598``  ``release``          ``SIGNOFF PASS ipoh_txf``                             released, signed off
+1.1         ``b38e628``  ``release_1_1``      ``SIGNOFF PASS ipoh_txf_1_1``                         released, signed off
+1.2         ``1740f45``  ``release_1_2``      ``SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open:         released, not signed off
+                                              equiv``, and with ``--release`` ``SIGNOFF FAIL
+                                              ipoh_txf_1_2: 30 passed; failed: equiv`` (record 21
+                                              of 21)
+2.0         ``58bdd8e``  ``signoff_2_0_dev``  ``SIGNOFF FAIL ipoh_txf_2_0 (not signed off): 30      not yet released, release
+                                              passed; failed: record; not applicable: frozen,       run ``release_2_0``
+                                              levels, faults``
+==========  ===========  ===================  ====================================================  =========================
 
 Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
 Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below, ``runs/release_1_1.rst``).
 Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below, ``runs/release_1_2.rst``).
+Release 2.0 implements the block again in the next chip's slot. Its first whole sign-off, run ``signoff_2_0_dev``, failed only the record check, which needs a run with ``--record`` (section Release 2.0 below).
 
 The one open item of 1.2 is equivalence, which stands as a ``tool:`` row, a fault of the check.
 After resynthesis the check leaves seven B1 parity registers undecided, because its miter does not decide two associations of one XOR tree.
@@ -289,7 +292,10 @@ Release 2.0
 Release 2.0 puts the block into the next chip's slot, 14% smaller than that of 1.x.
 Every layer is new, since 2.0 is a full implementation of release 1.2's function and not an ECO.
 The design in the abstract is still ``ipoh_txf``. Its sign-off level is ``ipoh_txf_2_0`` (``signoff/ipoh_txf_2_0.toml``), whose locked limits differ from those of 1.x only in the die area.
-Release 2.0 is being built. The figures below are those of its first placement (``runs/first_placement_2_0.rst``) or are derived from its scripts, and no routed 2.0 block has been signed off yet.
+The figures below are those of the first whole 2.0 sign-off, run ``signoff_2_0_dev`` on a development build, which judged the routed block of run ``route_2_0`` (``runs/route_2_0.rst``), unless a figure names another run.
+It ended ``SIGNOFF FAIL ipoh_txf_2_0 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults``.
+The one failure is the record check, which needs a row in ``runs/signoff.csv`` from a run with ``--record``. Every other check passed.
+The release run ``release_2_0`` (``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``) repeats these checks and figures and gives the release verdict.
 
 What does not change for the top level:
 
@@ -300,6 +306,29 @@ What does not change for the top level:
 - the 3% static drop per rail and its split, 2.0% for the chip and 1.0% for the block
 
 What changes is the outline, the pin positions, the feed points and the arrivals of the clocks at the port registers, and the timing models now carry the shift mode at the scan ports.
+
+Every path meets setup and hold at every corner in both modes. The table gives the figures of ``signoff_2_0_dev`` beside those of run ``release`` for 1.x.
+
+=========================  ==========================================================  ===================
+figure                     2.0                                                         1.x
+=========================  ==========================================================  ===================
+setup, slow                +0.258 ns functional, +0.517 ns shift                       +0.550 ns
+setup, typical and fast    +3.61 ns and +3.97 ns
+hold, fast                 +0.066 ns in both modes                                     +0.075 ns, and
+                                                                                       +0.021 ns in 1.2
+                                                                                       (``release_1_2``)
+hold, slow and typical     +0.261 ns and +0.148 ns
+power, typical             49.7 mW on the sustained workload (internal 33.7,           51.4 mW
+                           switching 16.0, leakage 0.02 mW), 10.3 mW of it in the
+                           clock network
+cells                      27,027 at synthesis, 39,525 at sign-off                     26,979 and 39,715
+wire                       4.93 m, 0 router violations                                 5.15 m
+DRC and LVS                0 markers (3 of 3 items), LVS clean (10 of 10)              0, clean
+TopMetal2                  0 shapes                                                    0 shapes
+=========================  ==========================================================  ===================
+
+The worst hold path is a port path, ``scan_in[14]`` into the scan data pin of a B2 group register with its input delay of 0. The next is an SRAM data input, ``u_template_mem.g_slice[0].write_word[18]`` to ``u_slice_0``, at +0.070 ns.
+The worst setup path is the command FIFO read into the command decoder, between two registers inside the block.
 
 Outline
 ~~~~~~~
@@ -313,8 +342,8 @@ core            15.36, 15.12 to 2,324.64, 1,784.16 um                        ``f
 strips          y 15.12 to 268.38, 604.84 to 858.06 and 1,194.52 to          ``flow/bands.tcl``
                 1,447.70 um
 main region     x 1,614.32 um to the east core edge                          ``flow/bands.tcl``
-utilization     59.29% at the first placement, against the specification's   ``first_placement_2_0``
-                52%
+utilization     59.82% at the third placement (floorplan check) and 62.7%    ``route_2_0``,
+                routed, against the specification's 52%                      ``signoff_2_0_dev``
 ==============  ===========================================================  ============================
 
 The macros stay flush with the west core edge, so the west edge again takes pins only at the heights of the three strips, which are about 253 um tall in 2.0.
@@ -357,19 +386,40 @@ The sign-off's IR run feeds the block at these points alone, and ``tests/check_i
 =====  ==============  ======  ==========================
 rail   drop            share   run
 =====  ==============  ======  ==========================
-VDD    not yet run     1.0%    2.0 sign-off
-VSS    not yet run     1.0%    2.0 sign-off
+VDD    0.060%          1.0%    ``signoff_2_0_dev``
+       (0.722 mV)
+VSS    0.063%          1.0%    ``signoff_2_0_dev``
+       (0.752 mV)
 =====  ==============  ======  ==========================
 
+As in 1.x, the figures are static, at typical, with the workload's activity, and they are estimates for the reasons given in section Power.
 A chip grid with other strap positions needs the IR run again with its own feed points, as in 1.x.
 
 Clocks
 ~~~~~~
 
 The ``tx_clk`` tree is built as in 1.x, with the block's own trunk from the southwest corner.
-Every clock gate copy now has at least one leaf level, so a copy with few registers is no longer a level early. In 1.x the SPE fill flag, alone on its copy, came 0.14 ns before every other sink and set the skew.
+Every clock gate copy now has at least one leaf level, so a copy with few registers is no longer a level early. In 1.x the SPE fill flag, alone on its copy, came 0.14 ns before every other sink and set the skew. In 2.0 no register is below depth 14.
 The SRAM clock pins are aimed 0.2 ns before the latest register tap.
-The arrivals at the port registers, which the chip's branch to the gearbox must match (section Clocks), change with the new tree. The 2.0 figures of that table have not been measured yet.
+On the routed block they are the earliest sinks, 1.697 to 1.969 ns at slow, and the earliest is 0.32 ns before the mean, so they set the skew over every sink. The registers alone span 1.897 to 2.132 ns (0.235 ns), and the worst clock slew at a sink is 0.104 ns at slow (``flow/clock_report.tcl`` on the routed database of ``route_2_0``).
+
+The arrivals at the port registers, which the chip's branch to the gearbox must match (section Clocks), change with the new tree:
+
+==================================================  =========  =========  ========================================
+figure                                              slow       fast       run
+==================================================  =========  =========  ========================================
+``tx_clk`` mean arrival at its port registers       1.965 ns   0.903 ns   ``signoff_2_0_dev``, clocks
+``tx_clk`` worst insertion over every sink          2.132 ns   1.038 ns   ``flow/clock_report.tcl``,
+                                                                          ``route_2_0``
+``tx_clk`` mean insertion over every sink           2.011 ns   0.974 ns   ``flow/clock_report.tcl``,
+                                                                          ``route_2_0``
+``tx_clk`` skew over every sink                     0.435 ns   0.237 ns   ``flow/clock_report.tcl``,
+                                                                          ``route_2_0``
+``ohp_clk`` mean arrival at its port registers      0.999 ns   0.433 ns   ``signoff_2_0_dev``, clocks
+==================================================  =========  =========  ========================================
+
+At typical the ``tx_clk`` mean arrival at the port registers is 1.286 ns.
+The sign-off's clocks check gives a skew of 0.243 ns over the registers (``clock_skew_ns``) and 0.107 ns at the port registers (``port_skew_ns``), and passed 16 of 16 items (``signoff_2_0_dev``).
 
 Views
 ~~~~~
@@ -390,3 +440,4 @@ The reset pins keep their functional arcs, so a top that times reset release in 
 
 The 55 spare clusters are designed into the placement before the clock tree. Each holds 1.1's mix and a spare sg13g2_buf_16 leaf buffer beside its two flops, which makes 825 spare cells and 275 tie cells. All are fixed and ``dont_touch``.
 The spare list gives each spare's master and place, and for each spare flop its nearest ungated ``tx_clk`` leaf with room for a sink and its cluster's leaf buffer.
+In the routed block every spare flop is within 29.6 um of its cluster's leaf buffer (``signoff_2_0_dev``).

@@ -209,17 +209,35 @@ item             releases 1.0 to 1.2                         release 2.0
 die              2,524.80 x 1,939.14 um (4.896 mm2), set     2,340.00 x 1,800.00 um (4.212 mm2), set
                  from 52% utilization at an aspect of 1.3    by the chip's slot
 core             15.36, 15.12 to 2,509.44, 1,924.02 um       15.36, 15.12 to 2,324.64, 1,784.16 um
-utilization      52.00% at synthesis, 54.0% routed           59.29% at the first placement, a listed
-                 (``first_synthesis``, ``release``)          miss (``first_placement_2_0``)
+utilization      52.00% at synthesis, 54.0% routed           59.82% at the third placement and 62.7%
+                 (``first_synthesis``, ``release``)          routed, a listed miss (``route_2_0``,
+                                                             ``signoff_2_0_dev``)
 strip height     299.8 um                                    about 253 um
 main region      905 um wide                                 about 710 um wide
 west pin pitch   2.16 to 2.18 um                             1.78 to 1.82 um, as aimed
 east pin pitch   4.80 to 4.81 um                             4.42 to 4.45 um, as aimed
 IR drop          1.0% of the 3% for the block's grid         the same split
+static IR drop   0.076% of VDD, 0.063% of VSS (``release``)  0.060% of VDD, 0.063% of VSS
+setup WNS, slow  +0.550 ns (``release``)                     +0.258 ns
+hold, fast       +0.075 ns (``release``), +0.021 ns in 1.2   +0.066 ns
+                 (``release_1_2``)
+insertion, slow  ``tx_clk`` 2.247 ns worst, 2.046 ns mean    ``tx_clk`` 2.132 ns worst, 1.965 ns mean
+                 at the port registers, skew 0.515 ns        at the port registers, skew 0.435 ns
+                 (``release``)
+insertion, fast  ``tx_clk`` 1.115 ns worst, 0.941 ns mean    ``tx_clk`` 1.038 ns worst, 0.903 ns mean
+                 at the port registers, skew 0.281 ns        at the port registers, skew 0.237 ns
+                 (``release``)
+cells            26,979 synthesized, 34,268 before the       27,027 synthesized, 34,981 before the
+                 tree, 39,715 routed (``release``)           tree (1,100 spare and tie, ``route_2_0``),
+                                                             39,525 at sign-off
+power, typical   51.4 mW on the sustained workload           49.7 mW on the sustained workload
+                 (``release``)
 ===============  ==========================================  ==========================================
 
 Releases 1.0 to 1.2 keep their own outline, frozen with their RTL at 52%. For 2.0 the utilization is a miss by construction, since 52% would need 1.x's 4.9 mm2.
-Every measured IHP figure in the tables above is that of 1.0. The 2.0 figures (setup and hold slack, insertion and skew, hold and tie cells, cell counts, IR drop and power) will come from its release run, and none has been measured yet.
+Every measured IHP figure in the tables above is that of 1.0.
+The measured 2.0 figures in this table are those of the first whole 2.0 sign-off, run ``signoff_2_0_dev``, on the routed block of run ``route_2_0``, with the insertion and skew over every sink from ``flow/clock_report.tcl`` on that block. The release run ``release_2_0`` repeats them.
+The 2.0 netlist's hold delay cells, tie cells and clock gates have not been counted.
 
 Not run
 -------

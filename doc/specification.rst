@@ -771,40 +771,45 @@ So the B2 loop stays whole in the main region, and the logic that meets the stri
 
 ``flow/bands.tcl`` names the registers of each fence, and ``flow/regions.tcl`` joins the logic between them and builds eleven exclusive fences.
 
-=================  ==========  ==========================================================  ========
-fence              where       holds                                                       fill aim
-=================  ==========  ==========================================================  ========
-main               each band   B2 groups and selects, copy register, line register,        0.58
+=================  ==========  ==========================================================  ========  ================
+fence              where       holds                                                       fill aim  fill, third
+                                                                                                     placement
+=================  ==========  ==========================================================  ========  ================
+main               each band   B2 groups and selects, copy register, line register,        0.58      0.59, 0.59, 0.59
                                east of the mouth at the band's height
-strip registers    each strip  SPE input register, template capture and write registers,   the row
+strip registers    each strip  SPE input register, template capture and write registers,   the row   0.35, 0.35, 0.39
                                in a row 60 um deep under the macro pins
-inserter           each strip  byte-lane muxes and inserter register, at the east end of   0.58
+inserter           each strip  byte-lane muxes and inserter register, at the east end of   0.58      0.53, 0.53, 0.52
                                the strip below the register row
-port               strip 0     overhead port logic, command and response FIFOs, west of    0.48
+port               strip 0     overhead port logic, command and response FIFOs, west of    0.48      0.47
                                the inserter fence
-control            strip 1     frame timer, template control, command decoder,             0.58
+control            strip 1     frame timer, template control, command decoder,             0.58      0.54
                                registers, west of the inserter fence
-=================  ==========  ==========================================================  ========
+=================  ==========  ==========================================================  ========  ================
 
 No fence may be filled over 0.62, and ``flow/regions.tcl`` stops on one that is.
 Each mouth also has a track budget, which sets the nets that must cross it against the horizontal Metal3 and Metal5 tracks across it, less those under the grid's Metal5 straps and derated as the global route derates them.
 A floorplan is accepted only when a trial global route shows no overflow at any mouth. ``tests/check_floorplan.tcl`` holds the placed database to the budgets and to the trial route.
 
-====================================  ====================  ====================
-figure                                1.0, release          2.0, first placement
+====================================  ====================  ====================  ======================
+figure                                1.0, release          2.0, first placement  2.0, third placement
                                       placement
-====================================  ====================  ====================
-nets through mouths 0, 1, 2           644, 427, 421         530, 331, 292
-usable tracks at mouths 0, 1, 2       920, 931, 917         779, 782, 776
-nets over tracks                      0.70, 0.46, 0.46      0.68, 0.42, 0.38
-trial global route, overflow          not run               0 at every mouth and
-                                                            over the die
-largest fence fill                                          0.59 (main)
-====================================  ====================  ====================
+====================================  ====================  ====================  ======================
+nets through mouths 0, 1, 2           644, 427, 421         530, 331, 292         408, 364, 327
+usable tracks at mouths 0, 1, 2       920, 931, 917         779, 782, 776         839, 842, 836
+nets over tracks                      0.70, 0.46, 0.46      0.68, 0.42, 0.38      0.49, 0.43, 0.39
+trial global route, overflow          not run               0 at every mouth and  0 on every layer (the
+                                                            over the die          flow's global route)
+largest fence fill                                          0.59 (main)           0.59 (main)
+====================================  ====================  ====================  ======================
 
 Moving the byte-lane muxes and inserter register into the strips took more nets off the mouths than the shorter strips took tracks (``first_placement_2_0``).
 The margin is thinner than the ratios suggest: the router needed 18 of its 30 extra iterations, and the box of strip 0, over its port and inserter fences, cleared last.
 A second placement with the command decoder and the registers in the control fence passed the same checks, with fences at 0.59 at most.
+
+Both placements still overflowed in strip 0 when the global route ran on the tree's database (``runs/route_2_0.rst``).
+The third placement widened the gap between the logic fences of each strip and gave the global route more of Metal3 (adjustment 0.4).
+Its global route converged with no overflow on any layer after 17 extra iterations, with setup at +0.345 ns and hold at +0.093 ns (``route_2_0``). That database was routed, and the first 2.0 sign-off judged it.
 
 Pins
 ~~~~
@@ -820,11 +825,31 @@ Clock
 
 The path from the southwest pin to the farthest sink is at least 2,309 + 1,769 = 4,078 um, against 4,403 um in 1.x, so the 1.x tree carries over, with our own trunk (``flow/cts_trunk.tcl``), double-width clock nets on Metal4 and Metal5, and leaves of at most eight.
 
-- Every clock gate copy now gets at least one leaf level, as a full copy of 64 registers needs. In 1.x the SPE fill flag, alone on its copy, arrived at 1.733 ns at slow, 0.14 ns before every other sink (1.874 to 2.247 ns), and set the skew of 0.515 ns (``release``). With the extra level the fill flag should arrive with the others, so that it neither sets the skew nor gives the worst hold path through its scan link.
-- The worst setup path of 1.x is an SRAM read into the capture register at the macro pins, which takes about 7.35 ns from the clock to ``A_DOUT`` at slow and the 0.18 ns of the buffer that the output's capacitance limit needs. Bus length does not touch it. Its margin comes from the SRAM clock pins' early arrival and from the capture registers' place at the pins, so the tree aims the six SRAM clock pins 0.2 ns before the latest register tap (design review, F5).
-- ``flow/clock_report.tcl`` gives the SRAM clock pins' arrival beside every other sink, from the first tree on.
+- Every clock gate copy now gets at least one leaf level, as a full copy of 64 registers needs. In 1.x the SPE fill flag, alone on its copy, arrived at 1.733 ns at slow, 0.14 ns before every other sink (1.874 to 2.247 ns), and set the skew of 0.515 ns (``release``). With the extra level the fill flag should arrive with the others, so that it neither sets the skew nor gives the worst hold path through its scan link. On the routed 2.0 block no register is below depth 14, and the registers span 1.897 to 2.132 ns at slow (``flow/clock_report.tcl``, ``route_2_0``).
+- The worst setup path of 1.x is an SRAM read into the capture register at the macro pins, which takes about 7.35 ns from the clock to ``A_DOUT`` at slow and the 0.18 ns of the buffer that the output's capacitance limit needs. Bus length does not touch it. Its margin comes from the SRAM clock pins' early arrival and from the capture registers' place at the pins, so the tree aims the six SRAM clock pins 0.2 ns before the latest register tap (design review, F5). In 2.0 this path has +0.626 ns at slow and is no longer the worst (``signoff_2_0_dev``).
+- ``flow/clock_report.tcl`` gives the SRAM clock pins' arrival beside every other sink, from the first tree on. On the routed block they are the earliest sinks, 1.697 to 1.969 ns at slow. The earliest is 0.32 ns before the mean, more than the aimed lead, and sets the skew over every sink (``route_2_0``).
 
-We aim at 1.x's signed-off margins, +0.550 ns of setup at slow and +0.075 ns of hold at fast. No 2.0 tree has been measured yet.
+We aimed at 1.x's signed-off margins, +0.550 ns of setup at slow and +0.075 ns of hold at fast (releases 1.0 and 1.1, with +0.021 ns of hold in 1.2).
+2.0 meets the specification's timing and clock limits, with less margin than that aim:
+
+==========================================  =================================================  ======================
+figure                                      2.0                                                run
+==========================================  =================================================  ======================
+setup, slow                                 +0.258 ns functional, +0.517 ns shift              ``signoff_2_0_dev``
+setup, typical and fast                     +3.61 ns and +3.97 ns                              ``signoff_2_0_dev``
+hold, fast                                  +0.066 ns in both modes                            ``signoff_2_0_dev``
+hold, slow and typical                      +0.261 ns and +0.148 ns                            ``signoff_2_0_dev``
+``tx_clk`` insertion over every sink, slow  2.132 ns worst, 2.011 ns mean, skew 0.435 ns       ``route_2_0``
+``tx_clk`` insertion over every sink, fast  1.038 ns worst, 0.974 ns mean, skew 0.237 ns       ``route_2_0``
+skew over the registers                     0.243 ns (``clock_skew_ns``)                       ``signoff_2_0_dev``
+skew at the port registers                  0.107 ns (``port_skew_ns``)                        ``signoff_2_0_dev``
+worst clock slew at a sink, slow            0.104 ns                                           ``route_2_0``
+==========================================  =================================================  ======================
+
+The rows of ``route_2_0`` are those of ``flow/clock_report.tcl`` on its routed database.
+The worst setup path is the command FIFO read into the command decoder, ``u_cmd_fifo.rd_index[0]`` to ``u_cmd.beat_data[25]``.
+It crosses from the port fence in strip 0 to the control fence in strip 1 over ten sg13g2_buf_4 repeaters, which take about 2.2 ns of the path.
+The worst hold path is ``scan_in[14]`` into the scan data pin of a B2 group register, with an input delay of 0. The next is an SRAM data input, ``u_template_mem.g_slice[0].write_word[18]`` to ``u_slice_0``, at +0.070 ns.
 
 Power
 ~~~~~
@@ -834,7 +859,7 @@ With the chip's TopMetal2 pairs as the integration notes ask for them, the spars
 ``flow/power_sources.tcl`` takes them from the 2.0 grid, and they stand as the ``[power]`` sources of the sign-off, which feeds the block there alone (``first_placement_2_0``).
 
 The 3% static drop per rail keeps 1.x's split, 2.0% for the chip up to the feed points and 1.0% for the block's own grid (design review, F6).
-``tests/check_ir_share.py`` holds the sign-off's drop at the feed points to 1.0%. It has not yet run on 2.0. On release 1.0 the drop was 0.076% of ``VDD`` and 0.063% of ``VSS`` (``release``).
+``tests/check_ir_share.py`` holds the sign-off's drop at the feed points to 1.0%. On 2.0, fed at the 270 ``VDD`` and 279 ``VSS`` points alone, the static drop is 0.060% of ``VDD`` (0.722 mV) and 0.063% of ``VSS`` (0.752 mV) (``signoff_2_0_dev``). On release 1.0 the drop was 0.076% of ``VDD`` and 0.063% of ``VSS`` (``release``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -849,12 +874,55 @@ In 2.0 the spare cells are part of the placement, before the clock tree, instead
 
 ``flow/spare_list.tcl`` writes the spare list (``views/release_2_0/ipoh_txf_spares.csv``) from the routed database: each spare's master and place, and for each spare flop its nearest ungated ``tx_clk`` leaf with room for a sink and its cluster's leaf buffer.
 It fails on a spare that is no longer held, an open input, a tie cell over the fanout limit, or a spare flop with neither an ungated leaf with room within 100 um nor its leaf buffer within 50 um.
+In the routed block every spare flop is within 29.6 um of its cluster's leaf buffer (``signoff_2_0_dev``).
 
 Utilization
 ~~~~~~~~~~~
 
 The slot sets the outline, so 2.0 misses the 52% utilization of this specification by construction.
-At 1.x's synthesis area (0.892 mm2 of cells, section Outline) it is (1.584 + 0.892) / 4.085 = 60.6%. At the first placement it is 59.29%, with 0.839 mm2 of cells (``first_placement_2_0``).
+At 1.x's synthesis area (0.892 mm2 of cells, section Outline) it is (1.584 + 0.892) / 4.085 = 60.6%. At the first placement it is 59.29%, with 0.839 mm2 of cells (``first_placement_2_0``). At the third placement the floorplan check reads 59.82% (``route_2_0``), and the routed block fills 62.7% of the core with 977,071 um2 of cells (``signoff_2_0_dev``).
 52% would need a core of (1.584 + 0.892) / 0.52 = 4.76 mm2, which is 1.x's core inside its die of 4.9 mm2.
 Releases 1.0 to 1.2 keep 52%.
 For 2.0 the figure is a listed miss with its cause, in the README and in the floorplan check, whose target stays 52 +/- 2% and which passes the miss only while the pending list holds it under ``floorplan_utilization`` (design review, F3).
+
+Status of 2.0
+~~~~~~~~~~~~~
+
+The first whole sign-off of 2.0, run ``signoff_2_0_dev``, judged the routed block of run ``route_2_0`` on a development build.
+It ended ``SIGNOFF FAIL ipoh_txf_2_0 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults``.
+The one failure is the record check, which needs a row in ``runs/signoff.csv`` from a run with ``--record``.
+Every other check passed. The table gives the items of ten of them, and the other twenty are lock, size, design, structure, placement, crossings, grid, antenna, macros, parasitics, corners, routing, coverage, power, exceptions, constrained, sdc, rtl, ir and mutants.
+
+======================  ===========================================
+check                   result
+======================  ===========================================
+rebuilt                 5 of 5
+equiv                   6 of 6, compared with ``scan_en`` = 0
+bench                   16 of 16
+electrical              19 of 19
+slack                   39 of 39
+clocks                  16 of 16
+gatesim                 24 of 24
+lvs                     10 of 10
+drc                     3 of 3, 0 markers
+goals                   6 of 6
+record                  failed, no row from a run with ``--record``
+frozen, levels, faults  not applicable
+======================  ===========================================
+
+On the same database the scan shift simulation passes through all 16 chains (``make scan-shift``), the four-state check passes (``make xcheck``) and the block holds no TopMetal2 shape (``signoff_2_0_dev``).
+
+=============================  ===============================================================
+figure                         2.0, ``signoff_2_0_dev`` unless another run is named
+=============================  ===============================================================
+cells at synthesis             27,027
+placed cells before the tree   34,981, of which 1,100 spare and tie cells (``route_2_0``)
+cells at sign-off              39,525
+cell area, routed              977,071 um2
+scan                           9,852 flops in 16 chains of 615 to 616
+wire                           4.93 m (release 1.x: 5.15 m), 0 router violations
+power, typical, workload       49.7 mW (internal 33.7, switching 16.0, leakage 0.02 mW),
+                               10.3 mW of it in the clock network
+=============================  ===============================================================
+
+The release run ``release_2_0``, ``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``, repeats these checks and figures and gives the release verdict.
