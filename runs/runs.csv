@@ -55,3 +55,8 @@ release (whole make signoff from an empty build folder on 4e92598; --record; SIG
 release_1_1 (whole make signoff from an empty build folder on b38e628; --record; rebuilt 1.0 exactly then the spare ECO; SIGNOFF PASS on 1.0 and on 1.1),sign-off,0.550,0.000,0.075,0,0,1003684
 ais_dev (1.2 ECO and signoff run signoff/ipoh_txf_1_2.toml on the release_1_1 build; development; 29 passed; equiv undecided on 7 B1 parity registers, rebuilt and record not yet),sign-off,0.550,0.000,0.021,0,0,1003684
 release_1_2 (whole make signoff from an empty build folder on 1740f45; --record; rebuilt 1.0 and 1.1 exactly then the AIS ECO; sign-off runs repeated on that build after an out-of-memory stop; SIGNOFF PASS on 1.0 and 1.1; SIGNOFF OPEN on 1.2 with equiv a tool: row),sign-off,0.550,0.000,0.021,0,0,1003684
+first_placement_2_0 (2.0 slot; inserter in the strips; trial route of the placed database),global placement,,,,0,,838534
+place_2_0_1 (first 2.0 placement to the global route; strip 0 overflowed and the stage was stopped),global route,0.220,0.000,0.096,not converged,,
+place_2_0_2 (decoder and registers in the control fence; trial route of the tree's database),clock tree,0.455,0.000,0.097,37,,
+route_2_0 (gap of 80 um and Metal3 at 0.4; spares; routed to GDS),final,0.680,0.000,,0,0,977071
+signoff_2_0_dev (signoff run signoff/ipoh_txf_2_0.toml on route_2_0; 30 passed; failed: record),sign-off,0.258,0.000,0.066,0,0,977071
