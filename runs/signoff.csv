@@ -56,10 +56,29 @@ ipoh_txf_1_2,setup_slack_ns,0.549895
 ipoh_txf_1_2,synth_cells,27027
 ipoh_txf_1_2,timed_endpoints,43700
 ipoh_txf_1_2,wire_length_um,5.16011e+06
+ipoh_txf_2_0,bench_cycles,47647
+ipoh_txf_2_0,bench_frame_cycles,12960
+ipoh_txf_2_0,bench_latency_cycles,2
+ipoh_txf_2_0,bench_line_gbps,39.813
+ipoh_txf_2_0,bench_ohp_beats_per_frame,7592
+ipoh_txf_2_0,bench_ohp_ready_low_per_row,26
+ipoh_txf_2_0,cell_area_um2,977071
+ipoh_txf_2_0,core_area_um2,4.08521e+06
+ipoh_txf_2_0,die_area_um2,4.212e+06
+ipoh_txf_2_0,excepted_endpoints,3218
+ipoh_txf_2_0,exceptions,35
+ipoh_txf_2_0,hold_slack_ns,0.066287
+ipoh_txf_2_0,max_delays_ns,9.6
+ipoh_txf_2_0,period_ns,9.645
+ipoh_txf_2_0,power_mw,49.7142
+ipoh_txf_2_0,setup_slack_ns,0.257509
+ipoh_txf_2_0,synth_cells,27027
+ipoh_txf_2_0,timed_endpoints,43617
+ipoh_txf_2_0,wire_length_um,4.93173e+06
 ipoh_txf_sky130,bench_cycles,47647
 ipoh_txf_sky130,bench_frame_cycles,12960
 ipoh_txf_sky130,bench_latency_cycles,2
 ipoh_txf_sky130,bench_line_gbps,39.813
 ipoh_txf_sky130,bench_ohp_beats_per_frame,7592
 ipoh_txf_sky130,bench_ohp_ready_low_per_row,26
-ipoh_txf_sky130,synth_cells,23180
+ipoh_txf_sky130,synth_cells,23504
