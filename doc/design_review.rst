@@ -350,7 +350,7 @@ The review found sound:
 
 Where a run has been made, it shows the following.
 
-- F1: in run ``release_trees`` releases 1.0, 1.1 and 1.2 were rebuilt from ``4e92598``, ``b38e628`` and ``1740f45``. Their routed databases are byte-identical to those of run ``release_1_2``, and their views equal the committed ones (rebuilt 3 of 3, 4 of 4 and 4 of 4, runs/release_trees.rst). Run ``release_2_0_b`` judges them from their own trees (make signoff-releases with ``--record`` on the build of ``release_2_0``). 1.0 gave ``SIGNOFF PASS ipoh_txf: 29 passed; not applicable: lock, frozen, levels, faults, record``, and 1.1 and 1.2 are judged in the same run.
+- F1: in run ``release_trees`` releases 1.0, 1.1 and 1.2 were rebuilt from ``4e92598``, ``b38e628`` and ``1740f45``. Their routed databases are byte-identical to those of run ``release_1_2``, and their views equal the committed ones (rebuilt 3 of 3, 4 of 4 and 4 of 4, runs/release_trees.rst). Run ``release_2_0_b`` judged them from their own trees (make signoff-releases with ``--record`` on the build of ``release_trees``): ``SIGNOFF PASS ipoh_txf: 29 passed``, ``SIGNOFF PASS ipoh_txf_1_1: 30 passed`` and ``SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv``, with every own check of each tree passing and each tree's record equal to the committed figures (runs/release_2_0.rst).
 - F2: at the first 2.0 placement every fence fills to 0.59 or less, the nets through the mouths of strips 0, 1 and 2 take 0.68, 0.42 and 0.38 of their usable tracks, and the trial global route leaves no overflow at any mouth or elsewhere on the die (``first_placement_2_0``). The router needed 18 of its 30 extra iterations, and the box of strip 0 cleared last. The second placement, with the command decoder and the registers in the control fence, passed the same checks. Both overflowed in strip 0 at global route on the tree's database, so the third placement widened the gap between the logic fences of each strip and set the Metal3 adjustment to 0.4. It fills the main fences to 0.59, 0.59 and 0.59, the inserter fences to 0.53, 0.53 and 0.52, the strip register rows to 0.35, 0.35 and 0.39, the port fence to 0.47 and the control fence to 0.54. Its mouths take 408 of 839, 364 of 842 and 327 of 836 usable tracks, and its global route left no overflow on any layer after 17 extra iterations (``route_2_0``).
 - F3: with the row in a copy of the pending list, the floorplan check reports 59.29% of the core as a listed miss (``first_placement_2_0``). At the third placement it reads 59.82% (``route_2_0``), and the committed pending list now holds the miss under ``floorplan_utilization``.
 - F4: both pin checks passed on the first placement: the order against flow/pin_order.cfg, and the rules read from the database alone.

@@ -15,15 +15,15 @@ release     commit       run                  verdict                           
                                               equiv``, and with ``--release`` ``SIGNOFF FAIL
                                               ipoh_txf_1_2: 30 passed; failed: equiv`` (record 21
                                               of 21)
-2.0         ``58bdd8e``  ``signoff_2_0_dev``  ``SIGNOFF FAIL ipoh_txf_2_0 (not signed off): 30      not yet released, release
-                                              passed; failed: record; not applicable: frozen,       run ``release_2_0``
-                                              levels, faults``
+2.0         ``58bdd8e``  ``release_2_0``      ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and with     released, signed off
+                                              ``--release`` ``SIGNOFF PASS ipoh_txf_2_0: 30
+                                              passed`` (record 21 of 21)
 ==========  ===========  ===================  ====================================================  =========================
 
 Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
 Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below, ``runs/release_1_1.rst``).
 Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below, ``runs/release_1_2.rst``).
-Release 2.0 implements the block again in the next chip's slot. Its first whole sign-off, run ``signoff_2_0_dev``, failed only the record check, which needs a run with ``--record`` (section Release 2.0 below).
+Release 2.0 implements the block again in the next chip's slot. It is the block of run ``release_2_0``, from an empty build folder, and the project's own checks passed on its database (section Release 2.0 below, ``runs/release_2_0.rst``).
 
 The one open item of 1.2 is equivalence, which stands as a ``tool:`` row, a fault of the check.
 After resynthesis the check leaves seven B1 parity registers undecided, because its miter does not decide two associations of one XOR tree.
@@ -293,9 +293,8 @@ Release 2.0 puts the block into the next chip's slot, 14% smaller than that of 1
 Every layer is new, since 2.0 is a full implementation of release 1.2's function and not an ECO.
 The design in the abstract is still ``ipoh_txf``. Its sign-off level is ``ipoh_txf_2_0`` (``signoff/ipoh_txf_2_0.toml``), whose locked limits differ from those of 1.x only in the die area.
 The figures below are those of the first whole 2.0 sign-off, run ``signoff_2_0_dev`` on a development build, which judged the routed block of run ``route_2_0`` (``runs/route_2_0.rst``), unless a figure names another run.
-It ended ``SIGNOFF FAIL ipoh_txf_2_0 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults``.
-The one failure is the record check, which needs a row in ``runs/signoff.csv`` from a run with ``--record``. Every other check passed.
-The release run ``release_2_0`` (``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``) repeats these checks and figures and gives the release verdict.
+It ended ``SIGNOFF FAIL ipoh_txf_2_0 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults``, since the record check needs a row in ``runs/signoff.csv`` from a run with ``--record``.
+The release run ``release_2_0`` (``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``) rebuilt a routed block byte-identical to that of ``route_2_0`` and gave ``SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record``, with the same figures. ``--release`` on its build then gave ``SIGNOFF PASS ipoh_txf_2_0: 30 passed`` (record 21 of 21), so 2.0 is released and signed off.
 
 What does not change for the top level:
 

@@ -236,7 +236,7 @@ power, typical   51.4 mW on the sustained workload           49.7 mW on the sust
 
 Releases 1.0 to 1.2 keep their own outline, frozen with their RTL at 52%. For 2.0 the utilization is a miss by construction, since 52% would need 1.x's 4.9 mm2.
 Every measured IHP figure in the tables above is that of 1.0.
-The measured 2.0 figures in this table are those of the first whole 2.0 sign-off, run ``signoff_2_0_dev``, on the routed block of run ``route_2_0``, with the insertion and skew over every sink from ``flow/clock_report.tcl`` on that block. The release run ``release_2_0`` repeats them.
+The measured 2.0 figures in this table are those of the first whole 2.0 sign-off, run ``signoff_2_0_dev``, on the routed block of run ``route_2_0``, with the insertion and skew over every sink from ``flow/clock_report.tcl`` on that block. The release run ``release_2_0`` rebuilt the same routed block and repeated them.
 The 2.0 netlist's hold delay cells, tie cells and clock gates have not been counted.
 
 Not run

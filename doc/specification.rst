@@ -925,4 +925,4 @@ power, typical, workload       49.7 mW (internal 33.7, switching 16.0, leakage 0
                                10.3 mW of it in the clock network
 =============================  ===============================================================
 
-The release run ``release_2_0``, ``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``, repeats these checks and figures and gives the release verdict.
+The release run ``release_2_0``, ``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``, rebuilt the same routed block and repeated these figures with ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and ``--release`` then gave ``SIGNOFF PASS ipoh_txf_2_0: 30 passed`` (``runs/release_2_0.rst``).

@@ -60,3 +60,6 @@ place_2_0_1 (first 2.0 placement to the global route; strip 0 overflowed and the
 place_2_0_2 (decoder and registers in the control fence; trial route of the tree's database),clock tree,0.455,0.000,0.097,37,,
 route_2_0 (gap of 80 um and Metal3 at 0.4; spares; routed to GDS),final,0.680,0.000,,0,0,977071
 signoff_2_0_dev (signoff run signoff/ipoh_txf_2_0.toml on route_2_0; 30 passed; failed: record),sign-off,0.258,0.000,0.066,0,0,977071
+release_2_0 (make signoff-2-0 from an empty build folder in a fresh clone of 58bdd8e; --record; SIGNOFF PASS ipoh_txf_2_0; routed database byte-identical to route_2_0),sign-off,0.258,0.000,0.066,0,0,977071
+release_2_0 --release (signoff --release on the release_2_0 build; SIGNOFF PASS ipoh_txf_2_0: 30 passed; record 21 of 21),sign-off,0.258,0.000,0.066,0,0,977071
+release_2_0_b (make signoff-releases; --record; 1.0 1.1 1.2 judged in their own trees of release_trees; PASS PASS and OPEN on the equiv tool: row; figures of 1.2),sign-off,0.550,0.000,0.021,0,0,1003684
