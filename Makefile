@@ -78,7 +78,7 @@ touch $@
 endef
 
 .PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
-        ci mutants coverage clock-report model-selftest model-check-ais xcheck check-placed early-sky130 compare-kits compare-kits-ais scan-shift check-tm2 \
+        ci mutants coverage clock-report model-selftest model-check-ais xcheck check-placed early-sky130 compare-kits compare-kits-ais compare-kits-rtl scan-shift check-tm2 \
         cts grt route eco final views spare-list pin-positions picture power-sources check-mouths check-power-sources check-ir-share check-lef check-abstract signoff-2-0 checks-2-0
 
 # FUNCTION
@@ -117,6 +117,11 @@ pin-positions: $(VIEWS_STAMP)
 spare-list: $(FINAL_STAMP)
 	SPARES_ODB=$(CHECK_RESULTS)/6_final.odb SPARE_LIST=$(CHECK_VIEWS)/ipoh_txf_spares.csv \
 	  SPARE_SUMMARY=$(CHECK_VIEWS)/ipoh_txf_spares.txt openroad -no_init -no_splash -exit flow/spare_list.tcl
+
+# The RTL with the IHP wrappers against the sky130 netlist, with line AIS, for CI, which builds no
+# final netlist
+compare-kits-rtl: $(SKY130_STAMP)
+	AIS=1 OUT=$(BUILD)/compare_kits/rtl_ais tests/compare_kits/run.sh designs/ipoh_txf_2_0.json $(SKY130_NETLIST)
 
 compare-kits-ais: $(FINAL_STAMP) $(SKY130_STAMP)
 	AIS=1 OUT=$(BUILD)/compare_kits/$(CHECK_NAME)_ais tests/compare_kits/run.sh $(CHECK_RESULTS)/6_final.v $(SKY130_NETLIST)
