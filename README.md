@@ -32,9 +32,10 @@ every own check passed on its database. `signoff run signoff/ipoh_txf_2_0.toml -
 build then gave `SIGNOFF PASS ipoh_txf_2_0: 30 passed; not applicable: lock, frozen, levels, faults`
 (record 21 of 21). Its routed database is byte-identical to that of the development run
 `route_2_0`, whose sign-off `signoff_2_0_dev` gave the same figures. Commits after `58bdd8e`
-change only `README.md`, `doc/`, `runs/`, `tb/pending` (the locked row removed) and remove
-`tests/compare_lef`, which no 2.0 target used. CI (`.ci/run` in a fresh clone with an empty
-`HOME`) passed on `1b12860`: `14 passed, 0 failed`.
+change only `README.md`, `doc/`, `runs/` and `tb/pending` (the locked row removed), remove
+`tests/compare_lef`, which no 2.0 target used, and add a CI step, the kit comparison of the RTL
+against the sky130 netlist with line AIS (`make compare-kits-rtl`). CI (`.ci/run` in a fresh
+clone with an empty `HOME`) passed on `aa3d97f`: `15 passed, 0 failed`, in 17 minutes.
 
 Releases 1.0, 1.1 and 1.2 were judged again by run `release_2_0_b`, each in the tree of its own
 release commit: `SIGNOFF PASS ipoh_txf: 29 passed`, `SIGNOFF PASS ipoh_txf_1_1: 30 passed` and
@@ -138,7 +139,7 @@ OpenROAD, KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage, model and four-state checks, the AIS workload, sky130 synthesis, IHP flow through placement, early sign-off and the floorplan checks; ends with `N passed, N failed` |
+| `make ci` | the test command: bench, mutants, coverage, model and four-state checks, the AIS workload, sky130 synthesis, the kit comparison of the RTL with line AIS, IHP flow through placement, early sign-off and the floorplan checks; ends with `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place`, `make cts`, `make grt`, `make route` | IHP synthesis, floorplan, placement with the spares, the clock tree, global routing with its repairs, and detailed routing |
 | `make final` | every stage to GDS, with the ECO stage on the routed block (`make eco`) |
@@ -146,7 +147,7 @@ OpenROAD, KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off
 | `make check-floorplan`, `make check-placed`, `make check-mouths` | the floorplan and placement rules, and the trial global route by strip mouth |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make check-tm2` | own checks of the routed block: insertion and skew over every sink, the shift simulation, the four-state run, TopMetal2 |
 | `make check-lef`, `make check-abstract`, `make spare-list`, `make check-power-sources`, `make check-ir-share` | the hand-off checks, the feed points against the configuration, and the block's 1.0% of the drop |
-| `make compare-kits`, `make compare-kits-ais` | the final IHP netlist against the sky130 netlist, on the workload and with line AIS set, held and cleared |
+| `make compare-kits`, `make compare-kits-ais`, `make compare-kits-rtl` | the final IHP netlist against the sky130 netlist, on the workload and with line AIS set, held and cleared, and the RTL against the sky130 netlist with line AIS (CI) |
 | `make picture` | `runs/layout_2_0.png` |
 | `make signoff-2-0` | release 2.0 and the sky130 reference to GDS and views, their sign-off side by side, then every own check of 2.0 |
 | `make signoff-releases` | releases 1.0, 1.1 and 1.2 rebuilt from their release commits (`releases.mk`) and judged by their own trees |
