@@ -2,8 +2,8 @@ Release 2.0
 ===========
 
 Release 2.0 is the block in the next chip's slot, die 2,340.00 x 1,800.00 um. It was released by
-two runs, since one run of 2.0 and of the three released versions would not fit the time that we
-had left in the session in which the flow closed:
+two runs side by side rather than by one ``make signoff``, which runs the two halves one after the
+other, about five hours in all on this machine:
 
 - ``release_2_0``: ``make signoff-2-0`` from an empty build folder in a fresh clone of commit
   ``58bdd8e``, with ``SIGNOFF_ARGS=--record``, started at 19:34 (UTC, 26 December 2026). It
