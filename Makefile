@@ -9,8 +9,8 @@ CORES ?= 8
 BUILD = build
 STAMPS = $(BUILD)/stamps
 ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
-IHP_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/ipoh_txf_2_0/base
-IHP_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/ipoh_txf_2_0/base
+IHP_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/ipoh_txf_2_1/base
+IHP_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/ipoh_txf_2_1/base
 PYTHON_EXE ?= python3
 SKY130_RESULTS = $(BUILD)/orfs/results/sky130hd/ipoh_txf_sky130/base
 
@@ -24,7 +24,7 @@ ORFS_ARGS = WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
             OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
             YOSYS_EXE=$(shell command -v yosys)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
-IHP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ipoh_txf_2_0.mk
+IHP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ipoh_txf_2_1.mk
 SKY130_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sky130.mk
 
 # STAGE KEYS
@@ -34,7 +34,7 @@ SKY130_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sky130.mk
 design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
 hash = $(shell (echo "$(MAKEOVERRIDES)"; cat $(sort $(1))) | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS = designs/ipoh_txf_2_0.json $(call design_files,designs/ipoh_txf_2_0.json) flow/ipoh_txf_2_0.mk \
+SYNTH_INPUTS = designs/ipoh_txf_2_1.json $(call design_files,designs/ipoh_txf_2_1.json) flow/ipoh_txf_2_1.mk \
                constraints/func.sdc
 FLOORPLAN_INPUTS = $(wildcard flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/bands.tcl flow/macros.tcl flow/pdn.tcl \
                    flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl flow/post_floorplan.tcl) constraints/func.sdc \
@@ -77,13 +77,13 @@ mkdir -p $(STAMPS)
 touch $@
 endef
 
-.PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff \
+.PHONY: bench synth synth-sky130 check-sky130 floorplan place early model-check check-floorplan cells signoff compare-lef compare-lef-selftest \
         ci mutants coverage clock-report model-selftest model-check-ais xcheck check-placed early-sky130 compare-kits compare-kits-ais compare-kits-rtl scan-shift check-tm2 \
-        cts grt route eco final views spare-list pin-positions picture power-sources check-mouths check-power-sources check-ir-share check-lef check-abstract signoff-2-0 checks-2-0
+        cts grt route eco final views spare-list pin-positions picture power-sources check-mouths check-power-sources check-ir-share check-lef check-abstract judge-2-1 checks-2-1 signoff-2-1
 
 # FUNCTION
 bench:
-	signoff run signoff/ipoh_txf_2_0.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/ipoh_txf_2_1.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 model-check:
 	$(PYTHON) tests/model_check.py
@@ -96,10 +96,10 @@ model-check-ais:
 	$(PYTHON) tests/model_check.py --plusargs +ais=1:2
 
 mutants:
-	signoff run signoff/ipoh_txf_2_0.toml --only mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/ipoh_txf_2_1.toml --only mutants --out $(BUILD)/signoff/mutants
 
 coverage:
-	signoff run signoff/ipoh_txf_2_0.toml --only coverage --out $(BUILD)/signoff/coverage
+	signoff run signoff/ipoh_txf_2_1.toml --only coverage --out $(BUILD)/signoff/coverage
 
 xcheck:
 	OUT=$(BUILD)/xcheck/$(CHECK_NAME) tests/xcheck/run.sh $(CHECK_RTL)
@@ -121,10 +121,18 @@ spare-list: $(FINAL_STAMP)
 # The RTL with the IHP wrappers against the sky130 netlist, with line AIS, for CI, which builds no
 # final netlist
 compare-kits-rtl: $(SKY130_STAMP)
-	AIS=1 OUT=$(BUILD)/compare_kits/rtl_ais tests/compare_kits/run.sh designs/ipoh_txf_2_0.json $(SKY130_NETLIST)
+	AIS=1 OUT=$(BUILD)/compare_kits/rtl_ais tests/compare_kits/run.sh designs/ipoh_txf_2_1.json $(SKY130_NETLIST)
 
 compare-kits-ais: $(FINAL_STAMP) $(SKY130_STAMP)
 	AIS=1 OUT=$(BUILD)/compare_kits/$(CHECK_NAME)_ais tests/compare_kits/run.sh $(CHECK_RESULTS)/6_final.v $(SKY130_NETLIST)
+
+# The 2.1 abstract against the one released with 2.0 in the same slot, outside the obstructions,
+# and the comparison's own test on bad copies of the released abstract
+compare-lef: $(VIEWS_STAMP) compare-lef-selftest
+	$(PYTHON) tests/compare_lef/compare_lef.py views/release_2_0/lef/ipoh_txf.lef $(CHECK_VIEWS)/lef/ipoh_txf.lef
+
+compare-lef-selftest:
+	OUT=$(BUILD)/compare_lef/selftest tests/compare_lef/selftest.sh views/release_2_0/lef/ipoh_txf.lef
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -200,8 +208,8 @@ $(FINAL_STAMP): | $(ECO_STAMP)
 	$(call new_stamp,final)
 
 # HAND-OFF VIEWS
-# Three sessions a corner for the timing models (port slews, functional model, shift model, which
-# completes it), and one a mode for the constraints.
+# Three sessions a corner for the timing models (port slews, then the functional and the
+# shift-mode model), and one a mode for the constraints.
 views: $(VIEWS_STAMP)
 
 define write_views
@@ -221,11 +229,11 @@ $(VIEWS_STAMP): | $(FINAL_STAMP)
 	$(PYTHON) flow/pin_positions.py $(VIEWS)/lef/ipoh_txf.lef $(VIEWS)/ipoh_txf_pins.csv
 	$(call new_stamp,views)
 
-# Writes runs/layout_2_0.png, the routing view of the final database.
+# Writes runs/layout_2_1.png, the routing view of the final database.
 picture: $(FINAL_STAMP)
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ROUTED_ODB) PICTURE_PNG=runs/layout_2_0.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ROUTED_ODB) PICTURE_PNG=runs/layout_2_1.png \
 	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
-	test -s runs/layout_2_0.png
+	test -s runs/layout_2_1.png
 
 # Prints the [power] sources of the sign-off configuration from the routed grid.
 power-sources: $(FLOORPLAN_STAMP)
@@ -243,7 +251,7 @@ check-ir-share:
 cells: $(PLACE_STAMP)
 	ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit flow/count_cells.tcl
 
-flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/ipoh_txf_2_0.mk)
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/ipoh_txf_2_1.mk)
 
 floorplan_env = MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
                 MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
@@ -262,7 +270,7 @@ check-mouths: $(CTS_STAMP)
 	done
 
 early: $(PLACE_STAMP)
-	signoff run signoff/ipoh_txf_2_0.toml -j $(CORES) --early $(PLACED_ODB)
+	signoff run signoff/ipoh_txf_2_1.toml -j $(CORES) --early $(PLACED_ODB)
 
 check-placed: $(PLACE_STAMP)
 	PLACED_ODB=$(PLACED_ODB) REFERENCE_ODB=$(IHP_RESULTS)/2_floorplan.odb \
@@ -283,47 +291,58 @@ early-sky130: $(SKY130_STAMP)
 	signoff run signoff/ipoh_txf_sky130.toml -j $(CORES) --early $(SKY130_NETLIST)
 
 # SIGN-OFF
-# Release 2.0 is rebuilt to GDS and its views, with the sky130 reference, and the command judges
-# both side by side; the project's own checks of 2.0 follow. The released versions 1.0, 1.1 and
-# 1.2 are then rebuilt and judged from their own release commits (releases.mk). Every one runs,
-# and any failure fails the target.
+# Release 2.1 is rebuilt to GDS and its views, with the sky130 reference, and the command judges
+# both side by side; the project's own checks of 2.1 follow. Release 2.0 is rebuilt from its
+# release commit in a tree of its own beside the 2.1 build, and that tree judges it with its own
+# Makefile once the 2.1 judging is done, beside the own checks of 2.1 (releases.mk). Releases
+# 1.0 to 1.2 stay buildable by releases.mk, outside this target. Every step runs, and any failure
+# fails the target.
 # SIGNOFF_ARGS (--record, say) comes from the environment, so that it stays out of the stage keys.
 # The own checks read the database that CHECK_RESULTS, CHECK_VIEWS and CHECK_NAME give, also
-# from the environment; by default release 2.0.
+# from the environment; by default release 2.1.
 CHECK_RESULTS ?= $(IHP_RESULTS)
 CHECK_VIEWS ?= $(VIEWS)
-CHECK_NAME ?= ipoh_txf_2_0
+CHECK_NAME ?= ipoh_txf_2_1
 CHECK_CHAINS ?= $(IHP_REPORTS)/scan_chains.rpt
 CHECK_RTL ?= rtl
-OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef check-abstract spare-list \
+OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef compare-lef check-abstract check-abstract-crossed spare-list \
              check-mouths check-power-sources check-ir-share
 
 # A recipe line that names $(MAKE) runs even under make -n, so the judging stands on lines of its
 # own, which pass their status on through a file, and only the lines that call make name it.
-signoff-2-0: $(FINAL_STAMP) $(VIEWS_STAMP) $(SKY130_STAMP)
+judge-2-1: $(FINAL_STAMP) $(VIEWS_STAMP) $(SKY130_STAMP)
 	status=0; \
 	judge() { signoff run signoff/$$1.toml -j $(CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$1.log 2>&1; }; \
 	judge ipoh_txf_sky130 & reference=$$!; \
-	judge ipoh_txf_2_0 & release=$$!; \
+	judge ipoh_txf_2_1 & release=$$!; \
 	wait $$reference || status=1; \
 	wait $$release || status=1; \
-	tail -n 2 $(BUILD)/signoff-ipoh_txf_sky130.log $(BUILD)/signoff-ipoh_txf_2_0.log; \
-	echo $$status > $(BUILD)/signoff-2-0.status
-	status=$$(cat $(BUILD)/signoff-2-0.status); \
-	$(MAKE) --no-print-directory -k checks-2-0 || status=1; \
+	tail -n 2 $(BUILD)/signoff-ipoh_txf_sky130.log $(BUILD)/signoff-ipoh_txf_2_1.log; \
 	exit $$status
 
-checks-2-0:
+checks-2-1:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
+signoff-2-1:
+	status=0; \
+	$(MAKE) --no-print-directory judge-2-1 || status=1; \
+	$(MAKE) --no-print-directory -k checks-2-1 || status=1; \
+	exit $$status
+
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-2-0 || status=1; \
-	$(MAKE) --no-print-directory signoff-releases || status=1; \
+	mkdir -p $(RELEASES); \
+	$(MAKE) --no-print-directory rebuild-2-0 > $(RELEASES)/make-rebuild-2-0.log 2>&1 & tree=$$!; \
+	$(MAKE) --no-print-directory judge-2-1 || status=1; \
+	wait $$tree || { tail -n 30 $(RELEASES)/make-rebuild-2-0.log; status=1; }; \
+	$(MAKE) --no-print-directory signoff-release-2-0 > $(RELEASES)/make-signoff-2-0.log 2>&1 & tree=$$!; \
+	$(MAKE) --no-print-directory -k checks-2-1 || status=1; \
+	wait $$tree || status=1; \
+	cat $(RELEASES)/make-signoff-2-0.log; \
 	exit $$status
 
 scan-shift: $(FINAL_STAMP)
@@ -335,6 +354,41 @@ clock-report: $(FINAL_STAMP)
 	    openroad -no_init -no_splash -exit flow/clock_report.tcl || exit 1; \
 	done
 
+# The tree's own database, routed globally for its parasitics. Both corners run before the
+# target fails, so that an SRAM lead miss at slow still shows the fast figures.
+clock-report-cts: $(CTS_STAMP)
+	status=0; \
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(CHECK_RESULTS)/4_cts.odb CLOCK_CORNER=$$corner CLOCK_GLOBAL_ROUTE=1 \
+	    openroad -no_init -no_splash -exit -threads 4 flow/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Worst path of each class at both corners on the database of one stage (STAGE: 3_place, 4_cts or
+# 6_final). The routed block takes the sign-off's extraction of each corner, or the flow's SPEF
+# where the sign-off has not run; the others take the placement estimate.
+STAGE ?= 6_final
+CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_NAME)
+path_classes_stamp_3_place = $(PLACE_STAMP)
+path_classes_stamp_4_cts = $(CTS_STAMP)
+path_classes_stamp_6_final = $(FINAL_STAMP)
+
+.PHONY: clock-report-cts path-classes
+path-classes: $(path_classes_stamp_$(STAGE))
+	test -n "$(path_classes_stamp_$(STAGE))" || { echo "STAGE must be 3_place, 4_cts or 6_final"; exit 1; }
+	status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac; \
+	  spef=; \
+	  if [ $(STAGE) = 6_final ]; then \
+	    spef=$(CHECK_SIGNOFF)/parasitics/$$pvt.spef; \
+	    test -f $$spef || spef=$(CHECK_RESULTS)/6_final.spef; \
+	  fi; \
+	  PATHS_ODB=$(CHECK_RESULTS)/$(STAGE).odb PATHS_SDC=$(CHECK_RESULTS)/$(STAGE).sdc PATHS_CORNER=$$corner \
+	    PATHS_SPEF=$$spef openroad -no_init -no_splash -exit tests/path_classes.tcl || status=1; \
+	done; \
+	exit $$status
+
 check-tm2: $(FINAL_STAMP)
 	$(PYTHON_EXE) tests/check_tm2.py $(CHECK_RESULTS)/6_final.gds
 
@@ -344,18 +398,52 @@ check-lef: $(VIEWS_STAMP)
 	LEF_ODB=$(CHECK_RESULTS)/6_final.odb BLOCK_LEF=$(CHECK_VIEWS)/lef/ipoh_txf.lef \
 	  openroad -no_init -no_splash -exit tests/check_lef.tcl
 
+# Each mode's model against its own mode's flat run at both corners
+abstract_env = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef BLOCK_LEF=$(CHECK_VIEWS)/lef/ipoh_txf.lef
+abstract_pvt = case $$corner in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac
+
 check-abstract: $(VIEWS_STAMP)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    case $$corner in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac; \
-	    MODE=$$mode CORNER=$$corner TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	      BLOCK_LEF=$(CHECK_VIEWS)/lef/ipoh_txf.lef BLOCK_LIB=$(CHECK_VIEWS)/lib/ipoh_txf_$$corner.lib \
+	    $(abstract_pvt); \
+	    MODE=$$mode CORNER=$$corner $(abstract_env) BLOCK_LIB=$(CHECK_VIEWS)/lib/ipoh_txf_$${corner}_$$mode.lib \
 	      CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$pvt.lib \
 	      BLOCK_SDC=$(CHECK_VIEWS)/sdc/ipoh_txf_$$mode.sdc \
 	      FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/$$mode/$$pvt/sta.tsv \
 	      ABSTRACT_DIR=$(BUILD)/view_checks/$(CHECK_NAME:ipoh_txf=.)/$$mode/$$corner \
 	      openroad -no_init -no_splash -exit tests/check_abstract.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Each mode's model against the other mode's flat run, which must fail on the arcs at every
+# corner. Exit status 1 with a verdict line is a difference in the figures; 2, or no verdict, is
+# a view or fact that could not be read, or a crash, and fails this target.
+.PHONY: check-abstract-crossed
+check-abstract-crossed: $(VIEWS_STAMP)
+	status=0; \
+	for mode in func shift; do \
+	  case $$mode in func) model=shift ;; shift) model=func ;; esac; \
+	  for corner in slow fast; do \
+	    $(abstract_pvt); \
+	    folder=$(BUILD)/view_checks/$(CHECK_NAME:ipoh_txf=.)/crossed/$$mode/$$corner; \
+	    mkdir -p $$folder; \
+	    MODE=$$mode CORNER=$$corner $(abstract_env) BLOCK_LIB=$(CHECK_VIEWS)/lib/ipoh_txf_$${corner}_$$model.lib \
+	      CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$pvt.lib \
+	      BLOCK_SDC=$(CHECK_VIEWS)/sdc/ipoh_txf_$$mode.sdc \
+	      FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/$$mode/$$pvt/sta.tsv \
+	      ABSTRACT_DIR=$$folder openroad -no_init -no_splash -exit tests/check_abstract.tcl > $$folder/check.log 2>&1; \
+	    code=$$?; \
+	    arcs=$$(grep '^FAIL ' $$folder/check.log | grep -v '^FAIL \(load\|sdc\):' | cut -d: -f1 | cut -c6- | tr '\n' ' '); \
+	    if [ $$code -eq 1 ] && grep -q '^ABSTRACT FAIL (' $$folder/check.log && [ -n "$$arcs" ]; then \
+	      echo "PASS crossed.$$model-on-$$mode.$$corner: the $$model model fails the $$mode facts at $$arcs"; \
+	      grep '^FAIL ' $$folder/check.log | sed 's/^/  /'; \
+	    else \
+	      tail -n 5 $$folder/check.log; \
+	      echo "FAIL crossed.$$model-on-$$mode.$$corner: exit status $$code, arcs apart: $${arcs:-none}"; \
+	      status=1; \
+	    fi; \
 	  done; \
 	done; \
 	exit $$status

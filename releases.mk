@@ -1,7 +1,8 @@
 # RELEASED VERSIONS
-# Releases 1.0, 1.1 and 1.2 are built from their own release commits, each in a tree of its own
-# under build/releases with that tree's Makefile, configuration and sources. Each tree keeps its
-# build folder inside it, and 1.1 and 1.2 start from a copy of the one before.
+# Releases 1.0, 1.1, 1.2 and 2.0 are built from their own release commits, each in a tree of its
+# own under build/releases with that tree's Makefile, configuration and sources. Each tree keeps
+# its build folder inside it. 1.1 and 1.2 start from a copy of the one before, and 2.0 from an
+# empty one.
 RELEASES = $(BUILD)/releases
 RELEASE_STAMPS = $(RELEASES)/stamps
 
@@ -23,6 +24,7 @@ endef
 $(eval $(call release_tree,1_0,4e92598))
 $(eval $(call release_tree,1_1,b38e628))
 $(eval $(call release_tree,1_2,1740f45))
+$(eval $(call release_tree,2_0,58bdd8e))
 
 # The trees run in an environment of their own, so that nothing of the mainline's make reaches
 # them. CORES goes in there and never on a command line, because a tree's stage keys hold its
@@ -32,9 +34,10 @@ TREE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$$LANG" PDK_ROOT="$$PDK_ROOT
            PYTHON=$(PYTHON) PYTHON_EXE=$(PYTHON_EXE) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" CORES=8
 tree_make = $(TREE_ENV) make --no-print-directory -C $(RELEASES)/$(1)
 
-.PHONY: release-trees rebuild-1-0 rebuild-1-1 rebuild-1-2 compare-releases signoff-releases
+.PHONY: release-trees rebuild-1-0 rebuild-1-1 rebuild-1-2 rebuild-2-0 compare-releases compare-release-2-0 signoff-releases \
+        signoff-release-2-0
 
-release-trees: $(TREE_STAMP_1_0) $(TREE_STAMP_1_1) $(TREE_STAMP_1_2)
+release-trees: $(TREE_STAMP_1_0) $(TREE_STAMP_1_1) $(TREE_STAMP_1_2) $(TREE_STAMP_2_0)
 
 # REBUILDS
 # None of these lines names the make variable, so make -n prints them and runs no tree.
@@ -126,4 +129,23 @@ signoff-releases: rebuild-1-2
 	    status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# RELEASE 2.0
+rebuild-2-0: $(TREE_STAMP_2_0)
+	$(call build_tree,2_0,final views synth-sky130)
+
+# The routed database and GDS against those of the release run of 2.0 (runs/release_2_0.sha256),
+# and the tree's committed views against the ones just built
+compare-release-2-0: rebuild-2-0
+	cd $(RELEASES)/2_0 && sha256sum -c $(CURDIR)/runs/release_2_0.sha256
+	(cd $(RELEASES)/2_0 && $(TREE_ENV) signoff run signoff/ipoh_txf_2_0.toml --only rebuilt --out build/signoff/rebuilt) \
+	  > $(RELEASES)/rebuilt-2_0.log 2>&1; status=$$?; sed 's/^/2_0: /' $(RELEASES)/rebuilt-2_0.log; exit $$status
+
+# The tree's own sign-off target judges 2.0 and its sky130 reference and runs its own checks.
+signoff-release-2-0: compare-release-2-0
+	$(TREE_ENV) make --no-print-directory -C $(RELEASES)/2_0 signoff-2-0 > $(RELEASES)/signoff-2_0.log 2>&1; \
+	status=$$?; \
+	grep "^SIGNOFF " $(RELEASES)/signoff-2_0.log | sed "s/^/2_0: /"; \
+	[ $$status = 0 ] || echo "2_0: failed, see $(RELEASES)/signoff-2_0.log"; \
 	exit $$status

@@ -23,11 +23,12 @@ set platform_dir [env_or PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2]
 set sram_dir [file join [env_or PDK_ROOT /opt/pdks] ihp-sg13g2 libs.ref sg13g2_sram lib]
 
 # LIMITS
-# The specification bounds insertion and skew at the slow corner alone, so the fast corner
-# fails only on a missing tree or sink.
+# Insertion and skew are held at both corners. A placement estimate reads the tree's wires too
+# long, so on it they are printed and not judged.
 set insertion_limit [expr { 2.7 * $limit_scale }]
 set skew_limit [expr { 0.6 * $limit_scale }]
 set fanout_limit 8
+set read_margin 0.6 ;# ns of setup slack on every SRAM read
 
 proc fail { message } {
   puts "clock report: FAIL: $message"
@@ -258,6 +259,7 @@ foreach sink $sinks {
   if { $arrival == "" } {
     fail "no arrival at [get_full_name $pin]"
   }
+  set sink_arrival($iterm) $arrival
   set worst [expr { max($worst, $arrival) }]
   set slew_worst [expr { max($slew_worst, [get_property $pin slew_max_rise]) }]
   set best [expr { min($best, $arrival) }]
@@ -279,24 +281,120 @@ set mean [expr { $total / [llength $sinks] }]
 set skew [expr { $worst - $best }]
 
 # BREAKDOWN
-puts [format "%-44s %6s %7s %7s %7s" group sinks min mean max]
-foreach group [lsort [array names group_values]] {
-  set values $group_values($group)
+proc mean_of { values } {
   set sum 0.0
   foreach value $values {
     set sum [expr { $sum + $value }]
   }
+  return [expr { $sum / [llength $values] }]
+}
+
+puts [format "%-44s %6s %7s %7s %7s" group sinks min mean max]
+foreach group [lsort [array names group_values]] {
+  set values $group_values($group)
   set sorted [lsort -real $values]
   puts [format "%-44s %6d %7.3f %7.3f %7.3f" $group [llength $values] \
-    [lindex $sorted 0] [expr { $sum / [llength $values] }] [lindex $sorted end]]
+    [lindex $sorted 0] [mean_of $values] [lindex $sorted end]]
 }
 puts "widest net $widest_net with $max_fanout loads, deepest sink $max_depth cells below the port"
 puts [format "worst rising slew at a sink %.3f ns" $slew_worst]
 
+# SRAM LEADS
+# The tree builder aims every macro clock pin at the latest register tap's mean arrival less
+# its macro lead. The aim is taken again from this database's arrivals, so it moves with the
+# parasitics, and the lead is read from the tree script so that the two never disagree.
+set trunk_script [file join $root flow cts_trunk.tcl]
+if { [catch { open $trunk_script } channel] } {
+  fail "cannot read the tree script ($trunk_script)"
+}
+set trunk_text [read $channel]
+close $channel
+if { ![regexp -line {^set ::macro_lead ([0-9.]+)} $trunk_text -> macro_lead] } {
+  fail "no macro lead set in $trunk_script"
+}
+
+set latest_tap ""
+foreach group [array names group_values branch:*] {
+  set tap [string range $group [string length branch:] end]
+  if { ![string match ${trunk_prefix}*_registers $tap] && ![string match ${trunk_prefix}*_gates_* $tap] } {
+    continue
+  }
+  set tap_mean [mean_of $group_values($group)]
+  if { $latest_tap == "" || $tap_mean > $latest_mean } {
+    set latest_tap $tap
+    set latest_mean $tap_mean
+  }
+}
+if { $latest_tap == "" } {
+  fail "no register or gate tap named ${trunk_prefix}* in the tree"
+}
+set macro_aim [expr { $latest_mean - $macro_lead }]
+puts [format "macro aim %.3f ns: latest register tap %s at %.3f ns less the macro lead of %.3f ns" \
+  $macro_aim $latest_tap $latest_mean $macro_lead]
+
+# A macro's capture registers are the registers that its read data reaches. The lead needed is
+# the capture mean lead at which its worst read would have exactly the read margin.
+suppress_message STA 1010
+set read_misses {}
+set macro_rows {}
+foreach sink $sinks {
+  lassign $sink pin iterm
+  if { ![[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set macro [get_cells -of_objects $pin]
+  set macro_name [get_full_name $macro]
+  set captures {}
+  foreach endpoint [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only -flat] {
+    foreach capture_iterm [[[sta::sta_to_db_pin $endpoint] getInst] getITerms] {
+      if { [info exists sink_arrival($capture_iterm)] } {
+        lappend captures $capture_iterm
+      }
+    }
+  }
+  set captures [lsort -unique $captures]
+  if { ![llength $captures] } {
+    fail "the read data of $macro_name reaches no $clock_name register"
+  }
+  set capture_arrivals [lmap capture $captures { set sink_arrival($capture) }]
+  set capture_mean [mean_of $capture_arrivals]
+  set capture_latest [lindex [lsort -real $capture_arrivals] end]
+  set pin_arrival $sink_arrival($iterm)
+
+  set read_slack ""
+  foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 8 -endpoint_path_count 1] {
+    if { [$path check_role] == "setup" && ($read_slack == "" || [get_property $path slack] < $read_slack) } {
+      set read_slack [get_property $path slack]
+    }
+  }
+  if { $read_slack == "" } {
+    fail "no read of $macro_name is timed"
+  }
+
+  set lead_mean [expr { $capture_mean - $pin_arrival }]
+  set lead_needed [expr { $lead_mean + $read_margin - $read_slack }]
+  set status ok
+  if { $lead_mean < $lead_needed } {
+    set status MISS
+    lappend read_misses [format "%s read %+.3f ns, lead %.3f of %.3f ns" \
+      $macro_name $read_slack $lead_mean $lead_needed]
+  }
+  lappend macro_rows [format "%-26s %7.3f %7.3f %+7.3f %8d %7.3f %7.3f %9.3f %11.3f %11.3f %+10.3f  %s" \
+    $macro_name $pin_arrival $macro_aim [expr { $pin_arrival - $macro_aim }] [llength $captures] \
+    $capture_mean $capture_latest $lead_mean [expr { $capture_latest - $pin_arrival }] \
+    $lead_needed $read_slack $status]
+}
+
+puts [format "%-26s %7s %7s %7s %8s %7s %7s %9s %11s %11s %10s  %s" macro pin aim late captures \
+  mean latest lead_mean lead_latest lead_needed read_slack status]
+foreach row [lsort $macro_rows] {
+  puts $row
+}
+
 # SUMMARY
 set verdict pass
-set reasons {}
-if { $corner == "slow" } {
+set reasons $read_misses
+if { $parasitics ne "placement estimate" } {
   if { $worst > $insertion_limit } {
     lappend reasons [format "insertion %.3f over %.3f ns" $worst $insertion_limit]
   }

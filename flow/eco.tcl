@@ -45,11 +45,68 @@ set changes [mend_limits $::eco_limit_margin eco_limit 1]
 puts "eco: $changes cells changed or added for the limits"
 
 # TIMING
-# The hold repair comes after the other changes, so that its margin holds on the changed cells.
-# It keeps the hold slack that sign-off read on the routed block before this stage (+0.050 ns).
-set ::eco_hold_margin 0.05
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# The repairs aim at the block's margins, +0.55 ns of setup at slow and +0.075 ns of hold at fast,
+# on the scaled extraction that sign-off also reads. On release 2.0 this stage read the same
+# setup slack as sign-off and a hold slack 3 ps better, so each aim gets 10 ps more. The hold
+# repair comes after the other changes, so that its margin holds on the changed cells.
+set ::eco_setup_margin 0.56
+set ::eco_hold_margin 0.085
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+
+# LONG WIRES ON FAILING PATHS
+# The overhead port's inputs run about 2 mm from the south pins to the port fence in strip 1,
+# and the repairs leave some of them on one buffer driving 0.65 pF. Nets over 500 um on the
+# paths still under the setup margin get repeaters from repair_design's wire length limit, with
+# every other net held, and the timing repair runs again on them.
+proc failing_long_nets { margin length } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max $margin -sort_by_slack] {
+    # The path's pins run from the endpoint back to the clock source, so the data part ends at
+    # the launching clock pin.
+    foreach pin [[$end path] pins] {
+      if { [$pin is_load] && [$pin port_name] in {CLK A_CLK GATE} } {
+        break
+      }
+      if { ![$pin is_driver] || [$pin net] eq "NULL" } {
+        continue
+      }
+      set net [$block findNet [get_full_name [$pin net]]]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set box [$net getTermBBox]
+      if { [$box dx] + [$box dy] > $length * $dbu } {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return $found
+}
+set long_nets [failing_long_nets $::eco_setup_margin 500]
+puts "eco: [dict size $long_nets] nets over 500 um on paths under the setup margin"
+if { [dict size $long_nets] > 0 } {
+  set held {}
+  foreach net [$block getNets] {
+    if { ![$net isDoNotTouch] && ![dict exists $long_nets [$net getName]] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  dict for {name net} $long_nets {
+    puts "eco: long net $name"
+  }
+  repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20 -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # PLACEMENT
 # Only new and resized cells may move. The others are locked around the legalisation.
@@ -102,6 +159,16 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets changed, $rerouted routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# CLOCK NETS
+# A resized flop moves its clock pin, so its clock net is routed again, and it must keep the
+# tree's wire rule.
+dict for {name net} $changed {
+  set rule [$net getNonDefaultRule]
+  if { [$net getSigType] eq "CLOCK" || $rule ne "NULL" } {
+    puts "eco: clock net $name routed again, wire rule [expr { $rule eq "NULL" ? "none" : [$rule getName] }]"
+  }
+}
 
 # SUPPLIES
 set held {}

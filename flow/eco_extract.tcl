@@ -25,6 +25,8 @@ puts "eco: $::env(ECO_ODB) as extracted"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
 foreach margin [list 0.0 $::eco_limit_margin] {
   set over [limit_pins $margin]
   foreach entry $over {

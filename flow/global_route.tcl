@@ -13,6 +13,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # slow, so every clock net is routed on Metal4 and Metal5.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
+# TIMING MARGINS
+# Sign-off read release 2.0's routed block 0.087 ns worse in setup and 0.027 ns worse in hold than
+# this stage's last report (+0.258 against +0.345, +0.066 against +0.093 ns), so the repairs here
+# aim that far above the block's margins of +0.55 and +0.075 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.64
+set ::env(HOLD_SLACK_MARGIN) 0.105
+
 # PARASITICS
 # The repairs at global route estimate each net from these layer values.
 source [file join [file dirname [info script]] layer_rc.tcl]

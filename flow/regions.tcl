@@ -10,8 +10,11 @@ set band_channel 30.0 ;# microns, between the main areas of two bands
 set mouth_channel 40.0 ;# microns, where the strip buses enter the main region
 set edge_channel 20.0 ;# microns, port buffers along the east and south edges
 set fill 0.58 ;# cell area over main fence area, under the placement density
-set port_fill 0.48 ;# the port fence sits where the strip buses meet at the mouth
 set logic_gap 80.0 ;# microns between two logic fences of a strip, where the strip buses pass
+set port_gap 40.0 ;# microns between the control and the port fence of strip 1
+# The port fence takes the west end of strip 1 from the macro halo up to the logic rows' top, in
+# wider columns: its ohp_clk paths have 16 ns, and its cells fill less of it so.
+set port_column_width 190.0
 set max_fill 0.62 ;# limit for every fence
 set net_limit 24 ;# pins, larger nets are controls and join no cells
 
@@ -110,7 +113,7 @@ foreach seed [$block getInsts] {
   set cluster_bands [lsort -unique [lmap bound $bounds { lindex [split $bound ,] 1 }]]
   if { [lsearch -exact $bounds free] < 0 && [llength $cluster_bands] == 1 } {
     set target [lindex $bounds 0]
-    foreach area { insert main } {
+    foreach area { port insert main } {
       if { [lsearch -exact $bounds "$area,$cluster_bands"] >= 0 } {
         set target "$area,$cluster_bands"
       }
@@ -131,7 +134,10 @@ foreach name [array names joined] {
 # the later steps drop inside a fence is legalized at most half a column away. A band's main
 # fence is as tall as its cells need at the fill below and stands at the top of the band. Under
 # each strip's register row, the inserter fence takes the east end of the strip, against the
-# mouth, and the port fence (strip 0) and control fence (strip 1) lie west of it.
+# mouth. In strip 1 the control fence lies west of it, at the width that its cells need, and the
+# port fence takes the rest of the strip west of the control fence. A cluster between the port and
+# the control registers, such as the command FIFO's read mux, joins the port fence, and one
+# between either and an inserter or main register joins that.
 
 # Box edges lie on the site and row grid, inside the wanted box, since the legalizer's region
 # check fails every cell that a box edge cuts (DPL-0008)
@@ -141,11 +147,14 @@ proc inward { low high grid origin } {
   return [list $low $high]
 }
 
-proc columns { x0 x1 y0 y1 } {
+proc columns { x0 x1 y0 y1 { goal 0 } } {
   upvar column_width column_width channel channel geometry geometry
+  if { $goal == 0 } {
+    set goal $column_width
+  }
   lassign [dict get $geometry core] core_x0 core_y0
   lassign [inward $y0 $y1 [dict get $geometry row_h] $core_y0] y0 y1
-  set count [expr { max(1, int(round(($x1 - $x0 + $channel) / ($column_width + $channel)))) }]
+  set count [expr { max(1, int(round(($x1 - $x0 + $channel) / ($goal + $channel)))) }]
   set width [expr { ($x1 - $x0 - ($count - 1) * $channel) / $count }]
   set boxes {}
   for { set index 0 } { $index < $count } { incr index } {
@@ -170,7 +179,7 @@ proc cell_area { names } {
 foreach name [array names group_of] {
   lappend members($group_of($name)) $name
 }
-foreach key { main,0 main,1 main,2 strip,0 strip,1 strip,2 insert,0 insert,1 insert,2 port,0 control,1 } {
+foreach key { main,0 main,1 main,2 strip,0 strip,1 strip,2 insert,0 insert,1 insert,2 port,1 control,1 } {
   if { ![info exists members($key)] } {
     error "regions: no cell belongs to [string map {, _band} $key]"
   }
@@ -194,18 +203,30 @@ foreach band [dict get $geometry bands] {
   lassign [txf_register_row $band_index] row_y0 row_y1
   set boxes(strip,$band_index) [columns $strip_x0 $strip_x1 $row_y0 $row_y1]
 
-  # Logic rows under the register row, east to west: inserter, then port or control
+  # Logic rows under the register row, east to west: inserter, then control, then port
   set logic_y0 [expr { $band_index == 0 ? $core_y0 + $edge_channel : [dict get $band strip_y0] + $::txf_halo_y + $channel }]
   set logic_y1 [expr { $row_y0 - $channel }]
   set logic_x1 $strip_x1
-  foreach area { insert port control } {
+  foreach area { insert control port } {
     if { ![info exists members($area,$band_index)] } {
       continue
     }
-    set area_fill [expr { $area == "port" ? $port_fill : $fill }]
-    set width [expr { [cell_area $members($area,$band_index)] / $area_fill / ($logic_y1 - $logic_y0) }]
-    set width [expr { $column_width * ceil($width / $column_width) + $channel * (ceil($width / $column_width) - 1) }]
-    set boxes($area,$band_index) [columns [expr { $logic_x1 - $width }] $logic_x1 $logic_y0 $logic_y1]
+    set area_y0 $logic_y0
+    set goal $column_width
+    if { $area == "port" } {
+      set logic_x1 [expr { $logic_x1 + $logic_gap - $port_gap }]
+      set width [expr { $logic_x1 - $strip_x0 }]
+      set area_y0 [expr { [dict get $band strip_y0] + $::txf_halo_y }]
+      set goal $port_column_width
+    } else {
+      set width [expr { [cell_area $members($area,$band_index)] / $fill / ($logic_y1 - $logic_y0) }]
+      set width [expr { $column_width * ceil($width / $column_width) + $channel * (ceil($width / $column_width) - 1) }]
+    }
+    if { $logic_x1 - $width < $strip_x0 - 1e-6 } {
+      error [format "regions: %s_band%d needs %.1f um of strip %d west of x %.1f, which ends at %.1f" \
+        $area $band_index $width $band_index $logic_x1 $strip_x0]
+    }
+    set boxes($area,$band_index) [columns [expr { $logic_x1 - $width }] $logic_x1 $area_y0 $logic_y1 $goal]
     set logic_x1 [expr { $logic_x1 - $width - $logic_gap }]
   }
   incr band_index

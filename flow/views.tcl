@@ -1,5 +1,5 @@
 # SESSION
-# Each timing view is written in a session with its corner alone, because with two corners
+# Each timing model is written in a session with its corner alone, because with two corners
 # loaded the fast view took the slow clock-to-output. The other views share one session a mode.
 foreach name {ODB VIEW VIEWS_DIR PLATFORM_DIR} {
   if { ![info exists ::env($name)] } {
@@ -8,8 +8,8 @@ foreach name {ODB VIEW VIEWS_DIR PLATFORM_DIR} {
   }
 }
 set view $::env(VIEW)
-# A corner's model takes three sessions in this order: VIEW=slow_ports, VIEW=slow (functional
-# mode) and VIEW=slow_shift (shift mode, which completes the model), and so for fast.
+# A corner takes VIEW=slow_ports first, then VIEW=slow for the functional model and
+# VIEW=slow_shift for the shift-mode model, in either order, and so for fast.
 set session $view
 set corner slow
 set mode func
@@ -122,11 +122,11 @@ if { $session eq "ports" } {
   exit
 }
 
-# The shift session completes the functional model of its corner.
-set functional $views/model/${design}_${corner}_func.lib
-if { $mode eq "shift" && ![file readable $functional] } {
-  puts stderr "views: $functional is missing, run VIEW=$corner first"
-  exit 1
+foreach input [list $spef $port_slews] {
+  if { ![file readable $input] } {
+    puts stderr "views: $input is missing, run VIEW=${corner}_ports first"
+    exit 1
+  }
 }
 
 # TIMING MODEL CONSTRAINTS
@@ -151,8 +151,9 @@ read_spef $spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-set model $views/model/${design}_${corner}_$mode.lib
-write_timing_model -library_name ${design}_$corner $model
+file mkdir $views/lib
+set model $views/lib/${design}_${corner}_$mode.lib
+write_timing_model -library_name ${design}_${corner}_$mode -cell_name $design $model
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -185,6 +186,7 @@ foreach clock [all_clocks] {
   }
 }
 set inputs {}
+set unclocked {}
 foreach port [lsort [lmap object [all_inputs] { get_name $object }]] {
   if { $port in $clock_ports } {
     continue
@@ -193,9 +195,15 @@ foreach port [lsort [lmap object [all_inputs] { get_name $object }]] {
   if { $clock ne "" } {
     unset_input_delay [get_ports $port]
     set_input_delay -clock $clock 0 [get_ports $port]
+  } else {
+    lappend unclocked $port
   }
   lappend inputs $port
 }
+
+# The resets have no input delay, and their one bound reaches registers of both clocks, so their
+# offset is taken for each capture clock apart. A single figure would put the derate of the
+# longest tx_clk path onto a short ohp_clk one, about 0.25 ns too much in the shift mode.
 foreach derated {1 0} {
   if { !$derated } {
     unset_timing_derate
@@ -203,6 +211,18 @@ foreach derated {1 0} {
   foreach port $inputs {
     foreach side {max min} {
       set slack($derated,$side,$port) [get_property [get_ports $port] slack_$side]
+    }
+  }
+  foreach port $unclocked {
+    foreach clock [all_clocks] {
+      foreach end [sta::find_timing_paths -from [get_ports $port] -to $clock -path_delay max \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        set value [expr { [$end slack] * 1e9 }]
+        set key $derated,$port,[get_name $clock]
+        if { ![info exists clock_slack($key)] || $value < $clock_slack($key) } {
+          set clock_slack($key) $value
+        }
+      }
     }
   }
 }
@@ -216,26 +236,42 @@ foreach port $inputs {
     }
   }
 }
+foreach key [array names clock_slack 1,*] {
+  set rest [string range $key 2 end]
+  if { [info exists clock_slack(0,$rest)] } {
+    lassign [split $rest ,] port clock
+    set offset(setup,$port,$clock) [expr { $clock_slack(0,$rest) - $clock_slack($key) }]
+  }
+}
 
-# Adds each input's offset to every value of its setup and hold constraints.
+# Adds each input's offset to every value of its setup and hold constraints, the offset of the
+# arc's own clock where there is one.
 proc derate_checks { file } {
   set stream [open $file]
   set lines [split [read $stream] "\n"]
   close $stream
   set pin ""
+  set related ""
   set check ""
   set changed 0
   set result {}
   foreach line $lines {
-    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\s*\(\s*\)} $line] } {
+      set related ""
       set check ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
     } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)_(rising|falling)\s*;} $line -> type] } {
       set check [expr { $type in {setup hold} ? $type : "" }]
-    } elseif { $check ne "" && [info exists ::offset($check,$pin)] &&
-               [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail] } {
-      set values [lmap value [split $numbers ,] { format %.5f [expr { [string trim $value] + $::offset($check,$pin) }] }]
-      set line "$head[join $values ,]$tail"
-      incr changed
+    } elseif { $check ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail] } {
+      set key $check,$pin,$related
+      if { ![info exists ::offset($key)] } {
+        set key $check,$pin
+      }
+      if { [info exists ::offset($key)] } {
+        set values [lmap value [split $numbers ,] { format %.5f [expr { [string trim $value] + $::offset($key) }] }]
+        set line "$head[join $values ,]$tail"
+        incr changed
+      }
     }
     lappend result $line
   }
@@ -247,117 +283,56 @@ proc derate_checks { file } {
 set changed [derate_checks $model]
 set report [open $views/model/${design}_${corner}_${mode}_derate.tsv w]
 puts $report "# Written by flow/views.tcl (VIEW=$view): what the OCV derate adds to each input's constraints (ns)."
-puts $report "port\tsetup\thold"
+puts $report "port\tclock\tsetup\thold"
 foreach port $inputs {
-  set row $port
-  foreach check {setup hold} {
-    lappend row [expr { [info exists offset($check,$port)] ? [format %.4f $offset($check,$port)] : "-" }]
+  set keys [lsort [lmap key [array names offset setup,$port,*] { lindex [split $key ,] end }]]
+  foreach clock [expr { [llength $keys] ? $keys : "*" }] {
+    set row [list $port $clock]
+    foreach check {setup hold} {
+      set key [expr { $clock eq "*" ? "$check,$port" : "$check,$port,$clock" }]
+      lappend row [expr { [info exists offset($key)] ? [format %.4f $offset($key)] : "-" }]
+    }
+    puts $report [join $row \t]
   }
-  puts $report [join $row \t]
 }
 close $report
 puts "views: derate added to $changed constraint tables of [llength [array names offset]] input checks"
-if { $mode eq "func" } {
-  exit
-}
 
-# SCAN PORTS FROM THE SHIFT MODE
-# The hand-off model is the functional one with the pin groups of scan_in and scan_out replaced
-# by this session's, which were timed with scan_en and test_mode at 1 and the 25 MHz shift clocks.
-# Both models come from the same netlist, parasitics and port slews. A table template that the
-# taken groups name must read the same in both files, since only the functional one's is kept.
-proc liberty_groups { file } {
-  set stream [open $file]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set entries {}
-  set depth 0
-  set key ""
-  foreach line $lines {
-    if { $key eq "" &&
-         (($depth == 1 && [regexp {^\s*(lu_table_template)\s*\(\s*(\w+)\s*\)\s*\{} $line -> kind name]) ||
-          ($depth == 2 && [regexp {^\s*(pin|bus)\s*\(\s*"([^"]+)"\s*\)\s*\{} $line -> kind name])) } {
-      set key "$kind $name"
-      set start $depth
-      set text {}
-    }
-    incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
-    if { $key eq "" } {
-      lappend entries "" $line
-      continue
-    }
-    lappend text $line
-    if { $depth == $start } {
-      lappend entries $key [join $text "\n"]
-      set key ""
-    }
-  }
-  if { $key ne "" || $depth != 0 } {
-    puts stderr "views: $file ends inside a group"
-    exit 1
-  }
-  return $entries
-}
-
-proc scan_group { key } {
-  return [regexp {^(pin|bus) scan_(in|out)(\[\d+\])?$} $key]
-}
-
-set functional_entries [liberty_groups $functional]
-set shift_entries [liberty_groups $model]
-set shift_groups [dict filter $shift_entries script {key text} { scan_group $key }]
-set merged {}
-set taken {}
-foreach {key text} $functional_entries {
-  if { [scan_group $key] } {
-    if { ![dict exists $shift_groups $key] } {
-      puts stderr "views: the shift model has no group $key"
-      exit 1
-    }
-    set text [dict get $shift_groups $key]
-    lappend taken $key
-  }
-  lappend merged $text
-}
-if { [llength $taken] == 0 || [lsort $taken] ne [lsort [dict keys $shift_groups]] } {
-  puts stderr "views: scan groups differ, functional model: [lsort $taken], shift model: [lsort [dict keys $shift_groups]]"
+# RESET ARCS
+# Printed for the record, since they are what tells the two modes' models apart.
+set stream [open $model]
+set text [read $stream]
+close $stream
+if { [string first "cell (\"$design\")" $text] < 0 } {
+  puts stderr "views: $model has no cell $design"
   exit 1
 }
-foreach key $taken {
-  foreach {- template} [regexp -all -inline {\w+\((\w+)\)\s*\{} [dict get $shift_groups $key]] {
-    set name "lu_table_template $template"
-    set ours [dict filter $functional_entries key $name]
-    if { $template ne "scalar" && ($ours eq "" || $ours ne [dict filter $shift_entries key $name]) } {
-      puts stderr "views: table template $template of the shift model differs from the functional model's"
-      exit 1
-    }
-  }
-}
-
-set handoff $views/lib/${design}_$corner.lib
-file mkdir $views/lib
-set stream [open $handoff w]
-puts -nonewline $stream [join $merged "\n"]
-close $stream
-name_generator $handoff "/*" "*/"
-
-# SHIFT ARCS BY PORT
 set pin ""
-set clock ""
-foreach key $taken {
-  foreach line [split [dict get $shift_groups $key] "\n"] {
-    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-      set arcs($pin) {}
-    }
-    regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock
-    if { [regexp {timing_type\s*:\s*(\w+)} $line -> type] } {
-      lappend arcs($pin) "$clock $type"
-    }
+foreach line [split $text "\n"] {
+  if { [regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind pin] || $pin ni $unclocked } {
+    continue
+  }
+  if { [regexp {^\s*timing\s*\(\s*\)} $line] } {
+    set related ""
+    set type ""
+    set constraint ""
+  }
+  regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+  if { [regexp {^\s*(rise|fall)_constraint} $line -> edge] } {
+    set constraint $edge
+  }
+  if { [regexp {^\s*values\("([^"]*)"\)} $line -> value] } {
+    lappend arcs($pin) "$type $related $constraint $value"
   }
 }
-set total 0
-foreach pin [lsort -dictionary [array names arcs]] {
-  puts "views: shift arcs $pin: [expr { [llength $arcs($pin)] ? [join $arcs($pin) {, }] : {none} }]"
-  incr total [llength $arcs($pin)]
+foreach port $unclocked {
+  if { [info exists arcs($port)] } {
+    puts "views: $port arcs: [join $arcs($port) {, }]"
+  } else {
+    puts "views: $port has no arcs"
+  }
 }
-puts "views: [llength $taken] scan groups from the shift model, $total arcs on [array size arcs] pins, in [file tail $handoff]"
+
+name_generator $model "/*" "*/"
+puts "views: [file tail $model] written, cell $design, library ${design}_${corner}_$mode"

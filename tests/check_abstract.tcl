@@ -1,7 +1,8 @@
 # Usage: MODE=func|shift CORNER=slow|fast TECH_LEF=... BLOCK_LEF=... BLOCK_LIB=... CELL_LIB=... BLOCK_SDC=...
 #        FLAT_FACTS=... [ABSTRACT_DIR=...] openroad -no_init -no_splash -exit tests/check_abstract.tcl
 # BLOCK_SDC is the hand-off SDC of the mode and FLAT_FACTS the sta.tsv of the flat sign-off in the same mode
-# and corner.
+# and corner. Exit status 1 means that the model's figures differ from the flat run's, 2 that the views or
+# the facts could not be read.
 
 set design ipoh_txf
 set instance u_block
@@ -30,7 +31,7 @@ proc sample { items } {
 proc stop { message } {
   puts "FAIL load: $message"
   puts "ABSTRACT FAIL"
-  exit 1
+  exit 2
 }
 
 # INPUTS
@@ -83,6 +84,12 @@ if { $mode eq "func" } {
 array set setup_uncertainty {tx_clk 0.3 ohp_clk 0.5}
 set hold_uncertainty 0.05
 
+# Both modes bound the resets from their pins with set_max_delay -ignore_clock_latency and
+# give them no hold, but the arcs differ: in the shift mode the bypass takes each reset to
+# every flop, so a functional model is far too loose there and a shift model far too tight in
+# the functional mode.
+set resets {tx_rst_n ohp_rst_n}
+
 proc group_of { port } {
   foreach {group spec} $::groups {
     foreach pattern [lindex $spec 0] {
@@ -97,9 +104,17 @@ proc group_of { port } {
 # FLAT SIGN-OFF FACTS
 # Worst slack a port in each direction, the mean clock arrival at the register that the flat
 # run's port delays refer to, and the clock periods, which tell the mode.
+# A row that should carry a number and does not stops the check.
+set number_field {reference 3 clock 2 sink 3 slack 4}
 set facts [open $::env(FLAT_FACTS)]
+set line_number 0
 while { [gets $facts line] >= 0 } {
+  incr line_number
   set fields [split $line \t]
+  set kind [lindex $fields 0]
+  if { [dict exists $number_field $kind] && ![string is double -strict [lindex $fields [dict get $number_field $kind]]] } {
+    stop "$::env(FLAT_FACTS) line $line_number has no number where a $kind row has one: $line"
+  }
   switch [lindex $fields 0] {
     reference {
       set reference([lindex $fields 1]) [lindex $fields 3]
@@ -107,8 +122,26 @@ while { [gets $facts line] >= 0 } {
     clock {
       set flat_period([lindex $fields 1]) [lindex $fields 2]
     }
+    sdc {
+      if { [lindex $fields 1] eq "set_max_delay" && "-ignore_clock_latency" in $fields } {
+        foreach port $resets {
+          if { "ports:$port" in [split $line " \t"] } {
+            set release_bound($port) [lindex $fields end]
+          }
+        }
+      }
+    }
+    sink {
+      lassign $fields - clock pin arrival
+      set register [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+      set sink($register) [list $clock $arrival]
+    }
     slack {
       lassign $fields - side role on_port slack endpoint startpoint
+      if { $side eq "max" && $role in {setup recovery} && $startpoint in $resets } {
+        lappend release_rows [list $startpoint $slack $endpoint]
+        continue
+      }
       if { $on_port && $role in {"output setup" "output hold"} } {
         set port $endpoint
       } elseif { $role in {setup hold} && [group_of $startpoint] ne "" } {
@@ -134,6 +167,35 @@ foreach clock {tx_clk ohp_clk} {
 }
 if { [array size flat] == 0 } {
   stop "$::env(FLAT_FACTS) holds no port slacks"
+}
+
+# RESET RELEASE IN THE FLAT RUN
+# The flat run ignores the clock latency on the resets' bound, and the model's setup arc holds
+# the path less the capture clock's insertion. Each flat path is therefore taken as the bound
+# less its slack and less the capture register's clock arrival, and the worst of a reset and
+# clock is compared with the model's. The flat run lists only the worst path of each endpoint, so
+# an endpoint that both resets reach counts for the worse of the two alone.
+foreach port $resets {
+  if { ![info exists release_bound($port)] || ![string is double -strict $release_bound($port)] } {
+    stop "$::env(FLAT_FACTS) gives no set_max_delay -ignore_clock_latency from $port"
+  }
+  set no_arrival($port) 0
+}
+if { ![info exists release_rows] || [array size sink] == 0 } {
+  stop "$::env(FLAT_FACTS) holds no reset paths or no clock arrivals at the registers"
+}
+foreach row $release_rows {
+  lassign $row port slack endpoint
+  set register [string range $endpoint 0 [expr { [string last / $endpoint] - 1 }]]
+  if { ![info exists sink($register)] } {
+    incr no_arrival($port)
+    continue
+  }
+  lassign $sink($register) clock arrival
+  set figure [expr { $release_bound($port) - $slack - $arrival }]
+  if { ![info exists flat_release($port,$clock)] || $figure > [lindex $flat_release($port,$clock) 0] } {
+    set flat_release($port,$clock) [list $figure $endpoint]
+  }
 }
 
 # VIEWS
@@ -290,6 +352,12 @@ foreach {group spec} $groups {
     }
   }
 }
+
+# Resets, bounded as in the flat run
+foreach port $resets {
+  puts $sdc "set_max_delay $release_bound($port) -ignore_clock_latency -from \[get_ports $port\]"
+  puts $sdc "set_false_path -hold -from \[get_ports $port\]"
+}
 close $sdc
 if { [catch { read_sdc $work_dir/scratch_top_${mode}_$corner.sdc } message] } {
   stop "cannot read the scratch top's constraints: $message"
@@ -370,6 +438,58 @@ foreach {group spec} $groups {
     result $group.$check [expr { abs($group_difference) <= $tolerance_ps && [llength $over] == 0 }] \
       "[llength $members($group)] ports, $compared compared with the flat run, group worst apart by\
        [format %+.1f $group_difference] ps, [llength $over] ports over $tolerance_ps ps[sample $over]"
+  }
+}
+
+# RESET RELEASE
+# The model's figure is the bound less its slack at the block's pin and less the clock's mean
+# arrival at the block's clock pin, which stands for the flat run's driver at the clock port. The
+# flat run's register arrivals are taken without the derate, as the model's insertion is. Each
+# figure is held to the flat one within the ports' 25 ps, in both directions, since a model that
+# is too tight is as wrong as one that is too loose: the other mode's model is nanoseconds away.
+# The path ends are read before any other timing query, which would free them.
+set release_ends {}
+foreach port $resets {
+  foreach end [sta::find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 \
+                 -endpoint_path_count 1000] {
+    set clock [$end target_clk]
+    if { $clock ne "NULL" } {
+      lappend release_ends [list $port [get_name $clock] [expr { [$end slack] * 1e9 }]]
+    }
+  }
+}
+foreach clock {tx_clk ohp_clk} {
+  set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set pin [get_pins $instance/$source]
+  set clock_arrival($clock) [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 }]
+}
+foreach row $release_ends {
+  lassign $row port clock slack
+  set figure [expr { $release_bound($port) - $slack - $clock_arrival($clock) }]
+  if { ![info exists model_release($port,$clock)] || $figure > $model_release($port,$clock) } {
+    set model_release($port,$clock) $figure
+  }
+}
+puts [format "%-9s %-7s %9s %9s %8s  %s" reset clock model flat "d (ps)" "flat endpoint"]
+foreach port $resets {
+  foreach clock {tx_clk ohp_clk} {
+    set name reset.$port.$clock
+    if { ![info exists flat_release($port,$clock)] || ![info exists model_release($port,$clock)] } {
+      puts [format "%-9s %-7s %9s %9s" $port $clock \
+              [expr { [info exists model_release($port,$clock)] ? [format %.3f $model_release($port,$clock)] : "-" }] \
+              [expr { [info exists flat_release($port,$clock)] ? [format %.3f [lindex $flat_release($port,$clock) 0]] : "-" }]]
+      result $name 0 "[expr { [info exists model_release($port,$clock)] ? {no flat path} : {no model arc} }] from $port to $clock"
+      continue
+    }
+    lassign $flat_release($port,$clock) flat_figure endpoint
+    set difference [expr { ($model_release($port,$clock) - $flat_figure) * 1000.0 }]
+    puts [format "%-9s %-7s %9.3f %9.3f %+8.1f  %s" $port $clock $model_release($port,$clock) $flat_figure $difference $endpoint]
+    result $name [expr { $difference >= -$tolerance_ps && $difference <= $tolerance_ps }] \
+      "release [format %.3f $model_release($port,$clock)] ns in the model, [format %.3f $flat_figure] ns in the flat run,\
+       apart by [format %+.1f $difference] ps"
+  }
+  if { $no_arrival($port) } {
+    puts "note: $no_arrival($port) flat paths from $port end at a cell without a clock arrival and are left out"
   }
 }
 

@@ -10,8 +10,8 @@ import tomllib
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.dont_write_bytecode = True
 
-CONFIG = "signoff/ipoh_txf_2_0.toml"
-RUN_FOLDER = "build/signoff/ipoh_txf_2_0"
+CONFIG = "signoff/ipoh_txf_2_1.toml"
+RUN_FOLDER = "build/signoff/ipoh_txf_2_1"
 BUILD_FOLDER = "build/model/bench"
 WORKLOAD = "+test=workload"
 TIMEOUT_SECONDS = 600

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 # SOURCES
 # Each side is a gate-level netlist (.v) or a design description (designs/*.json) whose RTL files are
 # simulated. By default they are the final IHP netlist of release 2.0 and the sky130 reference netlist.
-IHP=${1:-build/orfs/results/ihp-sg13g2/ipoh_txf_2_0/base/6_final.v}
+IHP=${1:-build/orfs/results/ihp-sg13g2/ipoh_txf_2_1/base/6_final.v}
 SKY130=${2:-build/orfs/results/sky130hd/ipoh_txf_sky130/base/1_2_yosys.v}
 MINIMUM_FRAMES=3
 PLUSARGS=""

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 # SOURCES
 # The IHP file list of the design description, with its rtl/ folder replaced by the one given, if any.
-DESIGN=designs/ipoh_txf_2_0.json
+DESIGN=designs/ipoh_txf_2_1.json
 RTL=${1:-rtl}
 OUT=${OUT:-build/xcheck/out_$(basename "$RTL")}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

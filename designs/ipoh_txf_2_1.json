@@ -75,7 +75,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/ipoh_txf_2_0.mk",
+    "config": "flow/ipoh_txf_2_1.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -1,6 +1,6 @@
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = ipoh_txf
-export DESIGN_NICKNAME = ipoh_txf_2_0
+export DESIGN_NICKNAME = ipoh_txf_2_1
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -11,7 +11,7 @@ export NUM_CORES = 8
 export OR_SEED = 7
 
 # SOURCES AND CONSTRAINTS
-DESIGN_JSON ?= $(ROOT)/designs/ipoh_txf_2_0.json
+DESIGN_JSON ?= $(ROOT)/designs/ipoh_txf_2_1.json
 export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ROOT)/constraints/func.sdc

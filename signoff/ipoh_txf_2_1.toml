@@ -1,11 +1,11 @@
 include = "signoff/ipoh_txf_2_0.limits.toml"
-design = "designs/ipoh_txf_2_0.json"
+design = "designs/ipoh_txf_2_1.json"
 
 # The routed block has about 46,000 cells, so every tool gets four times its time.
 patience = 4
 
 [vars]
-results = "build/orfs/results/ihp-sg13g2/ipoh_txf_2_0/base"
+results = "build/orfs/results/ihp-sg13g2/ipoh_txf_2_1/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -17,23 +17,31 @@ gds = "$results/6_final.gds"
 # files (flow/views.tcl, flow/spare_list.tcl, flow/pin_positions.py, make views), and every whole
 # run compares them with the views that it rebuilds.
 [[rebuilt]]
-committed = "views/release_2_0/lef/ipoh_txf.lef"
+committed = "views/release_2_1/lef/ipoh_txf.lef"
 built = "build/views/lef/ipoh_txf.lef"
 
 [[rebuilt]]
-committed = "views/release_2_0/lib/ipoh_txf_slow.lib"
-built = "build/views/lib/ipoh_txf_slow.lib"
+committed = "views/release_2_1/lib/ipoh_txf_slow_func.lib"
+built = "build/views/lib/ipoh_txf_slow_func.lib"
 
 [[rebuilt]]
-committed = "views/release_2_0/lib/ipoh_txf_fast.lib"
-built = "build/views/lib/ipoh_txf_fast.lib"
+committed = "views/release_2_1/lib/ipoh_txf_slow_shift.lib"
+built = "build/views/lib/ipoh_txf_slow_shift.lib"
 
 [[rebuilt]]
-committed = "views/release_2_0/ipoh_txf_spares.csv"
+committed = "views/release_2_1/lib/ipoh_txf_fast_func.lib"
+built = "build/views/lib/ipoh_txf_fast_func.lib"
+
+[[rebuilt]]
+committed = "views/release_2_1/lib/ipoh_txf_fast_shift.lib"
+built = "build/views/lib/ipoh_txf_fast_shift.lib"
+
+[[rebuilt]]
+committed = "views/release_2_1/ipoh_txf_spares.csv"
 built = "build/views/ipoh_txf_spares.csv"
 
 [[rebuilt]]
-committed = "views/release_2_0/ipoh_txf_pins.csv"
+committed = "views/release_2_1/ipoh_txf_pins.csv"
 built = "build/views/ipoh_txf_pins.csv"
 
 # POWER
