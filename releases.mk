@@ -135,10 +135,15 @@ signoff-releases: rebuild-1-2
 rebuild-2-0: $(TREE_STAMP_2_0)
 	$(call build_tree,2_0,final views synth-sky130)
 
-# The routed database and GDS against those of the release run of 2.0 (runs/release_2_0.sha256),
-# and the tree's committed views against the ones just built
+# The routed database against that of the release run of 2.0 (runs/release_2_0.sha256), its GDS
+# with the dates of the writing run cleared (runs/release_2_0.gds_digest), and the tree's committed
+# views against the ones just built. Both files come from the build of run release_2_0.
+RELEASE_2_0_GDS = $(RELEASES)/2_0/build/orfs/results/ihp-sg13g2/ipoh_txf_2_0/base/6_final.gds
+
 compare-release-2-0: rebuild-2-0
 	cd $(RELEASES)/2_0 && sha256sum -c $(CURDIR)/runs/release_2_0.sha256
+	OUT=$(BUILD)/gds_digest/selftest tests/gds_digest/selftest.sh $(RELEASE_2_0_GDS)
+	$(PYTHON) tests/gds_digest/gds_digest.py $(RELEASE_2_0_GDS) --expect $$(cat runs/release_2_0.gds_digest)
 	(cd $(RELEASES)/2_0 && $(TREE_ENV) signoff run signoff/ipoh_txf_2_0.toml --only rebuilt --out build/signoff/rebuilt) \
 	  > $(RELEASES)/rebuilt-2_0.log 2>&1; status=$$?; sed 's/^/2_0: /' $(RELEASES)/rebuilt-2_0.log; exit $$status
 

@@ -1,6 +1,6 @@
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_routed.odb 5_route.sdc
+load_design $::env(ECO_IN).odb 5_route.sdc
 set flow_dir [file dirname [info script]]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -11,7 +11,7 @@ source $flow_dir/limits.tcl
 # The extraction of the routed block comes from its own session (flow/eco_extract.tcl), scaled to
 # each corner. Nets that this stage makes are timed with no wire.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN)_$corner.spef
 }
 
 # STATE BEFORE REPAIR
@@ -49,61 +49,14 @@ puts "eco: $changes cells changed or added for the limits"
 # on the scaled extraction that sign-off also reads. On release 2.0 this stage read the same
 # setup slack as sign-off and a hold slack 3 ps better, so each aim gets 10 ps more. The hold
 # repair comes after the other changes, so that its margin holds on the changed cells.
+# The setup repair only resizes. A pin swap or a new buffer is timed on wires that the extraction
+# no longer describes: on the first 2.1 trial six swaps read +0.571 ns here and +0.426 ns once
+# routed and extracted again.
 set ::eco_setup_margin 0.56
 set ::eco_hold_margin 0.085
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+set setup_moves {-sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$setup_moves -verbose
 
-# LONG WIRES ON FAILING PATHS
-# The overhead port's inputs run about 2 mm from the south pins to the port fence in strip 1,
-# and the repairs leave some of them on one buffer driving 0.65 pF. Nets over 500 um on the
-# paths still under the setup margin get repeaters from repair_design's wire length limit, with
-# every other net held, and the timing repair runs again on them.
-proc failing_long_nets { margin length } {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set found [dict create]
-  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                 -slack_max $margin -sort_by_slack] {
-    # The path's pins run from the endpoint back to the clock source, so the data part ends at
-    # the launching clock pin.
-    foreach pin [[$end path] pins] {
-      if { [$pin is_load] && [$pin port_name] in {CLK A_CLK GATE} } {
-        break
-      }
-      if { ![$pin is_driver] || [$pin net] eq "NULL" } {
-        continue
-      }
-      set net [$block findNet [get_full_name [$pin net]]]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      set box [$net getTermBBox]
-      if { [$box dx] + [$box dy] > $length * $dbu } {
-        dict set found [$net getName] $net
-      }
-    }
-  }
-  return $found
-}
-set long_nets [failing_long_nets $::eco_setup_margin 500]
-puts "eco: [dict size $long_nets] nets over 500 um on paths under the setup margin"
-if { [dict size $long_nets] > 0 } {
-  set held {}
-  foreach net [$block getNets] {
-    if { ![$net isDoNotTouch] && ![dict exists $long_nets [$net getName]] } {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  dict for {name net} $long_nets {
-    puts "eco: long net $name"
-  }
-  repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20 -verbose
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
-}
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -202,6 +155,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-close [open $::env(RESULTS_DIR)/5_4_eco.done w]
+close [open $::env(RESULTS_DIR)/$::env(ECO_OUT).done w]
