@@ -190,11 +190,11 @@ eco: $(ECO_STAMP)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	test -f $(IHP_RESULTS)/5_4_routed.odb || cp $(IHP_RESULTS)/5_route.odb $(IHP_RESULTS)/5_4_routed.odb
-	rm -f $(IHP_RESULTS)/5_4_eco.done
+	rm -f $(IHP_RESULTS)/5_route.done
 	ECO_ODB=5_4_routed.odb ECO_STEM=5_4_routed \
 	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(IHP_RESULTS)/5_4_eco.done
+	ECO_IN=5_4_routed ECO_OUT=5_route $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(IHP_RESULTS)/5_route.done
 	ECO_ODB=5_route.odb ECO_STEM=5_4_eco \
 	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	$(call new_stamp,eco)
