@@ -98,9 +98,9 @@ proc txf_slice_place { slice } {
 # the band's height and holds the B2 groups and the line register. A strip holds its band's
 # registers under the macro pins, and below them, at its east end, the byte-lane muxes and the
 # inserter register, where the SPE and template words meet. Strip 1 also holds the overhead port
-# with its FIFOs, and the frame timer, template control, command decoder and registers, so that
-# the command FIFO's read and every ohp_clk register lie in one strip and no Gray pointer crosses
-# a macro row.
+# with its FIFOs and the two reset synchronizers of ohp_clk, and the frame timer, template
+# control, command decoder and registers, so that the command FIFO's read and every ohp_clk
+# register lie in one strip and no ohp_clk net or Gray pointer crosses a macro row.
 # Names are matched with the backslashes of the database names removed.
 set ::txf_band_rules {
   main    bit   {^u_b2_array\.g_group\[\d+\]\.value\[(\d+)\]}
@@ -111,7 +111,7 @@ set ::txf_band_rules {
   strip   bit   {^u_spe_in\.spe_word\[(\d+)\]}
   strip   slice {^u_template_mem\.g_slice\[(\d+)\]\.}
   strip   slice {^u_template_mem\.(?:address|enable|write|read|read_done)_q\[(\d+)\]}
-  port    band1 {^u_(?:ohp_rx|cmd_fifo|resp_fifo)\.}
+  port    band1 {^u_(?:ohp_rx|cmd_fifo|resp_fifo|ohp_reset_sync|tx_reset_sync_ohp)\.}
   control band1 {^u_(?:frame_timer|template_ctl|cmd|regs)\.}
 }
 

@@ -137,6 +137,18 @@ foreach inst $held {
 }
 
 # DETAILED ROUTE
+# The router rips up and routes again every net with a non-default rule, wherever it lies, and
+# on the first 2.1 trial it left 13 of the tree's trunk nets open. The trunk nets keep their
+# wires and lose the rule for the route, and get it back after it.
+set trunk_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && ![dict exists $changed [$net getName]] } {
+    dict set trunk_rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [dict size $trunk_rules] nets keep their wires and their rule through the route"
 if { $rerouted > 0 } {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
   detailed_route {*}$route_args
@@ -144,6 +156,9 @@ if { $rerouted > 0 } {
     repair_antennas
     detailed_route {*}$route_args
   }
+}
+dict for {name rule} $trunk_rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed -verbose] } {

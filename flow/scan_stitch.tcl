@@ -285,20 +285,23 @@ foreach chain $chain_order port $ports_by_x {
     error "no scan_out\[$port\] port"
   }
 
-  # Last flop of the last piece must be no synchronizer stage
-  set last_piece [lindex $pieces($chain) end]
-  set members [lindex $last_piece 1]
-  if { $synchronizer([[lindex $members end] getName]) } {
+  # No piece may end on a synchronizer stage. The last piece ends the chain, and any other piece
+  # ends on a lockup latch, which the crossing rules count as a load of another kind as well.
+  for { set piece 0 } { $piece < [llength $pieces($chain)] } { incr piece } {
+    set members [lindex $pieces($chain) $piece 1]
+    if { !$synchronizer([[lindex $members end] getName]) } {
+      continue
+    }
     set index [expr { [llength $members] - 1 }]
     while { $index >= 0 && $synchronizer([[lindex $members $index] getName]) } {
       incr index -1
     }
     if { $index < 0 } {
-      error "chain of port $port holds synchronizer flops only"
+      error "piece $piece of the chain of port $port holds synchronizer flops only"
     }
     set moved [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $moved]]
-    lset pieces($chain) end 1 $members
+    lset pieces($chain) $piece 1 $members
   }
 
   # The port reaches its first flop through a buffer of its own, as every other input does.
