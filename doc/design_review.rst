@@ -356,3 +356,44 @@ Where a run has been made, it shows the following.
 - F4: both pin checks passed on the first placement: the order against flow/pin_order.cfg, and the rules read from the database alone.
 - F5: the worst setup path at slow was +0.220, +0.455 and +0.626 ns after the tree at placements 1 to 3, +0.345 ns at global route (``route_2_0``) and +0.258 ns at sign-off (``signoff_2_0_dev``). At sign-off it is the command FIFO read into the command decoder (``u_cmd_fifo.rd_index[0]`` to ``u_cmd.beat_data[25]``), from the port fence in strip 0 to the control fence in strip 1 over ten sg13g2_buf_4 repeaters, and the SRAM read into its capture register has +0.626 ns. The six SRAM clock pins are the earliest sinks, at 1.697 to 1.969 ns at slow against the registers' 1.897 to 2.132 ns (flow/clock_report.tcl, ``route_2_0``).
 - F6: tests/check_ir_share.py passed on release 1.0's sign-off report from run ``release_1_2`` (0.0755% of ``VDD`` and 0.0629% of ``VSS``). The 2.0 grid gives 270 ``VDD`` and 279 ``VSS`` feed points, the same as the sign-off configuration lists. Fed there, the 2.0 sign-off gave a static drop of 0.060% of ``VDD`` (0.722 mV) and 0.063% of ``VSS`` (0.752 mV), against the block's 1.0% (tests/check_ir_share.py, ``signoff_2_0_dev``).
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 gives 2.0's timing margins back in the same slot, with the same pins, function and bench.
+The review of its plan found G1 to G5.
+
+===  ================================================  ========  ==============================================  =====================
+id   failing case                                      severity  fix, or reason for none                         covered by
+===  ================================================  ========  ==============================================  =====================
+G1   The plan took the correlation gap from the        medium    The ECO stage repairs to the aims (+0.55 ns     flow/eco.tcl,
+     flow's finish report, which reads nominal                   setup at slow, +0.075 ns hold at fast, 10 ps    flow/eco_extract.tcl
+     extraction, while sign-off scales capacitance               more each) on the scaled extraction, resizing   (worst endpoints at
+     by 1.12 at slow and 0.88 at fast. The ECO stage             only, with the tree's trunk nets and their      slow and fast before
+     read the scaled extraction, but its margins of              rule held through its route. The global-route   and after the
+     0.05 ns passed 2.0's +0.258 and +0.066 ns                   repair aims at +0.64 and +0.105 ns, 2.0's       stage); the
+     unchanged. Aiming global route at 0.55 plus the             measured gap to sign-off (0.087 and 0.027 ns)   correlation table of
+     0.42 ns gap would ask about 0.97 ns.                        above the aims (flow/global_route.tcl).         runs/release_2_1.rst
+G2   Not every net between strips 0 and 1 is           medium    The control fence keeps 2.0's box against the   record of the first
+     ohp_clk: template write data, slice 4 and 5                 inserter fence (the same 573 cells and four     2.1 placement and
+     addresses and enables and inserter 0's selects              boxes). The port logic and FIFOs get their own  runs/release_2_1.rst
+     and masks leave the control fence in tx_clk. A              fence west of it.                               (worst paths by class
+     control fence grown by the FIFOs would let the                                                              at placement, tree
+     placer pull template control west.                                                                          and sign-off)
+G3   Leaving txf_ohp_rx in strip 0 while its FIFOs     medium    txf_ohp_rx, both FIFOs and the two ohp_clk      sign-off clocks check;
+     move to strip 1 splits the ohp_clk port                     reset synchronizers share one port fence in     make check-mouths on
+     registers across macro row 0, and the ohp pins              strip 1. Strip 0 keeps its strip registers and  the placed and the
+     lie below the main region.                                  inserter fence alone.                           tree's database
+G4   One hand-off Liberty a corner, with the shift     medium    A functional and a shift-mode model at each     make check-abstract
+     model's scan-port groups merged in, times reset             corner. The integration notes say that removal  (each model against
+     release about 4.5 ns too tight in a functional              in test mode rests on the tester holding the    its own mode) and
+     top, or leaves test mode untimed.                           resets.                                         make check-abstract-
+                                                                                                                 crossed (each against
+                                                                                                                 the other mode, must
+                                                                                                                 fail)
+G5   With the command path gone the SRAM read is the   low       The clock report gives each macro's lead over   make clock-report-cts
+     worst path, and its margin is the SRAM clock                its own capture registers and fails on a read   and make clock-report
+     pins' lead. In 2.0 the latest macro pin was                 under +0.6 ns, from the tree on.                (SRAM leads); worst
+     already 0.037 ns short of the aimed lead.                                                                   SRAM read at sign-off
+===  ================================================  ========  ==============================================  =====================
+

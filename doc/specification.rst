@@ -926,3 +926,47 @@ power, typical, workload       49.7 mW (internal 33.7, switching 16.0, leakage 0
 =============================  ===============================================================
 
 The release run ``release_2_0``, ``make signoff-2-0`` from an empty build folder with ``--record`` on commit ``58bdd8e``, rebuilt the same routed block and repeated these figures with ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and ``--release`` then gave ``SIGNOFF PASS ipoh_txf_2_0: 30 passed`` (``runs/release_2_0.rst``).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its timing margins given back, in the same slot, with the same pins, RTL, function and bench.
+2.0 signed off with +0.258 ns of setup at slow and +0.066 ns of hold at fast, and the top level of the next chip is timed with 1.x's +0.55 and +0.075 ns.
+Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``), with its own design description, flow configuration and stage keys and the locked limits of 2.0.
+Release 2.0 is rebuilt from its release commit ``58bdd8e`` in a tree of its own (``releases.mk``).
+
+Floorplan
+~~~~~~~~~
+
+2.0's worst path was the command FIFO's read into the command decoder, from the port fence in strip 0 over macro row 0 into the control fence in strip 1.
+In 2.1 the overhead port's logic moves into strip 1: ``txf_ohp_rx``, both FIFOs and the two reset synchronizers of ``ohp_clk`` form one port fence at the west end of the strip, from the macro halo to the top of the logic rows.
+The control fence keeps 2.0's box against the inserter fence, so the ``tx_clk`` nets that leave it for strips 0 and 2 (template write data, slice addresses and enables, inserter selects and masks) are no longer than in 2.0 (design review, G2).
+No ``ohp_clk`` net and no Gray pointer crosses a macro row (G3).
+Strip 0 keeps its strip registers and inserter fence alone.
+
+At 2.0's 96 um columns and logic-row height the port fence would be filled to 0.69, over the limit of 0.62.
+Its columns are therefore 190 um wide, with 14 um channels, and it reaches down to the macro halo, which gives 115,396 um2 for 69,248 um2 of cells (0.60).
+The port fence sits 40 um west of the control fence. The other fences are 2.0's.
+
+Margins and correlation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs aim at the block's margins on the extraction that sign-off reads.
+
+- Global route: 2.0's sign-off read the routed block 0.087 ns worse in setup and 0.027 ns worse in hold than the last report of its global route, so the global-route repair aims at +0.64 and +0.105 ns (``flow/global_route.tcl``).
+- ECO on the routed block: the stage extracts the block, scales capacitance by 1.12 at slow and 0.88 at fast as sign-off does, and repairs to +0.56 ns of setup and +0.085 ns of hold, 10 ps above each aim (``flow/eco.tcl``). The setup repair resizes only, because a pin swap or a new buffer is timed on wires that the extraction no longer describes.
+- The detailed router rips up every net with a non-default rule. The ECO therefore lifts the rule from the tree's trunk nets, which keep their routed wires, for its route and sets it again after it.
+
+SRAM lead
+~~~~~~~~~
+
+With the command path moved, the SRAM read is the next path, and its margin is the lead of the SRAM clock pins over their capture registers.
+The tree aims the six pins 0.2 ns before the latest register tap, as in 2.0.
+The clock report gives each macro's lead over its own capture registers and the worst read from it, and fails on a read under +0.6 ns, on the tree's database (``make clock-report-cts``) and on the routed one (``make clock-report``).
+
+Timing models
+~~~~~~~~~~~~~
+
+The resets' arcs differ by mode: the shift mode times reset release, and the functional mode does not.
+One Liberty file a corner cannot carry both, so 2.1 hands over a functional and a shift-mode model at slow and at fast (design review, G4).
+``make check-abstract`` holds each model to its own mode's flat sign-off, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's.
