@@ -2,11 +2,14 @@
 # Detailed routing is slowest where Metal2 is crowded, so the global route leaves a third of
 # Metal2 and part of Metal3 free. Placement keeps the moderate adjustment of the floorplan. In
 # the 2.0 slot the strips carry their buses past the port and inserter logic, and with half of
-# Metal3 held back the trial global route overflowed across strip 0 (36 gcells, horizontal), so
-# Metal3 keeps 60% of its tracks.
+# Metal3 held back the trial global route overflowed across strip 0 (36 gcells, horizontal).
+# In 2.1 the port fence lies in strip 1 west of the macro gap, and with 60% of Metal3 and 85% of
+# Metal5 the global route left 5 gcells of horizontal overflow at the gap's east edge (x 821 to
+# 828 um, the register row of strip 1), so Metal3 keeps 70% of its tracks and Metal5 90%.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # CLOCK LAYERS
 # The tree is balanced at Metal4's RC, and on Metal2 and Metal3 the trunk was 0.4 ns slower at
