@@ -24,7 +24,7 @@ expect() {
 # BAD COPIES
 first_rect=$(grep -m 1 '^        RECT ' "$LEF")
 read -r _ x0 y0 x1 y1 _ <<< "$first_rect"
-moved=$(printf '        RECT  %s %s %s %s ;' "$x0" "$(echo "$y0 + 0.42" | bc)" "$x1" "$(echo "$y1 + 0.42" | bc)")
+moved=$(awk -v x0="$x0" -v y0="$y0" -v x1="$x1" -v y1="$y1" 'BEGIN { printf "        RECT  %s %g %s %g ;", x0, y0 + 0.42, x1, y1 + 0.42 }')
 grep -qF "$first_rect" "$LEF" || { echo "no pin rectangle found in $LEF"; exit 1; }
 awk -v old="$first_rect" -v new="$moved" '!done && $0 == old { print new; done = 1; next } { print }' "$LEF" \
     > "$OUT/moved_pin.lef"
