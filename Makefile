@@ -359,7 +359,7 @@ clock-report: $(FINAL_STAMP)
 clock-report-cts: $(CTS_STAMP)
 	status=0; \
 	for corner in slow fast; do \
-	  CLOCK_ODB=$(CHECK_RESULTS)/4_cts.odb CLOCK_CORNER=$$corner CLOCK_GLOBAL_ROUTE=1 \
+	  CLOCK_ODB=$(CHECK_RESULTS)/4_cts.odb CLOCK_CORNER=$$corner CLOCK_GLOBAL_ROUTE=1 $(floorplan_env) \
 	    openroad -no_init -no_splash -exit -threads 4 flow/clock_report.tcl || status=1; \
 	done; \
 	exit $$status

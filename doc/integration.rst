@@ -4,7 +4,7 @@ Ipoh-TXF integration notes
 Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as an abstract.
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
 The edge assignment and the pin order were frozen at RTL freeze and have not changed since.
-Releases 1.0 to 1.2 share the outline that was frozen with them. Release 2.0 takes the next chip's smaller slot with the same edges and pin order (section Release 2.0 below).
+Releases 1.0 to 1.2 share the outline that was frozen with them. Release 2.0 takes the next chip's smaller slot with the same edges and pin order (section Release 2.0 below), and release 2.1 is to replace it in the same slot with 1.x's timing margins (section Release 2.1 below).
 
 ==========  ===========  ===================  ====================================================  =========================
 release     commit       run                  verdict                                               status
@@ -18,6 +18,8 @@ release     commit       run                  verdict                           
 2.0         ``58bdd8e``  ``release_2_0``      ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and with     released, signed off
                                               ``--release`` ``SIGNOFF PASS ipoh_txf_2_0: 30
                                               passed`` (record 21 of 21)
+2.1         none         ``release_2_1a``     failed ``slack`` (shift-mode setup -0.236 ns) and     not released
+                         on ``b3a23c5``       ``rebuilt`` (views first written by that run)
 ==========  ===========  ===================  ====================================================  =========================
 
 Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
@@ -31,8 +33,8 @@ After resynthesis the check leaves seven B1 parity registers undecided, because 
 With such a row, work and releases go on from the best routed database, so 1.2 is released with its verdicts as they stand, and it is not signed off.
 Every own check passed on its database.
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits by ``releases.mk`` (``make signoff-releases``), each with its own tree's Makefile, configuration and sources (``runs/release_trees.rst``).
-The make targets and sign-off configurations that the sections on 1.0 to 1.2 name are those of each release's tree.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits by ``releases.mk`` (``make signoff-releases``), each with its own tree's Makefile, configuration and sources (``runs/release_trees.rst``), and so is release 2.0 (``make compare-release-2-0``).
+The make targets and sign-off configurations that the sections on 1.0 to 2.0 name are those of each release's tree.
 The sections up to Release 1.2 give the figures of 1.0, which 1.1 and 1.2 keep unless their sections say otherwise.
 Each figure names the run that gave it.
 
@@ -440,3 +442,51 @@ The reset pins keep their functional arcs, so a top that times reset release in 
 The 55 spare clusters are designed into the placement before the clock tree. Each holds 1.1's mix and a spare sg13g2_buf_16 leaf buffer beside its two flops, which makes 825 spare cells and 275 tie cells. All are fixed and ``dont_touch``.
 The spare list gives each spare's master and place, and for each spare flop its nearest ungated ``tx_clk`` leaf with room for a sink and its cluster's leaf buffer.
 In the routed block every spare flop is within 29.6 um of its cluster's leaf buffer (``signoff_2_0_dev``).
+
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``) under the locked limits of 2.0.
+2.1 is not released yet. Its release run ``release_2_1a`` (``make signoff`` from an empty build folder in a fresh clone of commit ``b3a23c5`` with ``--record``) met both timing aims in the functional mode but missed setup in the shift mode by 0.236 ns, on the reset bound of ``ohp_rst_n`` (``runs/release_2_1.rst``). Until a 2.1 run signs off, the chip takes release 2.0. The figures below are those of ``release_2_1a``.
+
+What does not change for the top level:
+
+- the RTL, the function, the ports, packets, registers, resets and line AIS
+- the die (2,340.00 x 1,800.00 um), the edge, layer, size and position of every pin, the supply straps and the keep-outs: the 2.1 LEF equals 2.0's in size, pins, pin directions, layers and shapes (``make compare-lef``), and only its obstructions differ
+- the feed points, the 3% static drop per rail and its split
+- the 16 scan chains, the spare mix and the IHP clock gate
+
+What changes is the timing: the figures below, the clock arrivals at the port registers, and the timing models, which are now one functional and one shift-mode model a corner.
+
+=========================  ==========================================  ==========================================
+figure                     2.1 (``release_2_1a``)                      2.0 (``release_2_0``)
+=========================  ==========================================  ==========================================
+setup, slow                +0.632 ns functional, -0.236 ns shift       +0.258 ns functional, +0.517 ns shift
+hold, fast                 +0.087 ns in both modes                     +0.066 ns in both modes
+hold, slow and typical     +0.298 ns and +0.174 ns                     +0.261 ns and +0.148 ns
+``tx_clk`` insertion and   2.069 ns and 0.380 ns at slow, 0.933 and    2.132 ns and 0.435 ns at slow, 1.038 and
+skew, every sink           0.170 ns at fast (tree's database, global   0.237 ns at fast (routed)
+                           route estimate)
+static drop                0.09% ``VDD``, 0.11% ``VSS``                0.060% ``VDD``, 0.063% ``VSS``
+power, typical             50.5 mW                                     49.7 mW
+=========================  ==========================================  ==========================================
+
+Timing models
+~~~~~~~~~~~~~
+
+``views/release_2_1/`` holds the LEF, the four Liberty models, the spare list, the spare moves against 2.0 and the pin positions:
+
+- ``lib/ipoh_txf_slow_func.lib`` and ``lib/ipoh_txf_fast_func.lib``, the functional mode (``test_mode`` and ``scan_en`` at 0)
+- ``lib/ipoh_txf_slow_shift.lib`` and ``lib/ipoh_txf_fast_shift.lib``, the shift mode (both at 1), with the scan ports' arcs and the resets' shift-mode arcs
+
+A top times its functional mode with the functional models and its shift mode with the shift models. The two cannot be merged into one file, because the reset arcs differ by several ns between the modes: in the shift mode the resets bypass their synchronizers and reach the flops directly.
+Each reset arc has the block's own clock insertion taken off, as every other arc has, so a top that keeps ``-ignore_clock_latency`` on its reset bound reads the block's part of the bound without the insertion.
+Removal in test mode rests on the tester holding the resets: the tester holds ``tx_rst_n`` and ``ohp_rst_n`` released while it shifts, as section Resets says, and the shift-mode arcs give the margin for the edge that releases them.
+
+``make check-abstract`` holds each model to its own mode's flat run, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's facts. On the development database of run ``route_2_1`` the crossed check passed at both corners, each model failing at the four reset arcs, but the check of the models against their own modes failed: every arc that ``ohp_clk`` clocks was 37 to 44 ps apart from the flat run, over the check's 25 ps, and at fast the flat run gave too few ``ohp_in`` hold figures to compare (``runs/route_2_1.rst``). A top should take the ``ohp_clk`` arcs of the 2.1 models with that margin until the check passes.
+
+Spares
+~~~~~~
+
+The spare list keeps 2.0's 55 clusters with the same names, cells and mix.
+The placement of 2.1 moved most of them within their areas, since every cluster is placed in the free space of the new floorplan. ``views/release_2_1/ipoh_txf_spare_moves.csv`` (``flow/spare_moves.py``) names each cluster with its centre in 2.0 and 2.1. In ``release_2_1a`` 42 of the 55 clusters moved by more than 1 um, the largest (cluster 04, beside the control fence) by 237.6 um. Each spare flop's nearest leaf and its cluster's leaf buffer are in the spare list.

@@ -63,3 +63,9 @@ signoff_2_0_dev (signoff run signoff/ipoh_txf_2_0.toml on route_2_0; 30 passed; 
 release_2_0 (make signoff-2-0 from an empty build folder in a fresh clone of 58bdd8e; --record; SIGNOFF PASS ipoh_txf_2_0; routed database byte-identical to route_2_0),sign-off,0.258,0.000,0.066,0,0,977071
 release_2_0 --release (signoff --release on the release_2_0 build; SIGNOFF PASS ipoh_txf_2_0: 30 passed; record 21 of 21),sign-off,0.258,0.000,0.066,0,0,977071
 release_2_0_b (make signoff-releases; --record; 1.0 1.1 1.2 judged in their own trees of release_trees; PASS PASS and OPEN on the equiv tool: row; figures of 1.2),sign-off,0.550,0.000,0.021,0,0,1003684
+first_placement_2_1 (port fence in strip 1; trial route of the placed and the tree's database),global placement,,,,0,,861923
+route_2_1 (first 2.1 placement to GDS; ECO with pin swaps; development sign-off failed crossings routing drc lvs parasitics clocks rebuilt record),sign-off,0.426,0.000,0.080,0,25,
+eco_2_1_b (ECO resizing only with the trunk rule held; on route_2_1's routed database; routing check passed),ECO,0.455,0.000,0.086,0,0,
+rebuild_2_0_dev (2.0 from 58bdd8e in its own tree; database byte-identical to release_2_0; GDS digest equal; views 5 of 5),final,0.258,0.000,0.066,0,0,977071
+release_2_1_first (make signoff on 985e095; stopped at global route with 5 gcells of overflow),global route,,,,5,,
+release_2_1a (make signoff on b3a23c5 with --record; functional setup +0.632 hold +0.087; shift setup -0.236; slack and rebuilt failed),sign-off,-0.236,-0.236,0.087,0,,

@@ -1,0 +1,166 @@
+Release run of 2.1
+==================
+
+Run ``release_2_1a`` is ``SIGNOFF_ARGS=--record make signoff`` from an empty build folder in a
+fresh clone of commit ``b3a23c5``. It rebuilt 2.1 and the sky130 reference and, beside them,
+release 2.0 from its own tree (``58bdd8e``). A run on ``985e095`` before it stopped at global
+route with 5 gcells of overflow at the macro gap of strip 1 (``runs/route_2_1.rst``), which
+``b3a23c5`` mended with more Metal3 and Metal5 tracks. The machine was shared with other runs.
+
+Verdict
+-------
+
+2.1 is not signed off. Its sign-off failed one item of ``slack`` and the views comparison:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 255 s
+           fail setup/shift/slow_1p08V_125C: -0.23581 ns (at least 0), ohp_rst_n to
+           u_cmd_fifo.rd_valid$_DFF_PN0_/D; 1 of 20292 endpoints miss, by 0.2358 ns in all
+
+Every other item that had run by the time of this record passed: size, design, structure,
+placement, antenna, equiv, crossings, bench, coverage, parasitics, corners, electrical, grid,
+macros, routing, gatesim, power, clocks, constrained, exceptions, sdc, ir, rtl, mutants and lvs.
+``rebuilt`` must fail in this run, since ``b3a23c5`` holds no 2.1 views yet. The views that this
+run wrote are committed under ``views/release_2_1/`` in ``86ffcf1``, so a run on a later commit
+compares against them.
+
+The failing path is the shift mode's bound on ``ohp_rst_n``. In ``test_mode`` the reset bypasses
+its synchronizers, so the port reaches the command FIFO's read logic through the reset fan-out
+of the ``tx_clk`` side, four levels of sg13g2_buf_1 among them, within the 9.6 ns
+``set_max_delay`` of the reset. The ECO stage repairs in the functional mode alone, where the
+same port ends at its synchronizer, so it never saw this path. In 2.0 the worst shift-mode setup
+was +0.517 ns. A shift-mode pass of the ECO stage is the fix, and it is not yet in the flow.
+
+Slack by mode and corner
+------------------------
+
+Worst slack of each check in the sign-off's flat timing (``timing/MODE/CORNER/sta.tsv``):
+
+=================  ==============  ==============  ==============  ==============
+figure             2.1 functional  2.1 shift       2.0 functional  2.0 shift
+=================  ==============  ==============  ==============  ==============
+setup, slow        +0.632          -0.236          +0.258          +0.517
+hold, fast         +0.087          +0.087          +0.066          +0.066
+hold, typical      +0.174          +0.174          +0.148          +0.148
+hold, slow         +0.298          +0.298          +0.261          +0.261
+recovery, slow     +2.901          +3.335
+removal, fast      +0.641
+=================  ==============  ==============  ==============  ==============
+
+In the functional mode both aims are met: +0.632 ns of setup at slow against +0.55 ns, and
++0.087 ns of hold at fast against +0.075 ns. The worst setup path is the command read
+(``u_cmd_fifo.rd_index[1]`` to ``u_cmd.beat_data[54]``), the worst hold path a scan data pin
+of a B2 group register (``u_b2_array.g_group[5].value[265]``).
+
+Worst paths by class
+--------------------
+
+Setup at slow from ``make path-classes`` on the sign-off's extraction (``6_final``) and on the
+placement estimate of the earlier stages, against 2.0's sign-off:
+
+==================================  ==========  ==========  ==========  ==========
+class                               2.0         2.1 placed  2.1 tree    2.1
+                                    sign-off                            sign-off
+==================================  ==========  ==========  ==========  ==========
+command read                        +0.258      +0.547      +0.168      +0.632
+template write data, band 0 / 2     +2.65/4.01  +3.43/4.31  +3.19/4.18  +2.97/3.64
+slice address and enable, 0 / 2     +3.27/4.37  +3.55/2.82  +3.17/2.53  +3.40/3.17
+inserter selects and masks, 0 / 2   +3.74/3.59  +4.72/3.70  +4.47/3.60  +3.99/3.15
+ohp_clk port input / output         +1.98/6.66  +0.93/5.68  +0.29/5.65  +0.65/5.83
+crossing, command word (9.6 ns)     5.15        5.98        4.72        4.40
+SRAM reads, worst slice             +0.626      +0.736      +0.795      +0.723
+==================================  ==========  ==========  ==========  ==========
+
+The command read gained 0.374 ns and the SRAM read 0.097 ns. The ``tx_clk`` nets that leave the
+control fence lost at most 0.44 ns and keep more than 2.9 ns. The port inputs lost 1.34 ns, since
+the port registers now lie in strip 1 about 1,500 um from the ``ohp_*`` pins, and they keep
++0.645 ns.
+
+Correlation
+-----------
+
+The ECO stage's check extraction of the final database (``5_4_eco_check.log``) against the
+sign-off's flat timing, for the worst endpoints of each clock:
+
+================================================  =============  =============
+endpoint                                          ECO stage      sign-off
+================================================  =============  =============
+setup, slow: ``u_cmd.beat_data[54]``              +0.632         +0.632
+setup, slow: ``u_cmd_fifo.rd_valid``              +0.666         +0.666
+setup, slow: ``u_template_mem.g_slice[2]``        +0.723         +0.723
+``.capture_q[1]``
+setup, slow: ``u_ohp_rx.reads_lost[7]``           +0.645         +0.652
+setup, slow: ``u_ohp_rx.ohp_rd_data[10]``         +0.684         +0.692
+hold, fast: ``u_b2_array.g_group[5].value[265]``  +0.087         +0.087
+hold, fast: ``u_spe_in.spe_word[15]``             +0.082         +0.115
+hold, fast: ``u_cmd_fifo.storage[7][29]``         +0.124         +0.124
+================================================  =============  =============
+
+Register paths agree exactly, the ``ohp_clk`` port inputs within 8 ps and the ``spe_data`` inputs
+within 33 ps, on the safe side in both. Before its repairs the stage read +0.280 and +0.029 ns on
+the routed block, which global route had left at +0.740 and +0.105 ns. Three resized cells and
+ten hold buffers brought it to +0.632 and +0.082 ns, and with the trunk nets held through the
+ECO's route the sign-off read what the stage read.
+
+Clocks and SRAM leads
+---------------------
+
+The tree's database, routed globally for the estimate (``flow/clock_report.tcl`` with ``CLOCK_GLOBAL_ROUTE=1``,
+as ``make clock-report-cts`` runs it, on this run's build): insertion 2.069 ns worst and 1.925 ns mean, skew 0.380 ns at slow; 0.933,
+0.878 and 0.170 ns at fast. Every SRAM clock pin leads its 64 capture registers:
+
+=====  ========  ===========  ============  ============
+slice  pin, ns   lead, ns     read, ns      read, ns
+       (slow)    (slow)       tree (slow)   sign-off
+=====  ========  ===========  ============  ============
+0      1.798     0.195        +0.887        +0.946
+1      1.689     0.194        +0.928        +0.907
+2      1.749     0.213        +0.803        +0.723
+3      1.767     0.156        +0.849        +0.864
+4      1.809     0.223        +1.370        +1.395
+5      1.739     0.162        +0.790        +0.758
+=====  ========  ===========  ============  ============
+
+Every read keeps +0.6 ns or more from the tree on. The sign-off's ``clocks`` check passed 16 of 16
+items, the ``ohp_clk`` port registers among them, and every ``ohp_clk`` tree buffer lies in
+strip 1.
+
+Floorplan, congestion and power
+-------------------------------
+
+=====================  ==============================================================
+item                   figure
+=====================  ==============================================================
+fences                 port 0.60 (3,285 cells), control 0.54 (2.0's box), inserter 0.53,
+                       0.53 and 0.52, main 0.59, strip registers 0.35, 0.35 and 0.39
+trial route            0 overflow at every mouth and over the die on the tree's
+                       database (373, 413 and 336 nets through mouths 0, 1 and 2)
+global route           0 overflow; setup +0.740 ns, hold +0.105 ns after its repairs
+IR drop                0.09% of ``VDD`` (1.11 mV) and 0.11% of ``VSS`` (1.27 mV) at
+                       the 2.0 feed points, against the block's 1.0%
+power, typical         50.5 mW, the sum of the sign-off's instance powers, against
+                       2.0's 49.7 mW (+1.6%)
+=====================  ==============================================================
+
+The layout picture of this run's routed block is ``runs/layout_2_1.png``.
+
+Release 2.0 from its tree
+-------------------------
+
+Before this run, the development run ``rebuild_2_0_dev`` (``make rebuild-2-0`` and ``make
+compare-release-2-0`` on ``45f64dc``) built 2.0 from an empty tree of ``58bdd8e`` in 4,585 s. Its
+routed database is byte-identical to that of ``release_2_0`` (sha256 ``93dddc65``). Its GDS differs
+from that run's in 1,218 bytes, all in the dates that BGNLIB and BGNSTR records carry, and with
+those cleared both give the digest ``e60d2fbe`` (``tests/gds_digest``, whose self-test keeps the
+digest on a changed date and fails it on a changed coordinate). Its views equal the committed ones
+(``rebuilt 5 of 5 items passed``). This run rebuilt 2.0 the same way beside 2.1.
+
+Not run or not finished when this record was written
+----------------------------------------------------
+
+The sign-off's ``drc``, ``rebuilt`` and ``record`` items, the run's own checks of 2.1 and the
+sign-off of 2.0 in its tree were still running. ``--release`` was not run on this build, since
+the verdict above is not a pass. A second run on ``86ffcf1``, which would have compared its views
+with the committed ones, was stopped in its first stages to free the machine once the shift-mode
+miss was found.
