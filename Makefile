@@ -43,7 +43,7 @@ PLACE_INPUTS = $(wildcard flow/regions.tcl flow/scan_stitch.tcl flow/ties.tcl fl
                flow/spares.tcl)
 CTS_INPUTS = $(wildcard flow/cts_trunk.tcl flow/post_cts.tcl)
 ROUTE_INPUTS = $(wildcard flow/global_route.tcl flow/post_global_route.tcl flow/layer_rc.tcl flow/limits.tcl)
-ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/limits.tcl flow/scale_spef.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_sdc.tcl flow/limits.tcl flow/scale_spef.tcl constraints/shift.sdc
 VIEWS_INPUTS = flow/views.tcl flow/scale_spef.tcl flow/spare_list.tcl flow/pin_positions.py constraints/func.sdc \
                constraints/shift.sdc
 SKY130_INPUTS = designs/ipoh_txf_sky130.json $(call design_files,designs/ipoh_txf_sky130.json) flow/sky130.mk \
@@ -185,7 +185,8 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 
 # The repair on the routed block reads the router's own result, kept as 5_4_routed.odb, so that
 # a change to the script alone repeats it from there. Each extraction has a session of its own,
-# before the repair and after it.
+# before the repair and after it. A second pass repairs the shift mode on the first one's
+# extraction.
 eco: $(ECO_STAMP)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
@@ -193,10 +194,18 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(IHP_RESULTS)/5_route.done
 	ECO_ODB=5_4_routed.odb ECO_STEM=5_4_routed \
 	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	ECO_IN=5_4_routed ECO_OUT=5_route $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_IN=5_4_routed ECO_SPEF=5_4_routed ECO_OUT=5_route \
+	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(IHP_RESULTS)/5_route.done
 	ECO_ODB=5_route.odb ECO_STEM=5_4_eco \
 	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	rm -f $(IHP_RESULTS)/5_route.done
+	ECO_IN=5_route $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_sdc.tcl RUN_LOG_NAME_STEM=5_4_shift_sdc
+	ECO_MODE=shift ECO_IN=5_route ECO_SPEF=5_4_eco ECO_OUT=5_route \
+	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_shift_eco
+	test -f $(IHP_RESULTS)/5_route.done
+	ECO_ODB=5_route.odb ECO_STEM=5_4_shift_check \
+	  $(IHP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_shift_check
 	$(call new_stamp,eco)
 
 final: $(FINAL_STAMP)

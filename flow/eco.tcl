@@ -1,6 +1,7 @@
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_IN).odb 5_route.sdc
+set ::eco_mode [expr { [info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func" }]
+load_design $::env(ECO_IN).odb [expr { $::eco_mode eq "shift" ? "5_4_shift.sdc" : "5_route.sdc" }]
 set flow_dir [file dirname [info script]]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -11,7 +12,7 @@ source $flow_dir/limits.tcl
 # The extraction of the routed block comes from its own session (flow/eco_extract.tcl), scaled to
 # each corner. Nets that this stage makes are timed with no wire.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN)_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
 
 # STATE BEFORE REPAIR
@@ -52,7 +53,11 @@ puts "eco: $changes cells changed or added for the limits"
 # The setup repair only resizes. A pin swap or a new buffer is timed on wires that the extraction
 # no longer describes: on the first 2.1 trial six swaps read +0.571 ns here and +0.426 ns once
 # routed and extracted again.
-set ::eco_setup_margin 0.56
+# The shift pass runs after the functional one on its routed and extracted result, with the shift
+# mode's constraints, where the resets bypass their synchronizers in test mode. The specification
+# gives the shift mode no setup margin, but on a copy of the first 2.1 release block an aim of
+# +0.05 ns read +0.162 ns here and +0.024 ns at sign-off, so it aims at +0.2 ns.
+set ::eco_setup_margin [expr { $::eco_mode eq "shift" ? 0.2 : 0.56 }]
 set ::eco_hold_margin 0.085
 set setup_moves {-sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$setup_moves -verbose
@@ -171,5 +176,7 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+if { $::eco_mode eq "func" } {
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
 close [open $::env(RESULTS_DIR)/$::env(ECO_OUT).done w]
