@@ -447,7 +447,7 @@ Release 2.1
 -----------
 
 Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``) under the locked limits of 2.0.
-2.1 is not released yet. Its release run ``release_2_1a`` (``make signoff`` from an empty build folder in a fresh clone of commit ``b3a23c5`` with ``--record``) met both timing aims in the functional mode but missed setup in the shift mode by 0.236 ns, on the reset bound of ``ohp_rst_n`` (``runs/release_2_1.rst``). Until a 2.1 run signs off, the chip takes release 2.0. The figures below are those of ``release_2_1a``.
+2.1 is not released yet. Its release run ``release_2_1a`` (``make signoff`` from an empty build folder in a fresh clone of commit ``b3a23c5`` with ``--record``) met both timing aims in the functional mode but missed setup in the shift mode by 0.236 ns, on the reset bound of ``ohp_rst_n`` (``runs/release_2_1.rst``). The ECO stage now has a shift-mode pass, which on a copy of that block mended the path (+0.024 ns, sign-off's slack item 39 of 39), but no release run has been made with it. Until a 2.1 run signs off, the chip takes release 2.0. The figures below are those of ``release_2_1a``.
 
 What does not change for the top level:
 

@@ -30,7 +30,22 @@ its synchronizers, so the port reaches the command FIFO's read logic through the
 of the ``tx_clk`` side, four levels of sg13g2_buf_1 among them, within the 9.6 ns
 ``set_max_delay`` of the reset. The ECO stage repairs in the functional mode alone, where the
 same port ends at its synchronizer, so it never saw this path. In 2.0 the worst shift-mode setup
-was +0.517 ns. A shift-mode pass of the ECO stage is the fix, and it is not yet in the flow.
+was +0.517 ns.
+
+A shift-mode pass of the ECO stage was then tried on a copy of this run's routed block (run
+``eco_shift_trial``): the shift mode's constraints written on the built tree
+(``flow/eco_shift_sdc.tcl``), and ``flow/eco.tcl`` with ``ECO_MODE=shift`` on the first pass's
+extraction. Aimed at +0.05 ns, it resized one cell on the path and added one hold buffer, read
++0.162 ns itself, and the functional mode read +0.631 and +0.087 ns on the new extraction.
+``signoff run --only slack`` on that database passed:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 135 s
+   figures: period_ns=9.645 setup_slack_ns=0.024495 hold_slack_ns=0.086659
+
+The worst setup is the same reset path in the shift mode, +0.024 ns. The pass is in the flow from
+``e3a2d9c``, aimed at +0.2 ns, and no release run has been made with it.
 
 Slack by mode and corner
 ------------------------

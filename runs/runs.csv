@@ -69,3 +69,4 @@ eco_2_1_b (ECO resizing only with the trunk rule held; on route_2_1's routed dat
 rebuild_2_0_dev (2.0 from 58bdd8e in its own tree; database byte-identical to release_2_0; GDS digest equal; views 5 of 5),final,0.258,0.000,0.066,0,0,977071
 release_2_1_first (make signoff on 985e095; stopped at global route with 5 gcells of overflow),global route,,,,5,,
 release_2_1a (make signoff on b3a23c5 with --record; functional setup +0.632 hold +0.087; shift setup -0.236; slack and rebuilt failed),sign-off,-0.236,-0.236,0.087,0,,
+eco_shift_trial (shift-mode ECO pass on a copy of release_2_1a's routed block; signoff run --only slack 39 of 39),ECO,0.024,0.000,0.087,0,,

@@ -34,9 +34,9 @@ of `ohp_rst_n` into the command FIFO's read logic, which the ECO stage, repairin
 functional mode alone, never saw. The `rebuilt` item must fail in that run too, since the views it
 compares against were first written by it (committed in `86ffcf1`). The chip keeps release 2.0
 until a 2.1 run signs off (`runs/release_2_1.rst`). The figures of this README come from
-`release_2_1a` on `b3a23c5` unless they name another run; later commits change the Makefile
+`release_2_1a` on `b3a23c5` unless they name another run. Later commits change the Makefile
 target `clock-report-cts`, `tests/compare_lef/selftest.sh`, `views/`, `doc/`, `runs/` and this
-README.
+README, and add the ECO stage's shift-mode pass (`e3a2d9c`), which changes the routed block.
 
 CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `f9afe12`: `15 passed, 0 failed`.
 
@@ -89,9 +89,13 @@ obstructions.
 
 Open and known weaknesses:
 
-- Shift-mode setup misses by 0.236 ns on `ohp_rst_n` to `u_cmd_fifo.rd_valid` (reset bypass in
-  `test_mode`, 9.6 ns bound). The ECO stage repairs in the functional mode only; a shift-mode pass
-  is the fix and is not yet in the flow.
+- Shift-mode setup missed by 0.236 ns in `release_2_1a` on `ohp_rst_n` to `u_cmd_fifo.rd_valid`
+  (reset bypass in `test_mode`, 9.6 ns bound), since the ECO stage repaired in the functional mode
+  alone. Commit `e3a2d9c` adds a shift-mode pass. On a copy of `release_2_1a`'s routed block it
+  mended the path with one resized cell, and `signoff run --only slack` on that database passed 39
+  of 39 items (shift setup +0.024 ns, functional setup +0.631 ns, hold +0.087 ns; run
+  `eco_shift_trial`). The pass now aims at +0.2 ns. No release run has been made with it, so a
+  new `make signoff` on a commit that holds it and the 2.1 views is what 2.1 needs to sign off.
 - The sign-off items `drc`, `rebuilt` and `record`, the own checks of 2.1 and the sign-off of 2.0 in
   its tree had not finished in `release_2_1a` when this README was written. `rebuilt` fails there
   by construction; a run on a commit that holds `views/release_2_1/` is needed.
