@@ -18,10 +18,16 @@ Verdict
            fail setup/shift/slow_1p08V_125C: -0.23581 ns (at least 0), ohp_rst_n to
            u_cmd_fifo.rd_valid$_DFF_PN0_/D; 1 of 20292 endpoints miss, by 0.2358 ns in all
 
-Every other item that had run by the time of this record passed: size, design, structure,
-placement, antenna, equiv, crossings, bench, coverage, parasitics, corners, electrical, grid,
-macros, routing, gatesim, power, clocks, constrained, exceptions, sdc, ir, rtl, mutants and lvs.
-``rebuilt`` must fail in this run, since ``b3a23c5`` holds no 2.1 views yet. The views that this
+Every other item passed: size, design, structure, placement, antenna, equiv, crossings, bench,
+coverage, parasitics, corners, electrical, grid, macros, routing, gatesim, power, clocks,
+constrained, exceptions, sdc, ir, rtl, mutants, lvs, drc (0 markers) and goals. ``rebuilt``
+failed, since ``b3a23c5`` holds no 2.1 views yet:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 27 passed; failed: slack, rebuilt; not applicable:
+   lock, frozen, levels, faults, record
+ The views that this
 run wrote are committed under ``views/release_2_1/`` in ``86ffcf1``, so a run on a later commit
 compares against them.
 
@@ -174,8 +180,8 @@ digest on a changed date and fails it on a changed coordinate). Its views equal 
 Not run or not finished when this record was written
 ----------------------------------------------------
 
-The sign-off's ``drc``, ``rebuilt`` and ``record`` items, the run's own checks of 2.1 and the
-sign-off of 2.0 in its tree were still running. ``--release`` was not run on this build, since
+The run's own checks of 2.1 and the sign-off of 2.0 in its tree were still running. No ``--record``
+row of 2.1 is committed, since the run did not pass. ``--release`` was not run on this build, since
 the verdict above is not a pass. A second run on ``86ffcf1``, which would have compared its views
 with the committed ones, was stopped in its first stages to free the machine once the shift-mode
 miss was found.

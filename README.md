@@ -31,8 +31,10 @@ shift-mode timing model.
 functional mode, +0.632 ns of setup at slow and +0.087 ns of hold at fast in both modes, but
 missed setup in the shift mode by 0.236 ns (`SIGNOFF` item `slack`, 38 of 39), on the reset bound
 of `ohp_rst_n` into the command FIFO's read logic, which the ECO stage, repairing in the
-functional mode alone, never saw. The `rebuilt` item must fail in that run too, since the views it
-compares against were first written by it (committed in `86ffcf1`). The chip keeps release 2.0
+functional mode alone, never saw. The `rebuilt` item failed in that run too, since the views it
+compares against were first written by it (committed in `86ffcf1`). Its verdict line is
+`SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 27 passed; failed: slack, rebuilt; not applicable:
+lock, frozen, levels, faults, record`. The chip keeps release 2.0
 until a 2.1 run signs off (`runs/release_2_1.rst`). The figures of this README come from
 `release_2_1a` on `b3a23c5` unless they name another run. Later commits change the Makefile
 target `clock-report-cts`, `tests/compare_lef/selftest.sh`, `views/`, `doc/`, `runs/` and this
@@ -76,14 +78,14 @@ The table of targets gives release 2.1 from run `release_2_1a` and release 2.0 f
 | pins and abstract | equal to 2.0's | equal outside the obstructions | | `make compare-lef` |
 | static IR drop | 1.0% for the block | 0.09% `VDD`, 0.11% `VSS` at the 2.0 feed points | 0.063% | sign-off |
 | power, typical, workload | within 2% of 49.7 mW | 50.5 mW (+1.6%) | 49.7 mW | sign-off |
-| DRC, LVS, routing, antennas | no marker | LVS clean, routing and antennas pass; DRC not finished at this record | 0, clean | sign-off |
+| DRC, LVS, routing, antennas | no marker | 0 markers (3 of 3), LVS clean, routing and antennas pass | 0, clean | sign-off |
 | scan | 16 chains within 10% | 16 chains of 615 to 616 | the same | floorplan check |
 | spares | 2.0's list, moved clusters named | 55 clusters, 1,100 cells, same names and cells; 42 moved (`views/release_2_1/ipoh_txf_spare_moves.csv`) | 55 clusters | `flow/spare_moves.py` |
 
 Closed in `release_2_1a`: function (bench, coverage, mutants, gate-level runs), equivalence
 against 2.1's own synthesis, the RTL comparison, structure, crossings, placement, macros, grid,
 routing, antennas, electrical, power, IR drop, LVS, corners, parasitics, clocks, port budgets,
-constraints and exceptions, and in the functional mode both timing aims. The trial global route
+constraints and exceptions, DRC (0 markers), goals, and in the functional mode both timing aims. The trial global route
 passed with no overflow on the tree's database, and the LEF equals 2.0's outside the
 obstructions.
 
@@ -96,9 +98,10 @@ Open and known weaknesses:
   of 39 items (shift setup +0.024 ns, functional setup +0.631 ns, hold +0.087 ns; run
   `eco_shift_trial`). The pass now aims at +0.2 ns. No release run has been made with it, so a
   new `make signoff` on a commit that holds it and the 2.1 views is what 2.1 needs to sign off.
-- The sign-off items `drc`, `rebuilt` and `record`, the own checks of 2.1 and the sign-off of 2.0 in
-  its tree had not finished in `release_2_1a` when this README was written. `rebuilt` fails there
-  by construction; a run on a commit that holds `views/release_2_1/` is needed.
+- The own checks of 2.1 and the sign-off of 2.0 in its tree had not finished in `release_2_1a`
+  when this README was written. `rebuilt` failed there by construction; a run on a commit that
+  holds `views/release_2_1/` is needed, and no `--record` row of 2.1 is committed, since the run
+  did not pass.
 - `make check-abstract` failed on the development database (`runs/route_2_1.rst`): every
   `ohp_clk` arc of the models is 37 to 44 ps apart from the flat run (the check allows 25 ps),
   while `tx_clk` arcs agree within 7 ps, and at fast the flat run lists too few `ohp_in` hold
