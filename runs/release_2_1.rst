@@ -27,8 +27,8 @@ failed, since ``b3a23c5`` holds no 2.1 views yet:
 
    SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 27 passed; failed: slack, rebuilt; not applicable:
    lock, frozen, levels, faults, record
- The views that this
-run wrote are committed under ``views/release_2_1/`` in ``86ffcf1``, so a run on a later commit
+
+The views that this run wrote are committed under ``views/release_2_1/`` in ``86ffcf1``, so a run on a later commit
 compares against them.
 
 The failing path is the shift mode's bound on ``ohp_rst_n``. In ``test_mode`` the reset bypasses
