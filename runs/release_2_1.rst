@@ -177,11 +177,29 @@ those cleared both give the digest ``e60d2fbe`` (``tests/gds_digest``, whose sel
 digest on a changed date and fails it on a changed coordinate). Its views equal the committed ones
 (``rebuilt 5 of 5 items passed``). This run rebuilt 2.0 the same way beside 2.1.
 
-Not run or not finished when this record was written
-----------------------------------------------------
+Own checks and release 2.0
+--------------------------
 
-The run's own checks of 2.1 and the sign-off of 2.0 in its tree were still running. No ``--record``
-row of 2.1 is committed, since the run did not pass. ``--release`` was not run on this build, since
+Every own check of 2.1 passed on this database except ``make check-abstract``. The routed clock
+report gave insertion 2.207 ns worst and 2.000 ns mean and skew 0.475 ns at slow (1.049, 0.974 and
+0.230 ns at fast), SRAM leads of 0.175 to 0.248 ns and reads of +0.754 ns or more on the flow's
+SPEF. The trial routes of the placed and the tree's database left no overflow, the feed points
+matched the configuration, and the IR share passed (0.092% of ``VDD``, 0.106% of ``VSS``). The
+spare list reads 55 clusters, 825 spares and 275 ties, every flop within 37.9 um of its leaf
+buffer. ``make check-abstract`` failed three of its four runs:
+
+.. code-block:: text
+
+   FAIL ohp_in.setup: 67 ports, 67 compared with the flat run, group worst apart by +25.3 ps,
+        63 ports over 25.0 ps
+   FAIL ohp_in.hold: 67 ports, 0 compared with the flat run, 0 without a model path
+   FAIL scan_in.setup: 16 ports, 16 compared with the flat run, group worst apart by +6.7 ps,
+        1 ports over 25.0 ps (scan_in[0])
+
+The crossed check passed at both corners. 2.0 from its tree gave an ``OK`` checksum, ``GDS DIGEST
+PASS``, ``rebuilt 5 of 5`` and ``SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen,
+levels, faults, record``. Its own checks were still running when this record was written. No
+``--record`` row of 2.1 is committed, since the run did not pass. ``--release`` was not run on this build, since
 the verdict above is not a pass. A second run on ``86ffcf1``, which would have compared its views
 with the committed ones, was stopped in its first stages to free the machine once the shift-mode
 miss was found.

@@ -47,7 +47,7 @@ CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `f9afe12`: `15 pa
 | 1.0 | `4e92598` | `signoff/ipoh_txf.toml` of its tree | `release`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf`; `--release`: 31 passed |
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` of its tree | `release_1_1`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf_1_1`; `--release`: 31 passed (record 21 of 21) |
 | 1.2 | `1740f45` | `signoff/ipoh_txf_1_2.toml` of its tree | `release_1_2`, again in `release_2_0_b` | released, not signed off: `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (a `tool:` row); `--release`: `SIGNOFF FAIL ipoh_txf_1_2: 30 passed; failed: equiv` |
-| 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
+| 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
 | 2.1 | not released | `signoff/ipoh_txf_2_1.toml` | `release_2_1a` on `b3a23c5` | failed: `slack` (shift-mode setup -0.236 ns) and `rebuilt` (no committed views in that commit) |
 
 Release 1.2's one open item is a fault of the equivalence check, a `tool:` row of that tree's
@@ -69,18 +69,28 @@ The table of targets gives release 2.1 from run `release_2_1a` and release 2.0 f
 | line throughput, frame, latency | 39.81 Gb/s, 12,960 cycles, fixed at most 5 | 39.813 Gb/s, 12,960, 2 | the same | bench |
 | tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty; aim +0.55 ns | met, +0.632 ns functional; **missed, -0.236 ns shift** | +0.258 ns, +0.517 ns shift | sign-off |
 | hold, both modes, every corner | 0; aim +0.075 ns at fast | +0.087 ns at fast, +0.174 typical, +0.298 slow | +0.066 ns at fast | sign-off |
-| tx_clk insertion at slow | 2.7 ns | 2.069 ns worst, 1.925 mean (tree's database, global-route estimate) | 2.132 ns | `flow/clock_report.tcl` |
-| tx_clk skew, every sink | 0.6 ns | 0.380 ns at slow, 0.170 ns at fast (same) | 0.435 ns | `flow/clock_report.tcl` |
-| SRAM reads | +0.6 ns from the tree on | +0.723 ns worst at sign-off, every lead 0.156 to 0.223 ns | +0.626 ns | `make clock-report-cts`, `make path-classes` |
+| tx_clk insertion at slow | 2.7 ns | 2.207 ns worst, 2.000 mean routed; 1.049 ns at fast | 2.132 ns | `flow/clock_report.tcl` |
+| tx_clk skew, every sink | 0.6 ns | 0.475 ns at slow, 0.230 ns at fast, routed | 0.435 ns | `flow/clock_report.tcl` |
+| SRAM reads | +0.6 ns from the tree on | +0.790 ns worst on the tree, +0.723 ns at sign-off; leads 0.156 to 0.223 ns on the tree, 0.175 to 0.248 ns routed | +0.626 ns | `make clock-report-cts`, `make clock-report`, `make path-classes` |
 | ohp_clk, port budgets, derates, clocks check | as specified | met (clocks 16 of 16) | met | sign-off |
 | slew, capacitance, fanout | Liberty limits | no pin over (electrical 19 of 19) | no pin over | sign-off |
 | outline | aspect 1.3, 52% utilization | 2,340.00 x 1,800.00 um; 59.9% placed: a listed miss | the same, 59.8% | floorplan check |
 | pins and abstract | equal to 2.0's | equal outside the obstructions | | `make compare-lef` |
 | static IR drop | 1.0% for the block | 0.09% `VDD`, 0.11% `VSS` at the 2.0 feed points | 0.063% | sign-off |
-| power, typical, workload | within 2% of 49.7 mW | 50.5 mW (+1.6%) | 49.7 mW | sign-off |
+| power, typical, workload | within 2% of 49.7 mW | 50.5 mW (+1.6%), 10.4 mW of it in the clock network | 49.7 mW | sign-off |
 | DRC, LVS, routing, antennas | no marker | 0 markers (3 of 3), LVS clean, routing and antennas pass | 0, clean | sign-off |
 | scan | 16 chains within 10% | 16 chains of 615 to 616 | the same | floorplan check |
 | spares | 2.0's list, moved clusters named | 55 clusters, 1,100 cells, same names and cells; 42 moved (`views/release_2_1/ipoh_txf_spare_moves.csv`) | 55 clusters | `flow/spare_moves.py` |
+
+Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1a`, gave a routed database
+byte-identical to `release_2_0`'s, the same GDS digest, its views equal (rebuilt 5 of 5) and
+`SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`.
+
+Every own check of 2.1 passed on the `release_2_1a` database but `make check-abstract`: the scan
+shift through all 16 chains, the four-state run, the clock report, TopMetal2, the kit comparison
+on the workload and with line AIS, the LEF check, the LEF comparison with 2.0, the crossed model
+check, the spare list, the trial routes of the placed and the tree's database (no overflow), the
+feed points and the IR share.
 
 Closed in `release_2_1a`: function (bench, coverage, mutants, gate-level runs), equivalence
 against 2.1's own synthesis, the RTL comparison, structure, crossings, placement, macros, grid,
@@ -98,14 +108,16 @@ Open and known weaknesses:
   of 39 items (shift setup +0.024 ns, functional setup +0.631 ns, hold +0.087 ns; run
   `eco_shift_trial`). The pass now aims at +0.2 ns. No release run has been made with it, so a
   new `make signoff` on a commit that holds it and the 2.1 views is what 2.1 needs to sign off.
-- The own checks of 2.1 and the sign-off of 2.0 in its tree had not finished in `release_2_1a`
-  when this README was written. `rebuilt` failed there by construction; a run on a commit that
-  holds `views/release_2_1/` is needed, and no `--record` row of 2.1 is committed, since the run
-  did not pass.
-- `make check-abstract` failed on the development database (`runs/route_2_1.rst`): every
-  `ohp_clk` arc of the models is 37 to 44 ps apart from the flat run (the check allows 25 ps),
-  while `tx_clk` arcs agree within 7 ps, and at fast the flat run lists too few `ohp_in` hold
-  figures to compare. The cause is not found. The crossed check passes.
+- `rebuilt` failed in `release_2_1a` by construction; a run on a commit that holds
+  `views/release_2_1/` is needed, and no `--record` row of 2.1 is committed, since the run did not
+  pass.
+- `make check-abstract` fails on the release database in three of its four runs: the functional
+  model's `ohp_in` setup group is 25.3 ps from the flat run (25 ps allowed), the flat run lists no
+  `ohp_in` hold figure to compare at either corner (it gives each endpoint's worst path only, and
+  the port paths are no endpoint's worst), and in the shift model `scan_in[0]` setup is over 25 ps.
+  On the development database, with an `ohp_clk` branch across macro row 0, every `ohp_clk` arc
+  was 37 to 44 ps apart (`runs/route_2_1.rst`). The crossed check passes, each model failing the
+  other mode's facts at the reset arcs. The cause of the `ohp_clk` offset is not found.
 - The ohp_clk input paths lost 1.3 ns against 2.0 (+0.645 ns at sign-off), since the port
   registers moved 600 um north and about 1,500 um from the `ohp_*` pins.
 - Utilization is 59.9% placed against the specification's 52%, a listed miss
