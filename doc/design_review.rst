@@ -66,7 +66,7 @@ R11  The size estimate left out tie cells, hold cells  low       The estimate ta
 All eleven findings are settled in the RTL, the flow or the specification. Where a run has been made, it shows the following.
 
 - R1 to R7: the named testbench runs pass on the RTL. The gate-level runs and the kit comparison on the final netlists wait for a routed design.
-- R3: in a full-rate refresh ``ohp_in_ready`` is low for at most 26 cycles in a row and 7,592 beats are accepted a frame, at the default FIFO depth of 8 (``test=backpressure``).
+- R3: in a full-rate refresh ``ohp_in_ready`` is low for at most 26 consecutive cycles and 7,592 beats are accepted a frame, at the default FIFO depth of 8 (``test=backpressure``).
 - R8 and R11: the placed count is 41,079 at depth 8, over the reach of the FIFO depth (``third_placement``). The specification corrects the planned size and names the classes that drive it.
 - R9: the latency is a constant 2 cycles (``test=workload``).
 - R10: the stock builder gave 4.130 ns of insertion (``cts_stock``). Our trunk gives 2.436 ns on the second placement and 3.074 ns on the third, with placement parasitics (``cts_trunk_flow``). The third placement misses the 2.7 ns limit, and the tree has not been routed.

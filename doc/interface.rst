@@ -103,6 +103,7 @@ This lets the host load the template first.
 - The first frame after each enable therefore sends B1 = 0x00 and all B2 bytes = 0x00, each XOR its mask when its source is computed.
 - No frame depends on the power-up contents of the SRAM, provided that the host has loaded all template words that the frame reads.
 - ``tx_enable`` cleared and set again while the frame in progress runs, and before the next frame set is taken, has no effect.
+- The first frame after a start sequence takes its frame set like any other, so a clear of ``tx_enable`` that reaches the registers at least 16 cycles before its ``line_fp`` stops it.
 
 Frame set
 ---------
@@ -112,7 +113,7 @@ At each frame start the block takes ``tx_enable``, ``scramble_enable``, ``page_m
 - A register write that reaches the registers at least 16 ``tx_clk`` cycles before a ``line_fp`` applies from that frame. One that reaches them after that ``line_fp`` applies from the next frame. In between, which of the two frames it applies from is free, but it does not apply to part of a frame.
 - Seen from the port, a write to CONTROL or MASK therefore applies from the first frame whose ``line_fp`` comes at least 128 + 16 = 144 ``tx_clk`` cycles after the ``ohp_clk`` edge that accepted it, under the condition of the command latency below. It does not apply to a frame whose ``line_fp`` came before that edge.
 - With ``page_mode`` = 0 each frame uses the page in ``page_select``.
-- With ``page_mode`` = 1 the pages alternate. The first frame after enable, or after ``page_mode`` is set, uses ``page_select``, and each later frame uses the other page from its predecessor. ``page_select`` is not read again until ``page_mode`` is cleared and set.
+- With ``page_mode`` = 1 the pages alternate. The first frame after enable, or after ``page_mode`` is set, uses ``page_select``, and each later frame uses the other page from its predecessor. ``page_select`` is not read again until frame sets take ``page_mode`` = 0 and then ``page_mode`` = 1.
 
 Line AIS
 --------
@@ -205,7 +206,7 @@ All other header bits are ignored.
 - A register write and a register read are one beat each.
 - Every register read header that the port accepts is answered by exactly one word on ``ohp_rd_*``, in the order of the reads.
 - Commands are executed in the order in which they were accepted. A register write or read is executed only after the template writes ahead of it have been taken by the template port, so a read that follows a template write is answered only once that write is in the template.
-- While ``ohp_rd_ready`` stays high, a command reaches the registers or the template port within 128 ``tx_clk`` cycles of the ``ohp_clk`` edge that accepted its last beat. This is the command latency.
+- While no answer waits on ``ohp_rd_*`` with ``ohp_rd_ready`` low, a command reaches the registers, or is taken by the template port, within 128 ``tx_clk`` cycles of the ``ohp_clk`` edge that accepted its last beat. This is the command latency.
 
 Errors set the sticky command error bit:
 
@@ -218,15 +219,21 @@ template header with ``ohp_in_last`` high                   nothing written
 data beat that would step past row index 8 word 47 slice 5  that beat and the rest of the packet dropped,
                                                             earlier beats written
 register write or read header with ``ohp_in_last`` low      command executed and a read answered,
-                                                            extra beats dropped
+                                                            extra beats dropped. A read of STATUS shows
+                                                            the command error bit as it was before this
+                                                            error
 read of an unmapped register index                          answered with 0
 write to an unmapped or read-only index                     ignored
 ==========================================================  =============================================
 
 The port accepts one beat per ``ohp_clk`` cycle while its FIFO has room.
-When the host offers a template write beat in every cycle while the line is transmitting and ``ohp_rd_ready`` is high, ``ohp_in_ready`` is low for at most 40 - ``OHP_FIFO_DEPTH`` cycles in any row, and at least 7,500 beats are accepted in each frame.
+Register reads are executed at most one every 3 ``tx_clk`` cycles.
+When the host offers a template write beat in every cycle while the line is transmitting and ``ohp_rd_ready`` is high, ``ohp_in_ready`` is low for at most 40 - ``OHP_FIFO_DEPTH`` cycles in total within any frame row, and at least 7,500 beats are accepted in each frame.
 ``OHP_FIFO_DEPTH`` is 8 by default, which allows 32 cycles a row.
-While the timer is idle the template does not hold the port off, except that the 16 zero writes of a start sequence take the port for 16 ``tx_clk`` cycles once. A host that offers a beat in every cycle then sees ``ohp_in_ready`` low for at most 13 ``ohp_clk`` cycles (10 cycles of the hold, 11 of synchronizer margin as in the row rule, less the 8 entries at the default depth).
+While the timer is idle the template does not hold the port off, except that the 16 zero writes of a start sequence take the port for 16 ``tx_clk`` cycles once. A host that offers a beat in every cycle then sees ``ohp_in_ready`` low for at most 21 - ``OHP_FIFO_DEPTH`` ``ohp_clk`` cycles, 13 at the default depth (10 cycles of the hold and 11 of synchronizer margin as in the row rule, less the FIFO's entries).
+
+A word on ``ohp_rd_data`` stays, with ``ohp_rd_valid`` high, until it is taken. Only a reset withdraws it.
+With ``ohp_rd_ready`` high, the answer is on ``ohp_rd_*`` within 8 ``ohp_clk`` cycles of the read reaching the registers.
 
 Registers
 ---------
@@ -245,7 +252,7 @@ index  name             access  reset            fields
 =====  ===============  ======  ===============  =============================================
 
 All other indexes are unmapped.
-Bits not listed below read 0.
+Bits not listed below ignore writes and read 0.
 
 ========  =======  ===================  ====================================
 register  bits     field                meaning
@@ -261,13 +268,13 @@ MASK      [7:0]    A1/A2 mask           XORed into every A1 and A2 byte
 MASK      [15:8]   B1 mask              XORed into the B1 byte
 MASK      [23:16]  B2 mask              XORed into every B2 byte
 STATUS    [0]      underrun             sticky, set by an SPE underrun
-STATUS    [1]      command error        sticky, set by a packet error
+STATUS    [1]      command error        sticky, set by every case of the error table
 ========  =======  ===================  ====================================
 
 - CONTROL and MASK take effect at frame starts, as the frame set describes. A read returns the value last written, even before it takes effect.
 - Writing 1 to a STATUS bit clears it. An event in the same cycle as the clear wins.
 - A read returns a register as it was before the cycle in which the read is executed. An event in that cycle shows in the next read.
-- STATUS and FRAME_COUNT act at once.
+- STATUS and FRAME_COUNT act at once. A frame is counted at the ``tx_clk`` edge before the one at which its ``line_fp`` rises.
 - All registers are in the ``tx_clk`` domain and are reset by ``tx_rst_n`` only.
 
 Resets
@@ -287,13 +294,17 @@ state                    ``tx_rst_n`` alone                             ``ohp_rs
                          FRAME_COUNT at 0                               read that it has decoded
 line and SPE ports       ``line_data``, ``line_fp``, ``spe_ready``,     not affected
                          ``spe_fp`` low at once
-``ohp_clk`` logic        not reset, holds ``ohp_in_ready`` and          reset, ``ohp_in_ready`` and
-                         ``ohp_rd_valid`` low, changing only on         ``ohp_rd_valid`` low at once
-                         ``ohp_clk`` edges
+``ohp_clk`` logic        not reset. ``ohp_in_ready`` and                reset, ``ohp_in_ready`` and
+                         ``ohp_rd_valid`` are low from the fourth       ``ohp_rd_valid`` low at once
+                         ``ohp_clk`` edge after ``tx_rst_n`` asserts.
+                         Beats taken at the first three are lost with
+                         the FIFO, and each read among them is
+                         answered with 32'hBAD0_BAD0
 FIFOs                    both cleared, their commands and responses     both cleared
                          lost without effect
-packet cut by the reset  discarded up to and including its last beat    dropped
-                         once the port opens again
+packet cut by the reset  discarded up to and including its last beat    dropped. The port takes the next beat as a
+                         once the port opens again, without setting     header, so the host starts a new packet
+                         the command error bit
 reads not yet answered   each answered with 32'hBAD0_BAD0 after the     not answered
                          reset, in order, before any new response
 template                 kept                                           kept, and a host write already passed to
@@ -327,7 +338,8 @@ full command FIFO                                 ``ohp_in_ready`` low, beats wa
 read back-pressure (``ohp_rd_ready`` low)         the response FIFO holds 4 words, then the read that finds it
                                                   full waits and every later command waits behind it, until the
                                                   command FIFO fills and ``ohp_in_ready`` falls, with no response
-                                                  lost or reordered
+                                                  lost or reordered. ``OHP_FIFO_DEPTH`` + 7 reads in all (15 at
+                                                  the default depth) are taken before ``ohp_in_ready`` falls
 SPE underrun                                      the slot is used up and sent as all ones, underrun set
 ``ais_line`` and any other setting                as the line AIS section states
 reset in mid-packet or mid-read                   as the reset table states

@@ -150,8 +150,8 @@ host write cycles           12,960 a frame on the write     12,544 a frame after
                             (derived), 12,544 in the
                             reference
 host back-pressure          none from the template in the   ``ohp_in_ready`` low at most 26     bench
-                            sky130 design (derived), 26     ``ohp_clk`` cycles in a row, 7,592  ``test=backpressure``,
-                            cycles in the reference         beats a frame, at depth 8           ``release`` record
+                            sky130 design (derived), 26     consecutive ``ohp_clk`` cycles,     ``test=backpressure``,
+                            cycles in the reference         7,592 beats a frame, at depth 8     ``release`` record
 SRAM read                   0.38 to 0.53 ns after the       7.35 ns after the rising edge at    kit Liberty views
                             falling edge (estimate)         slow, 2.70 ns at fast
 SRAM input setup and hold   0.10 and -0.06 ns (estimate)    ``A_DIN`` -0.77 and 0.99 ns at      kit Liberty views

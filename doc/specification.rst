@@ -254,14 +254,15 @@ Each read is answered by one 32-bit word on the ``ohp_rd_*`` stream, in command 
 Commands are executed in the order in which they were accepted.
 
 The port accepts up to 62.5 M beats/s, and host writes drain at up to 100.4 M slices/s.
-The only stalls come from the insertion reads and the B2 copies. At the default depth of 8:
+The only stalls of writes come from the insertion reads and the B2 copies. Register reads run at one every 3 ``tx_clk`` cycles (34.56 M/s), so a run of reads fills the command FIFO and holds the port off.
+At the default depth of 8:
 
 - A read burst of 48 cycles (rows 2 to 9, words 0 to 47) lasts 48 x 9.645 = 463 ns, in which 29 beats arrive at full rate.
 - The FIFO takes 8 of them, and the pointer synchronizers delay the writer's view of freed entries by 2 to 3 cycles at each end of the burst, which adds about 4 cycles. ``ohp_in_ready`` is then low for about 29 - 8 + 4 = 25 ``ohp_clk`` cycles in each of those rows.
 - The other bursts (row 1 words 32 to 47, and the 16 copy cycles around the frame end) last 16 cycles, in which at most 10 beats arrive. They hold the port off for about 10 - 8 + 4 = 6 cycles.
 - The line does not wait for the port.
 
-In a full-rate refresh the bench measures ``ohp_in_ready`` low for at most 26 cycles in a row and 7,592 beats accepted a frame (``test=backpressure``).
+In a full-rate refresh the bench measures ``ohp_in_ready`` low for at most 26 consecutive cycles and 7,592 beats accepted a frame (``test=backpressure``).
 That is 7,812 offered less about 8 x 26 + 2 x 6.
 The interface specification bounds these at 40 - ``OHP_FIFO_DEPTH`` cycles a row and at least 7,500 beats a frame.
 
