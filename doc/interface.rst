@@ -280,8 +280,9 @@ STATUS    [1]      command error        sticky, set by every case of the error t
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its domain.
-It reaches the other domain through a synchronizer that asserts and releases on that domain's clock, and the ports of the other domain change only on their clock edges.
+``ohp_rst_n`` is asserted asynchronously and released through a synchronizer in its domain.
+``tx_rst_n`` drives the line and SPE ports low at once, and reaches the rest of the ``tx_clk`` logic through a synchronizer that asserts and releases on ``tx_clk``, by the third ``tx_clk`` edge after the pin falls.
+Each reset reaches the other domain through a synchronizer that asserts and releases on that domain's clock, and the ports of the other domain change only on their clock edges.
 No port accepts a transfer while the logic behind it is in reset.
 
 Each reset must be held low for at least 32 ``tx_clk`` cycles and 16 ``ohp_clk`` cycles, with both clocks running (309 ns at the functional rates).
@@ -301,7 +302,9 @@ line and SPE ports       ``line_data``, ``line_fp``, ``spe_ready``,     not affe
                          the FIFO, and each read among them is
                          answered with 32'hBAD0_BAD0
 FIFOs                    both cleared, their commands and responses     both cleared
-                         lost without effect
+                         lost without effect, except commands that the
+                         ``tx_clk`` side executes before its copy of
+                         the reset asserts
 packet cut by the reset  discarded up to and including its last beat    dropped. The port takes the next beat as a
                          once the port opens again, without setting     header, so the host starts a new packet
                          the command error bit
@@ -312,7 +315,7 @@ template                 kept                                           kept, an
 =======================  =============================================  =========================================
 
 - A packet is cut by ``tx_rst_n`` when some of its beats were accepted before the reset reached ``ohp_clk`` and its last beat was not.
-- A host write that the template port takes in the cycle in which ``tx_rst_n`` asserts may or may not be written. No other template word changes.
+- A host write that the template port takes before the ``tx_clk`` copy of ``tx_rst_n`` asserts, by the third ``tx_clk`` edge after the pin falls, may or may not be written. No other template word changes.
 - When both resets overlap, both sides are reset and no error words are sent.
 - After ``tx_rst_n`` the line stays idle until the host sets ``tx_enable``, and ``spe_ready`` can rise from the first frame start after that.
 - ``ohp_in_ready`` rises at most 4 ``ohp_clk`` cycles after the release of either reset, counted in ``ohp_clk`` edges from the release, and a beat offered in that first cycle is accepted normally.

@@ -192,7 +192,10 @@ The SRAM clock branch is planned at the early side of the skew window, which add
 At the third placement, with ideal clocks and placement parasitics, the read into the capture registers has 0.906 ns of slack (``third_placement``).
 
 Each SRAM input is driven from a register in the wrapper's region, and the hold is met with delay cells.
-These registers take no asynchronous reset. A ``tx_rst_n`` then changes the macro inputs only at clock edges and cannot corrupt a word that is not being written.
+These registers take no reset, and the words of the template are kept through ``tx_rst_n``.
+Every register behind them takes ``tx_rst_n_tx``, which asserts on a ``tx_clk`` edge, and ``txf_template_ctl`` holds the macro enables off while it is low.
+At the edge at which the reset asserts, the input registers therefore take the access from before the reset, and after it none.
+The one exception is the line register, which reaches the template only through B1 in row 2, a word that no B2 group covers.
 The register's clock to output is 0.26 ns at slow and 0.11 ns at fast, sg13g2_dlygate4sd3_1 delays 0.56 ns at slow and 0.25 ns at fast, and 0.05 ns of hold uncertainty is added.
 At slow, with the clocks aligned:
 
@@ -318,21 +321,24 @@ In shift mode both come from the tester at 25 MHz, in phase.
 Resets and crossings
 --------------------
 
-The two resets have four synchronized versions in the top:
+The two resets have five synchronized versions in the top:
 
 ====================  ===========  ==========================================================
 net                   clock        behaviour
 ====================  ===========  ==========================================================
-``tx_rst_n_tx``       ``tx_clk``   asserts at once, releases through two flops
+``tx_rst_n_tx``       ``tx_clk``   asserts and releases through two flops
+``tx_rst_n_line``     ``tx_clk``   asserts at once, releases through two flops
 ``ohp_rst_n_ohp``     ``ohp_clk``  asserts at once, releases through two flops
 ``ohp_rst_n_tx``      ``tx_clk``   asserts and releases through two flops
 ``tx_rst_n_ohp``      ``ohp_clk``  asserts and releases through two flops
 ====================  ===========  ==========================================================
 
+A reset that clears registers asynchronously changes them at a time unrelated to the clock, and its tree reaches about a thousand reset pins over several nanoseconds. A register without reset that samples them, directly or through logic, can then capture a state that never existed. In the ``tx_clk`` domain such registers feed the template macros, which keep their words through the reset, so that domain's logic is reset on a clock edge.
 The copies in the other domain change only on that domain's clock edge. ``ohp_in_ready``, ``ohp_rd_valid`` and the flags that the other reset drives therefore change only at edges.
 In ``test_mode`` each of them follows its pin, and scan drives the resets directly.
 
 - ``tx_rst_n`` resets the ``tx_clk`` registers and clears both FIFOs. Reads that were accepted and not answered are answered with a fixed error word once the port opens again.
+- ``tx_rst_n_line`` resets only the line register and the two SPE port flags, copies of the timer's stage C flags, so the line and SPE ports fall at once. Every other ``tx_clk`` register takes ``tx_rst_n_tx``, by the third ``tx_clk`` edge after the pin falls, and a command that the ``tx_clk`` side executes before then takes effect.
 - ``ohp_rst_n`` resets the ``ohp_clk`` logic, clears both FIFOs and, through ``ohp_rst_n_tx``, resets ``txf_cmd``. Registers and the line run on.
 - No port accepts a transfer while the logic behind it is in reset.
 
@@ -344,7 +350,7 @@ FIFO pointers
 A Gray pointer is not cleared asynchronously. A pointer that jumps while the other domain samples it can be captured as a value that it did not hold, and the reader would then take words that were not written.
 In each domain the pointers are cleared synchronously:
 
-- at once, when the other domain's reset copy is seen, since the other domain then holds its valid and ready low
+- at once, when the other domain's reset copy is seen, since the other domain then holds its valid and ready low. The ``tx_clk`` side's copy of ``tx_rst_n`` asserts by the third ``tx_clk`` edge after the pin (29 ns), and the ``ohp_clk`` side clears its pointer at the third ``ohp_clk`` edge at the earliest (32 ns), which the ``tx_clk`` side sees two edges later still.
 - or when the domain's reset has been seen for 8 cycles (``tx_clk``) or 4 cycles (``ohp_clk``), counted by flops that sample the synchronized reset through two stages and are not reset themselves
 
 The counts are long enough for the other domain's copy to assert first. 8 x 9.645 = 77 ns exceeds 3 ``ohp_clk`` cycles (48 ns), and 4 x 16 = 64 ns exceeds 3 ``tx_clk`` cycles (29 ns).
@@ -359,12 +365,12 @@ A reset must last until both sides have cleared their pointers and each side has
 step                                                 ``tx_rst_n`` alone     ``ohp_rst_n`` alone
 ===================================================  =====================  =====================
 other domain's copy asserts and clears its side      3 ``ohp_clk``, 48 ns   3 ``tx_clk``, 29 ns
-reset side clears after its count                    10 ``tx_clk``, 96 ns   6 ``ohp_clk``, 96 ns
-cleared pointer reaches the other side               + 48 ns, 144 ns        + 29 ns, 125 ns
+reset side clears after its count                    13 ``tx_clk``, 125 ns  6 ``ohp_clk``, 96 ns
+cleared pointer reaches the other side               + 48 ns, 173 ns        + 29 ns, 125 ns
 ===================================================  =====================  =====================
 
-The longer case takes 144 ns, which is 15 ``tx_clk`` or 9 ``ohp_clk`` cycles.
-The specification's minimum is 32 ``tx_clk`` and 16 ``ohp_clk`` cycles with both clocks running, 309 ns at the functional rates, about twice that.
+The longer case takes 173 ns, which is 18 ``tx_clk`` or 11 ``ohp_clk`` cycles. Its count starts when ``tx_rst_n_tx`` asserts, up to 3 cycles after the pin.
+The specification's minimum is 32 ``tx_clk`` and 16 ``ohp_clk`` cycles with both clocks running, 309 ns at the functional rates, 1.8 times that.
 
 Crossings
 ~~~~~~~~~
@@ -373,7 +379,7 @@ Only these signals cross between the clocks:
 
 - the Gray pointers of both FIFOs, through ``txf_sync`` (sign-off scheme ``synchroniser``)
 - the FIFO words, read out of the writer's array when the synchronized pointers qualify them (``qualified``)
-- the four reset copies (``reset``)
+- the five reset copies (``reset``)
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 9.6 ns with ``set_false_path -hold``.
 The scan lockup latch on ``ohp_clk`` reaches a ``tx_clk`` scan data pin, which ``scan_en`` holds off in the functional mode, and it is bounded in the same way (``first_placement``).

@@ -31,6 +31,7 @@ module ipoh_txf #(
 
     // RESETS
     logic tx_rst_n_tx;
+    logic tx_rst_n_line;
     logic ohp_rst_n_ohp;
     logic ohp_rst_n_tx;
     logic tx_rst_n_ohp;
@@ -113,13 +114,25 @@ module ipoh_txf #(
     logic [7:0]   b1_computed;
 
     // HOST SIDE
+    // The tx_clk logic takes a copy of tx_rst_n that asserts on a clock edge, so the registers in front of
+    // the template macros never sample a state that the reset has cleared only in part. Only the line
+    // register and the SPE port flags take the asynchronous copy, so that they fall at once.
     txf_reset_sync #(
-        .ASYNC_ASSERT (1)
+        .ASYNC_ASSERT (0)
     ) u_tx_reset_sync (
         .clk       (tx_clk),
         .rst_n_in  (tx_rst_n),
         .test_mode (test_mode),
         .rst_n_out (tx_rst_n_tx)
+    );
+
+    txf_reset_sync #(
+        .ASYNC_ASSERT (1)
+    ) u_tx_reset_sync_line (
+        .clk       (tx_clk),
+        .rst_n_in  (tx_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (tx_rst_n_line)
     );
 
     txf_reset_sync #(
@@ -258,6 +271,7 @@ module ipoh_txf #(
     txf_frame_timer u_frame_timer (
         .clk             (tx_clk),
         .rst_n           (tx_rst_n_tx),
+        .line_rst_n      (tx_rst_n_line),
         .tx_enable       (tx_enable),
         .scramble_enable (scramble_enable),
         .page_mode       (page_mode),
@@ -340,7 +354,7 @@ module ipoh_txf #(
         .scan_en   (scan_en),
         .spe_data  (spe_data),
         .spe_valid (spe_valid),
-        .spe_ready (spe_ready),
+        .spe_ready (slot_spe),
         .spe_word  (spe_word),
         .spe_fill  (spe_fill),
         .underrun  (underrun)
@@ -388,6 +402,7 @@ module ipoh_txf #(
     txf_scrambler u_scrambler (
         .clk           (tx_clk),
         .rst_n         (tx_rst_n_tx),
+        .line_rst_n    (tx_rst_n_line),
         .line_first    (line_first),
         .scramble_seed (scramble_seed),
         .scramble_word (scramble_word),

@@ -2,6 +2,7 @@
 module txf_frame_timer (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       line_rst_n,         // asynchronous copy, for the SPE port flags
     input  logic       tx_enable,          // control register
     input  logic       scramble_enable,
     input  logic       page_mode,
@@ -237,14 +238,24 @@ module txf_frame_timer (
         end
     end
 
-    assign spe_ready     = slot_c.spe;
-    assign spe_fp        = slot_c.late.seed;
     assign slot_spe      = slot_c.spe;
     assign slot_template = slot_c.template_word;
     assign slot_a1       = slot_c.a1;
     assign slot_a2       = slot_c.a2;
     assign slot_b1       = slot_c.b1;
     assign slot_b2       = slot_c.b2;
+
+    // SPE PORT FLAGS
+    // Copies of the stage C flags on the asynchronous reset, so that the port falls at once
+    always_ff @(posedge clk or negedge line_rst_n) begin
+        if (!line_rst_n) begin
+            spe_ready <= 1'b0;
+            spe_fp    <= 1'b0;
+        end else begin
+            spe_ready <= slot_b.spe;
+            spe_fp    <= slot_b.late.seed;
+        end
+    end
 
     // LINE AIS
     // The frame set is taken three slots before the frame's first word reaches the inserter's

@@ -2,6 +2,7 @@
 module txf_scrambler (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         line_rst_n,       // asynchronous copy, for the line register
     input  logic         line_first,       // stage D slot info
     input  logic         scramble_seed,
     input  logic         scramble_word,
@@ -79,8 +80,8 @@ module txf_scrambler (
     end
 
     // LINE REGISTER
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge line_rst_n) begin
+        if (!line_rst_n) begin
             line_data <= '0;
             line_fp   <= 1'b0;
         end else begin

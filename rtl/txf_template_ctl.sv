@@ -47,11 +47,15 @@ module txf_template_ctl (
 
     assign host_slice = 6'(1) << tpl_wr_slice;
 
+    // The reset holds the macro enables off from the edge at which it asserts, so the input registers
+    // take no access while the registers behind this arbiter are being cleared.
     always_comb begin
         mem_read    = read_valid;
         mem_write   = '0;
         mem_address = tpl_wr_addr;
-        if (read_valid) begin
+        if (!rst_n) begin
+            mem_read = 1'b0;
+        end else if (read_valid) begin
             mem_address = read_address;
         end else if (copy_valid) begin
             mem_write   = '1;

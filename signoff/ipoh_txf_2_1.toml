@@ -232,7 +232,7 @@ reason = "FIFO words held in the writer's array and read only once the synchroni
 scheme = "reset"
 from = ["tx_rst_n", "ohp_rst_n"]
 modes = ["func"]
-reason = "each reset reaches its own domain and the other one only through two-flop reset synchronizers"
+reason = "each reset reaches both domains only through two-flop reset synchronizers: tx_rst_n reaches the tx_clk logic through one that asserts and releases on tx_clk, so that no register behind the template macro inputs changes between edges, and only the line register and the SPE port flags through one that asserts at once; ohp_rst_n reaches the ohp_clk logic through one that asserts at once; each reaches the other domain through one that asserts and releases on that clock"
 
 [[crossing]]
 scheme = "other"
