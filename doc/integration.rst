@@ -168,6 +168,7 @@ Resets
 
 ``tx_rst_n`` and ``ohp_rst_n`` are active low and are asserted asynchronously.
 Each is released through a two-flop synchronizer in its own domain, and reaches the other domain through a synchronizer that both asserts and releases on that domain's clock.
+In release 2.1 ``tx_rst_n`` takes the line and SPE ports low at once and reaches the rest of the ``tx_clk`` logic through a synchronizer that also asserts on ``tx_clk``, by the third edge after the pin falls.
 The chip therefore needs no timing relation between a reset and either clock.
 
 - Each reset must be held low for at least 32 ``tx_clk`` cycles and 16 ``ohp_clk`` cycles with both clocks running, which is 309 ns at the functional rates.
@@ -176,6 +177,7 @@ The chip therefore needs no timing relation between a reset and either clock.
 - ``ohp_in_ready`` rises at most 4 ``ohp_clk`` cycles after either reset is released.
 - After ``tx_rst_n`` the line stays idle (``line_data`` 0, ``line_fp`` low) until the host sets ``tx_enable``. The first ``line_fp`` then comes at most 192 ``tx_clk`` cycles after the ``ohp_clk`` edge that accepted the write.
 - In ``test_mode`` the resets bypass the synchronizers and follow their pins. The tester holds both released while it shifts.
+- Releases 1.0 to 2.0 can write a wrong word into the template when ``tx_rst_n`` asserts while a template access is due, since their reset clears the registers behind the macro inputs asynchronously over several nanoseconds of tree. The word lands at an address that no host write named and stays until the host rewrites it. With those releases the host must reload the whole template after each ``tx_rst_n``. Release 2.1 mends this.
 
 Power
 -----
@@ -451,7 +453,7 @@ Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_
 
 What does not change for the top level:
 
-- the RTL, the function, the ports, packets, registers, resets and line AIS
+- the function, the ports, packets, registers and line AIS, and the resets but for the change that section Resets gives
 - the die (2,340.00 x 1,800.00 um), the edge, layer, size and position of every pin, the supply straps and the keep-outs: the 2.1 LEF equals 2.0's in size, pins, pin directions, layers and shapes (``make compare-lef``), and only its obstructions differ
 - the feed points, the 3% static drop per rail and its split
 - the 16 scan chains, the spare mix and the IHP clock gate

@@ -937,7 +937,8 @@ The release run ``release_2_0``, ``make signoff-2-0`` from an empty build folder
 Release 2.1
 -----------
 
-Release 2.1 is to give release 2.0 its timing margins back, in the same slot, with the same pins, RTL, function and bench.
+Release 2.1 is to give release 2.0 its timing margins back, in the same slot, with the same pins, function and bench.
+Its one RTL change resets the ``tx_clk`` logic on a clock edge, so that ``tx_rst_n`` cannot write a wrong template word (section Resets and crossings).
 2.0 signed off with +0.258 ns of setup at slow and +0.066 ns of hold at fast, and the top level of the next chip is timed with 1.x's +0.55 and +0.075 ns.
 Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``), with its own design description, flow configuration and stage keys and the locked limits of 2.0.
 Release 2.0 is rebuilt from its release commit ``58bdd8e`` in a tree of its own (``releases.mk``).

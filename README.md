@@ -18,8 +18,9 @@ commits.
 ## Status
 
 Release 2.1 is to give release 2.0's block back the timing margins of 1.x (+0.55 ns of setup at
-slow, +0.075 ns of hold at fast) in the same slot, with the same pins, RTL, function and bench
-(`doc/specification.rst`, section Release 2.1). The overhead port, its two FIFOs and the
+slow, +0.075 ns of hold at fast) in the same slot, with the same pins, function and bench
+(`doc/specification.rst`, section Release 2.1). Its one RTL change resets the `tx_clk` logic on a
+clock edge, so that `tx_rst_n` cannot write a wrong template word. The overhead port, its two FIFOs and the
 `ohp_clk` reset synchronizers now form one port fence in strip 1, west of the control fence, which
 keeps 2.0's box; the global-route repair aims at the aims plus 2.0's measured gap to sign-off;
 the ECO stage repairs to the aims on the sign-off's scaling of the extraction, by resizing only,
@@ -124,6 +125,11 @@ Open and known weaknesses:
   (`tb/pending`, `floorplan_utilization`) that the slot sets.
 - Repeaters on the long nets of failing paths at global route and timing-driven global
   placement were tried and stopped with tool errors (EST-0104, RSZ-2008, `runs/route_2_1.rst`).
+- Releases 1.0 to 2.0 keep a fault of `tx_rst_n`: their reset clears the registers behind the
+  template macro inputs asynchronously, over several nanoseconds of tree, so a reset that asserts
+  while a template access is due can write a wrong word into an address that no host write named.
+  With those releases the host must reload the template after each `tx_rst_n`
+  (`doc/integration.rst`, Resets). 2.1 resets its `tx_clk` logic on a clock edge instead.
 - Two mutants survive, the same as in 1.x, and the bench stays locked at release 1.2. The sky130
   reference's routed-database checks stay in `tb/pending`, since the requirements keep it to
   synthesis.
