@@ -57,8 +57,11 @@ puts "eco: $changes cells changed or added for the limits"
 # mode's constraints, where the resets bypass their synchronizers in test mode. The specification
 # gives the shift mode no setup margin, but on a copy of the first 2.1 release block an aim of
 # +0.05 ns read +0.162 ns here and +0.024 ns at sign-off, so it aims at +0.2 ns.
+# The shift pass repairs hold only under the aim itself. Its every change costs another route, and
+# on the first block whose tx_clk logic resets on an edge two hold buffers for +0.076 ns left two of
+# the tree's trunk nets open in that route (DRT-0206).
 set ::eco_setup_margin [expr { $::eco_mode eq "shift" ? 0.2 : 0.56 }]
-set ::eco_hold_margin 0.085
+set ::eco_hold_margin [expr { $::eco_mode eq "shift" ? 0.075 : 0.085 }]
 set setup_moves {-sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$setup_moves -verbose
 
