@@ -157,12 +157,67 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $trunk_rules] nets keep their wires and their rule through the route"
-if { $rerouted > 0 } {
+
+# The router can still cut a held net while it mends its neighbours: on the first block whose
+# tx_clk logic resets on an edge it left two trunk nets open, with no message. Each held net's
+# wire is compared with its state before the route, and one that changed is routed again with
+# its rule, in a route of its own. The router writes every wire back without its rule entries
+# (opcode 11), so those are left out of the comparison.
+proc wire_shapes { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while { [set opcode [$decoder next]] != 12 } {
+    if { $opcode == 11 } {
+      continue
+    }
+    catch { $decoder getPoint } point
+    lappend shapes $opcode $point
+  }
+  return $shapes
+}
+set held_shapes [dict create]
+dict for {name rule} $trunk_rules {
+  dict set held_shapes $name [wire_shapes [$block findNet $name]]
+}
+proc route_eco {} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
   detailed_route {*}$route_args
   for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
     repair_antennas
     detailed_route {*}$route_args
+  }
+}
+if { $rerouted > 0 } {
+  route_eco
+  for { set round 0 } { $round < 2 } { incr round } {
+    set cut {}
+    dict for {name rule} $trunk_rules {
+      if { [wire_shapes [$block findNet $name]] ne [dict get $held_shapes $name] } {
+        lappend cut $name
+      }
+    }
+    puts "eco: [llength $cut] held nets changed by the route: $cut"
+    if { [llength $cut] == 0 } {
+      break
+    }
+    global_route -start_incremental
+    foreach name $cut {
+      set net [$block findNet $name]
+      $net setNonDefaultRule [dict get $trunk_rules $name]
+      dict unset trunk_rules $name
+      dict unset held_shapes $name
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_eco
+  }
+  if { [llength $cut] > 0 } {
+    error "eco: held nets still changed by the route: $cut"
   }
 }
 dict for {name rule} $trunk_rules {
