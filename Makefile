@@ -315,7 +315,7 @@ CHECK_NAME ?= ipoh_txf_2_1
 CHECK_CHAINS ?= $(IHP_REPORTS)/scan_chains.rpt
 CHECK_RTL ?= rtl
 OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef compare-lef check-abstract check-abstract-crossed spare-list \
-             check-mouths check-power-sources check-ir-share
+             check-mouths check-power-sources check-ir-share reset-sweep
 
 # A recipe line that names $(MAKE) runs even under make -n, so the judging stands on lines of its
 # own, which pass their status on through a file, and only the lines that call make name it.
@@ -457,4 +457,5 @@ check-abstract-crossed: $(VIEWS_STAMP)
 	done; \
 	exit $$status
 
+include tests/reset_sweep/reset_sweep.mk
 include releases.mk

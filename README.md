@@ -164,6 +164,7 @@ OpenROAD, KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off
 | `make clock-report`, `make clock-report-cts` | insertion, skew and the SRAM leads over their capture registers on the routed block and on the tree's database |
 | `make path-classes` | the worst path of each class (command read, the nets that leave the control fence, the ohp_clk ports, the crossings, the SRAM reads) on the database of `STAGE` |
 | `make scan-shift`, `make xcheck`, `make check-tm2` | the shift simulation, the four-state run, TopMetal2 |
+| `make reset-sweep` | the routed netlist with its slow-corner delays, `tx_rst_n` asserted at steps across a `tx_clk` period while host template writes are in flight, and every template word checked after each reset |
 | `make check-lef`, `make compare-lef`, `make check-abstract`, `make check-abstract-crossed`, `make spare-list`, `make check-power-sources`, `make check-ir-share` | the hand-off checks: the LEF against the block and against 2.0's, each model against its own mode and against the other's, the spare list, the feed points, and the block's 1.0% of the drop |
 | `make compare-kits`, `make compare-kits-ais`, `make compare-kits-rtl` | the final IHP netlist against the sky130 netlist, on the workload and with line AIS set, held and cleared, and the RTL against the sky130 netlist with line AIS (CI) |
 | `make picture` | `runs/layout_2_1.png` |
