@@ -160,9 +160,10 @@ puts "eco: [dict size $trunk_rules] nets keep their wires and their rule through
 
 # The router can still cut a held net while it mends its neighbours: on the first block whose
 # tx_clk logic resets on an edge it left two trunk nets open, with no message. Each held net's
-# wire is compared with its state before the route, and one that changed is routed again with
-# its rule, in a route of its own. The router writes every wire back without its rule entries
-# (opcode 11), so those are left out of the comparison.
+# wire is compared with its state before the route, and one that changed is routed again in a
+# route of its own, without its rule, since the neighbours already stand at the LEF's spacing
+# (routed with the rule, those two nets broke it 21 times at sign-off). The router writes every
+# wire back without its rule entries (opcode 11), so those are left out of the comparison.
 proc wire_shapes { net } {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
@@ -208,7 +209,6 @@ if { $rerouted > 0 } {
     global_route -start_incremental
     foreach name $cut {
       set net [$block findNet $name]
-      $net setNonDefaultRule [dict get $trunk_rules $name]
       dict unset trunk_rules $name
       dict unset held_shapes $name
       odb::dbWire_destroy [$net getWire]
