@@ -18,8 +18,10 @@ release     commit       run                  verdict                           
 2.0         ``58bdd8e``  ``release_2_0``      ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and with     released, signed off
                                               ``--release`` ``SIGNOFF PASS ipoh_txf_2_0: 30
                                               passed`` (record 21 of 21)
-2.1         none         ``release_2_1a``     failed ``slack`` (shift-mode setup -0.236 ns) and     not released
-                         on ``b3a23c5``       ``rebuilt`` (views first written by that run)
+2.1         none         ``release_2_1c``     not ended when these notes were written. The          not released
+                         on ``b258531``       development build ``reset_2_1_dev`` passed every
+                                              item that ran. ``release_2_1a`` on ``b3a23c5``
+                                              (2.0's RTL) failed ``slack`` and ``rebuilt``
 ==========  ===========  ===================  ====================================================  =========================
 
 Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
@@ -449,7 +451,7 @@ Release 2.1
 -----------
 
 Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``) under the locked limits of 2.0.
-2.1 is not released yet. Its release run ``release_2_1a`` (``make signoff`` from an empty build folder in a fresh clone of commit ``b3a23c5`` with ``--record``) met both timing aims in the functional mode but missed setup in the shift mode by 0.236 ns, on the reset bound of ``ohp_rst_n`` (``runs/release_2_1.rst``). The ECO stage now has a shift-mode pass, which on a copy of that block mended the path (+0.024 ns, sign-off's slack item 39 of 39), but no release run has been made with it. Until a 2.1 run signs off, the chip takes release 2.0. The figures below are those of ``release_2_1a``.
+2.1 is not released yet. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. The development build ``reset_2_1_dev`` (``make final`` and ``make views`` from an empty build folder on the flow inputs of ``898b6a7``, views committed in ``b258531``) passed every item of the 2.1 sign-off that ran on it (``runs/reset_2_1.rst``). Its release run, ``make signoff`` with ``--record`` in a fresh clone of ``b258531`` (``release_2_1c``), had not ended when these notes were written. Until a 2.1 release run signs off, the chip takes release 2.0. The figures below are those of ``reset_2_1_dev``. The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL, ``runs/release_2_1.rst``) is superseded.
 
 What does not change for the top level:
 
@@ -460,18 +462,21 @@ What does not change for the top level:
 
 What changes is the timing: the figures below, the clock arrivals at the port registers, and the timing models, which are now one functional and one shift-mode model a corner.
 
+
 =========================  ==========================================  ==========================================
-figure                     2.1 (``release_2_1a``)                      2.0 (``release_2_0``)
+figure                     2.1 (``reset_2_1_dev``)                     2.0 (``release_2_0``)
 =========================  ==========================================  ==========================================
-setup, slow                +0.632 ns functional, -0.236 ns shift       +0.258 ns functional, +0.517 ns shift
-hold, fast                 +0.087 ns in both modes                     +0.066 ns in both modes
-hold, slow and typical     +0.298 ns and +0.174 ns                     +0.261 ns and +0.148 ns
-``tx_clk`` insertion and   2.069 ns and 0.380 ns at slow, 0.933 and    2.132 ns and 0.435 ns at slow, 1.038 and
-skew, every sink           0.170 ns at fast (tree's database, global   0.237 ns at fast (routed)
-                           route estimate)
-static drop                0.09% ``VDD``, 0.11% ``VSS``                0.060% ``VDD``, 0.063% ``VSS``
-power, typical             50.5 mW                                     49.7 mW
+setup, slow                +0.344 ns functional, +0.789 ns shift       +0.258 ns functional, +0.517 ns shift
+hold, fast                 +0.086 ns in both modes                     +0.066 ns in both modes
+hold, slow and typical     +0.277 ns and +0.172 ns                     +0.261 ns and +0.148 ns
+``tx_clk`` insertion and   2.128 ns and 0.430 ns at slow, 1.034 and    2.132 ns and 0.435 ns at slow, 1.038 and
+skew, every sink           0.228 ns at fast (routed)                   0.237 ns at fast (routed)
+``ohp_clk`` port inputs    +0.492 ns at slow                           +1.98 ns at slow
+static drop                0.06% ``VDD``, 0.07% ``VSS``                0.060% ``VDD``, 0.063% ``VSS``
+power, typical             50.1 mW                                 49.7 mW
 =========================  ==========================================  ==========================================
+
+The functional setup misses the aim of +0.55 ns, on the command read into ``u_cmd.beat_data``. The ECO stage resized the cells of that path to +0.538 ns on its estimate, and the path came back from the stage's route at +0.344 ns.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -491,4 +496,4 @@ Spares
 ~~~~~~
 
 The spare list keeps 2.0's 55 clusters with the same names, cells and mix.
-The placement of 2.1 moved most of them within their areas, since every cluster is placed in the free space of the new floorplan. ``views/release_2_1/ipoh_txf_spare_moves.csv`` (``flow/spare_moves.py``) names each cluster with its centre in 2.0 and 2.1. In ``release_2_1a`` 42 of the 55 clusters moved by more than 1 um, the largest (cluster 04, beside the control fence) by 237.6 um. Each spare flop's nearest leaf and its cluster's leaf buffer are in the spare list.
+The placement of 2.1 moved most of them within their areas, since every cluster is placed in the free space of the new floorplan. ``views/release_2_1/ipoh_txf_spare_moves.csv`` (``flow/spare_moves.py``) names each cluster with its centre in 2.0 and 2.1. In ``reset_2_1_dev`` 42 of the 55 clusters moved by more than 1 um, the largest (cluster 06) by 281.7 um. Each spare flop's nearest leaf and its cluster's leaf buffer are in the spare list.

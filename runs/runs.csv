@@ -70,3 +70,5 @@ rebuild_2_0_dev (2.0 from 58bdd8e in its own tree; database byte-identical to re
 release_2_1_first (make signoff on 985e095; stopped at global route with 5 gcells of overflow),global route,,,,5,,
 release_2_1a (make signoff on b3a23c5 with --record; functional setup +0.632 hold +0.087; shift setup -0.236; slack and rebuilt failed),sign-off,-0.236,-0.236,0.087,0,,
 eco_shift_trial (shift-mode ECO pass on a copy of release_2_1a's routed block; signoff run --only slack 39 of 39),ECO,0.024,0.000,0.087,0,,
+unmended_2_1_dev (make final on 6792818's RTL for the reset sweep; make reset-sweep failed: 125 resets and 14 wrong words),final,,,,0,,
+reset_2_1_dev (make final and make views on 898b6a7's flow inputs; tx_clk logic reset on an edge; sign-off 30 passed and record failed; make reset-sweep passed),sign-off,0.344,0.000,0.086,0,0,978150

@@ -13,7 +13,7 @@ release 2.0 in the next chip's slot of 2,340 x 1,800 um with 2.0's pins and func
 timing margins, and is not yet signed off. Releases 1.0 to 2.0 are built from their own release
 commits.
 
-![routed layout of release 2.1, three strips under the macro rows and the main region to the east, run release_2_1a](runs/layout_2_1.png)
+![routed layout of release 2.1, three strips under the macro rows and the main region to the east, run reset_2_1_dev](runs/layout_2_1.png)
 
 ## Status
 
@@ -27,21 +27,30 @@ the ECO stage repairs to the aims on the sign-off's scaling of the extraction, b
 with the tree's trunk nets held through its route; and each corner has a functional and a
 shift-mode timing model.
 
-**2.1 is not signed off and not released.** Its release run `release_2_1a` (`make signoff` with
-`--record` from an empty build folder in a fresh clone of `b3a23c5`) met both aims in the
-functional mode, +0.632 ns of setup at slow and +0.087 ns of hold at fast in both modes, but
-missed setup in the shift mode by 0.236 ns (`SIGNOFF` item `slack`, 38 of 39), on the reset bound
-of `ohp_rst_n` into the command FIFO's read logic, which the ECO stage, repairing in the
-functional mode alone, never saw. The `rebuilt` item failed in that run too, since the views it
-compares against were first written by it (committed in `86ffcf1`). Its verdict line is
-`SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 27 passed; failed: slack, rebuilt; not applicable:
-lock, frozen, levels, faults, record`. The chip keeps release 2.0
-until a 2.1 run signs off (`runs/release_2_1.rst`). The figures of this README come from
-`release_2_1a` on `b3a23c5` unless they name another run. Later commits change the Makefile
-target `clock-report-cts`, `tests/compare_lef/selftest.sh`, `views/`, `doc/`, `runs/` and this
-README, and add the ECO stage's shift-mode pass (`e3a2d9c`), which changes the routed block.
+**2.1 is not signed off and not released.** Its RTL now resets the `tx_clk` logic on a clock
+edge (`7b8f460`), since up to 2.0 a `tx_rst_n` that asserted while a template access was due
+could write a wrong word into the template, so its block was implemented again. The development
+build `reset_2_1_dev` (`make final` and `make views` from an empty build folder, on the flow
+inputs of `898b6a7`, views committed in `b258531`) passed every item of the 2.1 sign-off that ran
+on it (`signoff run signoff/ipoh_txf_2_1.toml`, see the targets below and `runs/reset_2_1.rst`),
+but a development build is not a release run. The release run `release_2_1c`
+(`SIGNOFF_ARGS=--record make signoff` from an empty build folder in a fresh clone of `b258531`)
+had not ended at this commit. The chip keeps release 2.0 until a 2.1 release run signs off. The
+earlier release run `release_2_1a` (`b3a23c5`, 2.0's RTL, `runs/release_2_1.rst`) failed `slack`
+in the shift mode and `rebuilt`; its block is superseded.
+
+`make reset-sweep` simulates the routed netlist with its slow-corner delays, asserts `tx_rst_n` at
+97 phases 100 ps apart across the `tx_clk` period while host template writes are in flight, and
+at 28 phases while the line runs, and checks every template word after each reset. On the
+routed block of the unmended RTL it failed, 125 resets and 14 wrong words (`unmended_2_1_dev`),
+and on the mended development block it passed, 125 resets and no wrong word.
+
+The figures of this README come from `reset_2_1_dev` unless they name another run.
 
 CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `f9afe12`: `15 passed, 0 failed`.
+It has not been run on the mended RTL; its steps bench, mutants, coverage, the sky130 bench, the
+model checks, the four-state run, the sky130 checks, the floorplan checks and the placed check
+passed one by one on it in the development build.
 
 | release | commit | configuration | run | verdict |
 |---|---|---|---|---|
@@ -49,7 +58,7 @@ CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `f9afe12`: `15 pa
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` of its tree | `release_1_1`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf_1_1`; `--release`: 31 passed (record 21 of 21) |
 | 1.2 | `1740f45` | `signoff/ipoh_txf_1_2.toml` of its tree | `release_1_2`, again in `release_2_0_b` | released, not signed off: `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (a `tool:` row); `--release`: `SIGNOFF FAIL ipoh_txf_1_2: 30 passed; failed: equiv` |
 | 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
-| 2.1 | not released | `signoff/ipoh_txf_2_1.toml` | `release_2_1a` on `b3a23c5` | failed: `slack` (shift-mode setup -0.236 ns) and `rebuilt` (no committed views in that commit) |
+| 2.1 | not released | `signoff/ipoh_txf_2_1.toml` | `release_2_1c` on `b258531` | not ended at this commit; the development build `reset_2_1_dev` passed every item that ran, and `release_2_1a` on `b3a23c5` (2.0's RTL) failed `slack` and `rebuilt` |
 
 Release 1.2's one open item is a fault of the equivalence check, a `tool:` row of that tree's
 pending list; `make prove-points` in the 1.2 tree decides the seven B1 parity registers that it
@@ -62,64 +71,78 @@ byte-identical to that of `release_2_0`, its GDS equal but for the writer's date
 (`tests/gds_digest`), and its views equal to the committed ones (`make compare-release-2-0`,
 rebuilt 5 of 5). `make signoff` rebuilds and judges 2.0 that way beside 2.1.
 
-The table of targets gives release 2.1 from run `release_2_1a` and release 2.0 from run
-`release_2_0`.
+The table of targets gives release 2.1 from the development build `reset_2_1_dev` (sign-off of
+its database with `signoff run signoff/ipoh_txf_2_1.toml`, and `make clock-report`) and release 2.0
+from run `release_2_0`.
 
 | target (specification) | limit | release 2.1 | release 2.0 | source |
 |---|---|---|---|---|
 | line throughput, frame, latency | 39.81 Gb/s, 12,960 cycles, fixed at most 5 | 39.813 Gb/s, 12,960, 2 | the same | bench |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty; aim +0.55 ns | met, +0.632 ns functional; **missed, -0.236 ns shift** | +0.258 ns, +0.517 ns shift | sign-off |
-| hold, both modes, every corner | 0; aim +0.075 ns at fast | +0.087 ns at fast, +0.174 typical, +0.298 slow | +0.066 ns at fast | sign-off |
-| tx_clk insertion at slow | 2.7 ns | 2.207 ns worst, 2.000 mean routed; 1.049 ns at fast | 2.132 ns | `flow/clock_report.tcl` |
-| tx_clk skew, every sink | 0.6 ns | 0.475 ns at slow, 0.230 ns at fast, routed | 0.435 ns | `flow/clock_report.tcl` |
-| SRAM reads | +0.6 ns from the tree on | +0.790 ns worst on the tree, +0.723 ns at sign-off; leads 0.156 to 0.223 ns on the tree, 0.175 to 0.248 ns routed | +0.626 ns | `make clock-report-cts`, `make clock-report`, `make path-classes` |
-| ohp_clk, port budgets, derates, clocks check | as specified | met (clocks 16 of 16) | met | sign-off |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty; aim +0.55 ns | +0.344 ns functional, **aim missed**; +0.789 ns shift | +0.258 ns, +0.517 ns shift | sign-off |
+| hold, both modes, every corner | 0; aim +0.075 ns at fast | +0.086 ns at fast, +0.172 typical, +0.277 slow | +0.066 ns at fast | sign-off |
+| tx_clk insertion at slow | 2.7 ns | 2.128 ns worst, 1.989 mean routed; 1.034 ns at fast | 2.132 ns | `flow/clock_report.tcl` |
+| tx_clk skew, every sink | 0.6 ns | 0.430 ns at slow, 0.228 ns at fast, routed | 0.435 ns | `flow/clock_report.tcl` |
+| SRAM reads | +0.6 ns from the tree on | +0.604 ns at sign-off (slice 5); leads -0.039 to 0.246 ns routed; the tree's database not reported in this build | +0.626 ns | `make clock-report`, sign-off |
+| ohp_clk, port budgets, derates, clocks check | as specified | met (clocks 16 of 16); `ohp_clk` port inputs +0.492 ns | met | sign-off |
 | slew, capacitance, fanout | Liberty limits | no pin over (electrical 19 of 19) | no pin over | sign-off |
 | outline | aspect 1.3, 52% utilization | 2,340.00 x 1,800.00 um; 59.9% placed: a listed miss | the same, 59.8% | floorplan check |
-| pins and abstract | equal to 2.0's | equal outside the obstructions | | `make compare-lef` |
-| static IR drop | 1.0% for the block | 0.09% `VDD`, 0.11% `VSS` at the 2.0 feed points | 0.063% | sign-off |
-| power, typical, workload | within 2% of 49.7 mW | 50.5 mW (+1.6%), 10.4 mW of it in the clock network | 49.7 mW | sign-off |
+| pins and abstract | equal to 2.0's | the LEF is unchanged from `release_2_1a`'s, which equals 2.0's outside the obstructions | | `make compare-lef` |
+| static IR drop | 1.0% for the block | 0.06% `VDD`, 0.07% `VSS` at the 2.0 feed points | 0.063% | sign-off |
+| power, typical, workload | within 2% of 49.7 mW | 50.1 mW (+0.8%) | 49.7 mW | sign-off |
 | DRC, LVS, routing, antennas | no marker | 0 markers (3 of 3), LVS clean, routing and antennas pass | 0, clean | sign-off |
-| scan | 16 chains within 10% | 16 chains of 615 to 616 | the same | floorplan check |
+| scan | 16 chains within 10% | 16 chains of 616 | the same | floorplan check |
 | spares | 2.0's list, moved clusters named | 55 clusters, 1,100 cells, same names and cells; 42 moved (`views/release_2_1/ipoh_txf_spare_moves.csv`) | 55 clusters | `flow/spare_moves.py` |
+
+The sign-off of the development database passed 30 items and failed one, `record`, since no
+`--record` row of 2.1 is committed yet (`SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 30 passed;
+failed: record; not applicable: frozen, levels, faults`). Only a release run with `--record`
+writes that row.
 
 Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1a`, gave a routed database
 byte-identical to `release_2_0`'s, the same GDS digest, its views equal (rebuilt 5 of 5) and
 `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`.
 
-Every own check of 2.1 passed on the `release_2_1a` database but `make check-abstract`: the scan
-shift through all 16 chains, the four-state run, the clock report, TopMetal2, the kit comparison
-on the workload and with line AIS, the LEF check, the LEF comparison with 2.0, the crossed model
-check, the spare list, the trial routes of the placed and the tree's database (no overflow), the
-feed points and the IR share.
+Own checks on the development database: `make reset-sweep` and `make clock-report` passed, and
+`make check-abstract` failed all four runs: the functional `ohp_in` groups as on `release_2_1a`
+(setup 25.2 ps apart, no flat hold facts), and in both shift models `scan_in[0]` setup over 25 ps
+at slow and the release of `tx_rst_n`, 7.141 ns in the model against 6.710 ns flat at slow and
+2.397 against 2.206 ns at fast. The other own checks are run by the release run. On the
+`release_2_1a` database every own check passed but `make check-abstract`.
 
-Closed in `release_2_1a`: function (bench, coverage, mutants, gate-level runs), equivalence
-against 2.1's own synthesis, the RTL comparison, structure, crossings, placement, macros, grid,
-routing, antennas, electrical, power, IR drop, LVS, corners, parasitics, clocks, port budgets,
-constraints and exceptions, DRC (0 markers), goals, and in the functional mode both timing aims. The trial global route
-passed with no overflow on the tree's database, and the LEF equals 2.0's outside the
-obstructions.
+Closed on the development build, by the sign-off of its database: function (bench, coverage,
+mutants, gate-level runs), equivalence against 2.1's own synthesis, the RTL comparison,
+structure, crossings, placement, macros, grid, routing, antennas, electrical, power, IR drop,
+LVS, corners, parasitics, clocks, port budgets, constraints and exceptions, DRC (0 markers),
+goals and views rebuilt, and the hold aim in both modes. Closed in the documents: the register
+read rate and sixteen points of the interface.
 
 Open and known weaknesses:
 
-- Shift-mode setup missed by 0.236 ns in `release_2_1a` on `ohp_rst_n` to `u_cmd_fifo.rd_valid`
-  (reset bypass in `test_mode`, 9.6 ns bound), since the ECO stage repaired in the functional mode
-  alone. Commit `e3a2d9c` adds a shift-mode pass. On a copy of `release_2_1a`'s routed block it
-  mended the path with one resized cell, and `signoff run --only slack` on that database passed 39
-  of 39 items (shift setup +0.024 ns, functional setup +0.631 ns, hold +0.087 ns; run
-  `eco_shift_trial`). The pass now aims at +0.2 ns. No release run has been made with it, so a
-  new `make signoff` on a commit that holds it and the 2.1 views is what 2.1 needs to sign off.
-- `rebuilt` failed in `release_2_1a` by construction; a run on a commit that holds
-  `views/release_2_1/` is needed, and no `--record` row of 2.1 is committed, since the run did not
-  pass.
-- `make check-abstract` fails on the release database in three of its four runs: the functional
-  model's `ohp_in` setup group is 25.3 ps from the flat run (25 ps allowed), the flat run lists no
-  `ohp_in` hold figure to compare at either corner (it gives each endpoint's worst path only, and
-  the port paths are no endpoint's worst), and in the shift model `scan_in[0]` setup is over 25 ps.
-  On the development database, with an `ohp_clk` branch across macro row 0, every `ohp_clk` arc
-  was 37 to 44 ps apart (`runs/route_2_1.rst`). The crossed check passes, each model failing the
-  other mode's facts at the reset arcs. The cause of the `ohp_clk` offset is not found.
-- The ohp_clk input paths lost 1.3 ns against 2.0 (+0.645 ns at sign-off), since the port
+- 2.1 has no release run that ended: `release_2_1c` on `b258531` had not ended at this commit, and
+  no `--record` row of 2.1 is committed. The development build passed every other sign-off item.
+- The functional setup aim of +0.55 ns is missed, +0.344 ns at slow on the command read into
+  `u_cmd.beat_data[49]`. The ECO stage resized that path to +0.538 ns on its estimate, and its
+  route gave it back at +0.344 ns. Global route had left +0.628 ns and the routed block +0.290 ns.
+  The block of `release_2_1a`, with 2.0's RTL, had +0.632 ns. Hold meets its aim, +0.086 ns.
+- The ECO's route cut two trunk nets of the clock tree with no message in the development build;
+  the stage now routes every held net that its route changed again, without the tree's rule
+  (`runs/reset_2_1.rst`). That the router can change a net it was told to keep is not understood.
+- `make reset-sweep` runs at the slow corner only, with no timing checks in the simulator, and
+  drops the wire delays into flop data pins (up to 0.39 ns), clock gate enables and macro
+  addresses. It does not reset with `ohp_rst_n`, and runs the line cases at 28 phases, not every
+  100 ps.
+- Commands that reach the `tx_clk` side within three `tx_clk` edges of `tx_rst_n` now complete,
+  as the interface states.
+- `make check-abstract` failed on the `release_2_1a` database in three of its four runs: the
+  functional model's `ohp_in` setup group is 25.3 ps from the flat run (25 ps allowed), the flat
+  run lists no `ohp_in` hold figure to compare at either corner (it gives each endpoint's worst
+  path only, and the port paths are no endpoint's worst), and in the shift model `scan_in[0]`
+  setup is over 25 ps. The cause of the `ohp_clk` offset is not found. On the development
+  database of the mended RTL it also fails in both shift models on the release arc of `tx_rst_n`,
+  0.431 ns longer than the flat run at slow and 0.191 ns at fast. In test mode that pin now
+  reaches two reset trees, the `tx_clk` logic's and the line register's; the cause is not
+  examined yet.
+- The ohp_clk input paths lost about 1.5 ns against 2.0 (+0.492 ns at sign-off), since the port
   registers moved 600 um north and about 1,500 um from the `ohp_*` pins.
 - Utilization is 59.9% placed against the specification's 52%, a listed miss
   (`tb/pending`, `floorplan_utilization`) that the slot sets.
