@@ -490,7 +490,7 @@ A top times its functional mode with the functional models and its shift mode wi
 Each reset arc has the block's own clock insertion taken off, as every other arc has, so a top that keeps ``-ignore_clock_latency`` on its reset bound reads the block's part of the bound without the insertion.
 Removal in test mode rests on the tester holding the resets: the tester holds ``tx_rst_n`` and ``ohp_rst_n`` released while it shifts, as section Resets says, and the shift-mode arcs give the margin for the edge that releases them.
 
-``make check-abstract`` holds each model to its own mode's flat run, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's facts. On the database of ``release_2_1a`` the crossed check passed at both corners, each model failing at the four reset arcs, but the check of the models against their own modes failed three of four runs: the functional ``ohp_in`` setup group is 25.3 ps from the flat run against the check's 25 ps, ``scan_in[0]`` setup in the shift model is over 25 ps, and the flat run lists no ``ohp_in`` hold figure to compare. On the development database every ``ohp_clk`` arc was 37 to 44 ps apart (``runs/route_2_1.rst``). A top should take the ``ohp_clk`` input arcs of the 2.1 models with a 30 ps margin until the check passes.
+``make check-abstract`` holds each model to its own mode's flat run, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's facts. On the database of ``release_2_1a`` the crossed check passed at both corners, each model failing at the four reset arcs, but the check of the models against their own modes failed three of four runs: the functional ``ohp_in`` setup group is 25.3 ps from the flat run against the check's 25 ps, ``scan_in[0]`` setup in the shift model is over 25 ps, and the flat run lists no ``ohp_in`` hold figure to compare. On the development database every ``ohp_clk`` arc was 37 to 44 ps apart (``runs/route_2_1.rst``). A top should take the ``ohp_clk`` input arcs of the 2.1 models with a 30 ps margin until the check passes. On the database of ``reset_2_1_dev`` the same ``ohp_in`` and ``scan_in[0]`` figures fail again, and both shift models also give the release of ``tx_rst_n`` later than the flat run, 7.141 against 6.710 ns at slow and 2.397 against 2.206 ns at fast, since in test mode that pin now reaches two reset trees. A top that times reset release in test mode should take it from the flat run until the check passes.
 
 Spares
 ~~~~~~

@@ -98,5 +98,55 @@ routed again, +0.344 and +0.086 ns. The functional pass itself aimed at +0.56 ns
 +0.538 ns on its estimate, but the command read (``u_cmd.beat_data[49]``), whose cells it resized,
 came back from its route at +0.344 ns. The setup aim of +0.55 ns is missed in this build.
 
-On the first mended block, with its two trunk nets open and the SPEF check turned off in a scratch
-copy of the script, the reset sweep passed: 125 resets, no wrong word, 953 s.
+The reset sweep on the mended blocks:
+
+==============================================================  ===========================================
+block                                                           ``make reset-sweep``
+==============================================================  ===========================================
+trunk nets open                                                 failed on its check of the SPEF, before
+                                                                any simulation. With that check turned off
+                                                                in a scratch copy: 125 resets, no wrong
+                                                                word, 953 s
+trunk nets routed again with their rule                         passed, 125 resets, no wrong word, 1,421 s
+trunk nets routed again without it (the block of ``898b6a7``)   passed, 125 resets, no wrong word, 1,325 s
+==============================================================  ===========================================
+
+.. code-block:: text
+
+   RESET SWEEP PASS build/orfs/results/ihp-sg13g2/ipoh_txf_2_1/base: 125 resets, every template
+   word as expected
+
+Sign-off of the development database
+------------------------------------
+
+``signoff run signoff/ipoh_txf_2_1.toml`` on the final development database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 30 passed; failed: record; not applicable: frozen,
+   levels, faults
+
+``record`` fails because no ``--record`` row of 2.1 is committed, which only a release run writes.
+Every other item passed, ``rebuilt`` included, and DRC gave 0 markers.
+
+=================  ==============  ==============  ==============  ==============
+figure             2.1 functional  2.1 shift       2.0 functional  2.0 shift
+=================  ==============  ==============  ==============  ==============
+setup, slow        +0.344          +0.789          +0.258          +0.517
+hold, fast         +0.086          +0.086          +0.066          +0.066
+hold, typical      +0.172          +0.172          +0.148          +0.148
+hold, slow         +0.277          +0.277          +0.261          +0.261
+recovery, slow     +3.448          +2.925
+removal, fast      +0.569
+=================  ==============  ==============  ==============  ==============
+
+The worst functional setup path is the command read into ``u_cmd.beat_data[49]``, the worst hold
+path a scan data pin of a B2 group register. Power is 50.1 mW, IR drop 0.06% on ``VDD`` and 0.07%
+on ``VSS``. The routed clock report gives 2.128 ns of worst insertion and 0.430 ns of skew at
+slow, and every SRAM read +0.659 ns or more on its own estimate (+0.604 ns at sign-off, slice 5).
+``make check-abstract`` failed all four runs, on the ``ohp_in`` groups and ``scan_in[0]`` as on
+``release_2_1a``, and in the shift models on the release of ``tx_rst_n`` (7.141 ns in the model
+against 6.710 ns flat at slow, 2.397 against 2.206 ns at fast), which is new with this RTL.
+
+Not run on this build: the clock report of the tree's database, the path classes, the kit
+comparison, the scan shift and the other own checks, which the release run makes.
