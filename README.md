@@ -47,10 +47,8 @@ and on the mended development block it passed, 125 resets and no wrong word.
 
 The figures of this README come from `reset_2_1_dev` unless they name another run.
 
-CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `f9afe12`: `15 passed, 0 failed`.
-It has not been run on the mended RTL; its steps bench, mutants, coverage, the sky130 bench, the
-model checks, the four-state run, the sky130 checks, the floorplan checks and the placed check
-passed one by one on it in the development build.
+CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `8efa34e`, the mended RTL:
+`15 passed, 0 failed`.
 
 | release | commit | configuration | run | verdict |
 |---|---|---|---|---|
