@@ -18,10 +18,10 @@ release     commit       run                  verdict                           
 2.0         ``58bdd8e``  ``release_2_0``      ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and with     released, signed off
                                               ``--release`` ``SIGNOFF PASS ipoh_txf_2_0: 30
                                               passed`` (record 21 of 21)
-2.1         none         ``release_2_1c``     not ended when these notes were written. The          not released
-                         on ``b258531``       development build ``reset_2_1_dev`` passed every
-                                              item that ran. ``release_2_1a`` on ``b3a23c5``
-                                              (2.0's RTL) failed ``slack`` and ``rebuilt``
+2.1         ``b258531``  ``release_2_1c``     ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``;             signed off, not released
+                                              ``--release`` not ended when these notes were
+                                              written. ``release_2_1a`` on ``b3a23c5`` (2.0's
+                                              RTL) failed ``slack`` and ``rebuilt``
 ==========  ===========  ===================  ====================================================  =========================
 
 Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
@@ -451,7 +451,7 @@ Release 2.1
 -----------
 
 Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``) under the locked limits of 2.0.
-2.1 is not released yet. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. The development build ``reset_2_1_dev`` (``make final`` and ``make views`` from an empty build folder on the flow inputs of ``898b6a7``, views committed in ``b258531``) passed every item of the 2.1 sign-off that ran on it (``runs/reset_2_1.rst``). Its release run, ``make signoff`` with ``--record`` in a fresh clone of ``b258531`` (``release_2_1c``), had not ended when these notes were written. Until a 2.1 release run signs off, the chip takes release 2.0. The figures below are those of ``reset_2_1_dev``. The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL, ``runs/release_2_1.rst``) is superseded.
+2.1 is signed off and not yet released. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. Its release run ``release_2_1c`` (``make signoff`` with ``--record`` from an empty build folder in a fresh clone of ``b258531``) gave ``SIGNOFF PASS ipoh_txf_2_1: 29 passed`` (``runs/release_2_1.rst``); its ``--release`` judging and own checks had not ended when these notes were written. Until they end, the chip takes release 2.0. The figures below are those of ``release_2_1c``, whose routed database is byte-identical to that of the development build ``reset_2_1_dev`` (``runs/reset_2_1.rst``). The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL) is superseded.
 
 What does not change for the top level:
 
@@ -464,7 +464,7 @@ What changes is the timing: the figures below, the clock arrivals at the port re
 
 
 =========================  ==========================================  ==========================================
-figure                     2.1 (``reset_2_1_dev``)                     2.0 (``release_2_0``)
+figure                     2.1 (``release_2_1c``)                      2.0 (``release_2_0``)
 =========================  ==========================================  ==========================================
 setup, slow                +0.344 ns functional, +0.789 ns shift       +0.258 ns functional, +0.517 ns shift
 hold, fast                 +0.086 ns in both modes                     +0.066 ns in both modes
@@ -473,7 +473,7 @@ hold, slow and typical     +0.277 ns and +0.172 ns                     +0.261 ns
 skew, every sink           0.228 ns at fast (routed)                   0.237 ns at fast (routed)
 ``ohp_clk`` port inputs    +0.492 ns at slow                           +1.98 ns at slow
 static drop                0.06% ``VDD``, 0.07% ``VSS``                0.060% ``VDD``, 0.063% ``VSS``
-power, typical             50.1 mW                                 49.7 mW
+power, typical             50.1 mW                                     49.7 mW
 =========================  ==========================================  ==========================================
 
 The functional setup misses the aim of +0.55 ns, on the command read into ``u_cmd.beat_data``. The ECO stage resized the cells of that path to +0.538 ns on its estimate, and the path came back from the stage's route at +0.344 ns.

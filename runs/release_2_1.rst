@@ -1,5 +1,37 @@
-Release run of 2.1
-==================
+Release runs of 2.1
+===================
+
+Run ``release_2_1c``
+--------------------
+
+Run ``release_2_1c`` is ``SIGNOFF_ARGS=--record make signoff`` from an empty build folder in a
+fresh clone of commit ``b258531``, whose RTL resets the ``tx_clk`` logic on a clock edge
+(``runs/reset_2_1.rst``). It rebuilt 2.1 and the sky130 reference and, beside them, release 2.0
+from its own tree. Each of its stage keys equals that of the development build ``reset_2_1_dev``, and
+its final database is byte-identical to that build's (sha256 ``d2b9d5c7``). A run on
+``d9bce9c`` before it (``release_2_1b``) was stopped at synthesis once the development build
+showed that its ECO would leave 21 spacing markers.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 179 s
+   PASS  routing      6 of 6 items passed, 343 s
+   PASS  drc          3 of 3 items passed, 1677 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=50.104 period_ns=9.645 setup_slack_ns=0.34436 hold_slack_ns=0.086392 ...
+   SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The sky130 reference gave ``SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 5 passed`` on its
+pending rows, as before. The ``--record`` rows of both are committed in ``831efbf``. 2.0 from its
+tree was rebuilt in 4,584 s with its views equal (``rebuilt 5 of 5``).
+
+The slack by mode and corner, the clock report and the ECO's correlation equal those of the
+development build in ``runs/reset_2_1.rst``: +0.344 ns of functional setup at slow, which misses
+the aim of +0.55 ns, +0.789 ns in the shift mode, and +0.086 ns of hold at fast in both modes.
+
+Run ``release_2_1a``
+--------------------
 
 Run ``release_2_1a`` is ``SIGNOFF_ARGS=--record make signoff`` from an empty build folder in a
 fresh clone of commit ``b3a23c5``. It rebuilt 2.1 and the sky130 reference and, beside them,

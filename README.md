@@ -10,8 +10,8 @@ its own clock.
 This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky130 build stays as
 a synthesis-only reference from the same RTL. The mainline is release 2.1, which is to replace
 release 2.0 in the next chip's slot of 2,340 x 1,800 um with 2.0's pins and function and 1.x's
-timing margins, and is not yet signed off. Releases 1.0 to 2.0 are built from their own release
-commits.
+timing margins. It is signed off on `b258531` and not yet released. Releases 1.0 to 2.0 are
+built from their own release commits.
 
 ![routed layout of release 2.1, three strips under the macro rows and the main region to the east, run reset_2_1_dev](runs/layout_2_1.png)
 
@@ -27,17 +27,17 @@ the ECO stage repairs to the aims on the sign-off's scaling of the extraction, b
 with the tree's trunk nets held through its route; and each corner has a functional and a
 shift-mode timing model.
 
-**2.1 is not signed off and not released.** Its RTL now resets the `tx_clk` logic on a clock
+**2.1 is signed off.** Its release run `release_2_1c` (`SIGNOFF_ARGS=--record make signoff`
+from an empty build folder in a fresh clone of `b258531`) gave `SIGNOFF PASS ipoh_txf_2_1: 29
+passed; not applicable: lock, frozen, levels, faults, record`, and its `--record` rows are
+committed in `831efbf` (`runs/release_2_1.rst`). Its RTL resets the `tx_clk` logic on a clock
 edge (`7b8f460`), since up to 2.0 a `tx_rst_n` that asserted while a template access was due
 could write a wrong word into the template, so its block was implemented again. The development
-build `reset_2_1_dev` (`make final` and `make views` from an empty build folder, on the flow
-inputs of `898b6a7`, views committed in `b258531`) passed every item of the 2.1 sign-off that ran
-on it (`signoff run signoff/ipoh_txf_2_1.toml`, see the targets below and `runs/reset_2_1.rst`),
-but a development build is not a release run. The release run `release_2_1c`
-(`SIGNOFF_ARGS=--record make signoff` from an empty build folder in a fresh clone of `b258531`)
-had not ended at this commit. The chip keeps release 2.0 until a 2.1 release run signs off. The
-earlier release run `release_2_1a` (`b3a23c5`, 2.0's RTL, `runs/release_2_1.rst`) failed `slack`
-in the shift mode and `rebuilt`; its block is superseded.
+build `reset_2_1_dev` of the same flow inputs gave a byte-identical routed database. The
+`--release` judging and the own checks of the release run had not ended at this commit, so 2.1
+is not yet released and the chip keeps release 2.0 until they end. The earlier release run
+`release_2_1a` (`b3a23c5`, 2.0's RTL) failed `slack` in the shift mode and `rebuilt`; its block
+is superseded.
 
 `make reset-sweep` simulates the routed netlist with its slow-corner delays, asserts `tx_rst_n` at
 97 phases 100 ps apart across the `tx_clk` period while host template writes are in flight, and
@@ -45,7 +45,7 @@ at 28 phases while the line runs, and checks every template word after each rese
 routed block of the unmended RTL it failed, 125 resets and 14 wrong words (`unmended_2_1_dev`),
 and on the mended development block it passed, 125 resets and no wrong word.
 
-The figures of this README come from `reset_2_1_dev` unless they name another run.
+The figures of this README come from `release_2_1c`, whose database equals that of `reset_2_1_dev`, unless they name another run.
 
 CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `8efa34e`, the mended RTL:
 `15 passed, 0 failed`.
@@ -56,7 +56,7 @@ CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `8efa34e`, the me
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` of its tree | `release_1_1`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf_1_1`; `--release`: 31 passed (record 21 of 21) |
 | 1.2 | `1740f45` | `signoff/ipoh_txf_1_2.toml` of its tree | `release_1_2`, again in `release_2_0_b` | released, not signed off: `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (a `tool:` row); `--release`: `SIGNOFF FAIL ipoh_txf_1_2: 30 passed; failed: equiv` |
 | 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
-| 2.1 | not released | `signoff/ipoh_txf_2_1.toml` | `release_2_1c` on `b258531` | not ended at this commit; the development build `reset_2_1_dev` passed every item that ran, and `release_2_1a` on `b3a23c5` (2.0's RTL) failed `slack` and `rebuilt` |
+| 2.1 | `b258531`, not yet released | `signoff/ipoh_txf_2_1.toml` | `release_2_1c` | `SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release` not ended at this commit. `release_2_1a` on `b3a23c5` (2.0's RTL) failed `slack` and `rebuilt` |
 
 Release 1.2's one open item is a fault of the equivalence check, a `tool:` row of that tree's
 pending list; `make prove-points` in the 1.2 tree decides the seven B1 parity registers that it
@@ -69,9 +69,9 @@ byte-identical to that of `release_2_0`, its GDS equal but for the writer's date
 (`tests/gds_digest`), and its views equal to the committed ones (`make compare-release-2-0`,
 rebuilt 5 of 5). `make signoff` rebuilds and judges 2.0 that way beside 2.1.
 
-The table of targets gives release 2.1 from the development build `reset_2_1_dev` (sign-off of
-its database with `signoff run signoff/ipoh_txf_2_1.toml`, and `make clock-report`) and release 2.0
-from run `release_2_0`.
+The table of targets gives release 2.1 from run `release_2_1c` and the development build
+`reset_2_1_dev` of the same database (its `make clock-report`), and release 2.0 from run
+`release_2_0`.
 
 | target (specification) | limit | release 2.1 | release 2.0 | source |
 |---|---|---|---|---|
@@ -91,10 +91,8 @@ from run `release_2_0`.
 | scan | 16 chains within 10% | 16 chains of 616 | the same | floorplan check |
 | spares | 2.0's list, moved clusters named | 55 clusters, 1,100 cells, same names and cells; 42 moved (`views/release_2_1/ipoh_txf_spare_moves.csv`) | 55 clusters | `flow/spare_moves.py` |
 
-The sign-off of the development database passed 30 items and failed one, `record`, since no
-`--record` row of 2.1 is committed yet (`SIGNOFF FAIL ipoh_txf_2_1 (not signed off): 30 passed;
-failed: record; not applicable: frozen, levels, faults`). Only a release run with `--record`
-writes that row.
+Before the release run, the sign-off of the development database passed 30 items and failed
+`record` alone, since no `--record` row of 2.1 was committed yet.
 
 Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1a`, gave a routed database
 byte-identical to `release_2_0`'s, the same GDS digest, its views equal (rebuilt 5 of 5) and
@@ -107,7 +105,7 @@ at slow and the release of `tx_rst_n`, 7.141 ns in the model against 6.710 ns fl
 2.397 against 2.206 ns at fast. The other own checks are run by the release run. On the
 `release_2_1a` database every own check passed but `make check-abstract`.
 
-Closed on the development build, by the sign-off of its database: function (bench, coverage,
+Closed in `release_2_1c`, by the sign-off of its database: function (bench, coverage,
 mutants, gate-level runs), equivalence against 2.1's own synthesis, the RTL comparison,
 structure, crossings, placement, macros, grid, routing, antennas, electrical, power, IR drop,
 LVS, corners, parasitics, clocks, port budgets, constraints and exceptions, DRC (0 markers),
@@ -116,8 +114,8 @@ read rate and sixteen points of the interface.
 
 Open and known weaknesses:
 
-- 2.1 has no release run that ended: `release_2_1c` on `b258531` had not ended at this commit, and
-  no `--record` row of 2.1 is committed. The development build passed every other sign-off item.
+- 2.1 is signed off but not released: the `--release` judging and the own checks of
+  `release_2_1c` had not ended at this commit.
 - The functional setup aim of +0.55 ns is missed, +0.344 ns at slow on the command read into
   `u_cmd.beat_data[49]`. The ECO stage resized that path to +0.538 ns on its estimate, and its
   route gave it back at +0.344 ns. Global route had left +0.628 ns and the routed block +0.290 ns.
