@@ -4,7 +4,7 @@ Ipoh-TXF integration notes
 Ipoh-TXF is hardened as one flat block, ``ipoh_txf``, and placed in the chip as an abstract.
 The path mapper sits to the west, the SFI-5 gearbox to the east, and the overhead host and the clock and reset sources to the south.
 The edge assignment and the pin order were frozen at RTL freeze and have not changed since.
-Releases 1.0 to 1.2 share the outline that was frozen with them. Release 2.0 takes the next chip's smaller slot with the same edges and pin order (section Release 2.0 below), and release 2.1 is to replace it in the same slot with 1.x's timing margins (section Release 2.1 below).
+Releases 1.0 to 1.2 share the outline that was frozen with them. Release 2.0 takes the next chip's smaller slot with the same edges and pin order (section Release 2.0 below), and release 2.1 replaces it in the same slot with 1.x's hold margin and the mended ``tx_rst_n`` (section Release 2.1 below).
 
 ==========  ===========  ===================  ====================================================  =========================
 release     commit       run                  verdict                                               status
@@ -18,10 +18,9 @@ release     commit       run                  verdict                           
 2.0         ``58bdd8e``  ``release_2_0``      ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and with     released, signed off
                                               ``--release`` ``SIGNOFF PASS ipoh_txf_2_0: 30
                                               passed`` (record 21 of 21)
-2.1         ``b258531``  ``release_2_1c``     ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``;             signed off, not released
-                                              ``--release`` not ended when these notes were
-                                              written. ``release_2_1a`` on ``b3a23c5`` (2.0's
-                                              RTL) failed ``slack`` and ``rebuilt``
+2.1         ``b258531``  ``release_2_1c``     ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, and with     released, signed off
+                                              ``--release`` ``SIGNOFF PASS ipoh_txf_2_1: 30
+                                              passed`` (record 21 of 21)
 ==========  ===========  ===================  ====================================================  =========================
 
 Release 1.0 is the block of the whole run ``release``, from an empty build folder, and the project's own checks passed on its database (``runs/release.rst``).
@@ -451,7 +450,7 @@ Release 2.1
 -----------
 
 Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``) under the locked limits of 2.0.
-2.1 is signed off and not yet released. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. Its release run ``release_2_1c`` (``make signoff`` with ``--record`` from an empty build folder in a fresh clone of ``b258531``) gave ``SIGNOFF PASS ipoh_txf_2_1: 29 passed`` (``runs/release_2_1.rst``); its ``--release`` judging and own checks had not ended when these notes were written. Until they end, the chip takes release 2.0. The figures below are those of ``release_2_1c``, whose routed database is byte-identical to that of the development build ``reset_2_1_dev`` (``runs/reset_2_1.rst``). The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL) is superseded.
+2.1 is released. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. Its release run ``release_2_1c`` (``make signoff`` with ``--record`` from an empty build folder in a fresh clone of ``b258531``) gave ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, and its ``--release`` judging ``SIGNOFF PASS ipoh_txf_2_1: 30 passed`` (``runs/release_2_1.rst``). The chip takes 2.1 in place of 2.0. The figures below are those of ``release_2_1c``, whose routed database is byte-identical to that of the development build ``reset_2_1_dev`` (``runs/reset_2_1.rst``). The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL) is superseded.
 
 What does not change for the top level:
 

@@ -22,6 +22,13 @@ showed that its ECO would leave 21 spacing markers.
    figures: ... power_mw=50.104 period_ns=9.645 setup_slack_ns=0.34436 hold_slack_ns=0.086392 ...
    SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record
 
+``--release`` on the same build, after the judging, compared the record and passed:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ipoh_txf_2_1: 30 passed; not applicable: lock, frozen, levels, faults
+
 The sky130 reference gave ``SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 5 passed`` on its
 pending rows, as before. The ``--record`` rows of both are committed in ``831efbf``. 2.0 from its
 tree was rebuilt in 4,584 s with its views equal (``rebuilt 5 of 5``).
