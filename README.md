@@ -25,8 +25,9 @@ clock edge, so that `tx_rst_n` cannot write a wrong template word. The overhead 
 `ohp_clk` reset synchronizers now form one port fence in strip 1, west of the control fence, which
 keeps 2.0's box; the global-route repair aims at the aims plus 2.0's measured gap to sign-off;
 the ECO stage repairs to the aims on the sign-off's scaling of the extraction, by resizing only,
-with the tree's trunk nets held through its route; and each corner has a functional and a
-shift-mode timing model.
+with the tree's trunk nets held through its route and routed again where that route changed
+them; and each corner has a functional and a shift-mode timing model. 2.1 meets the hold aim and
+misses the setup aim, with +0.344 ns at slow.
 
 **2.1 is signed off and released.** Its release run `release_2_1c` (`SIGNOFF_ARGS=--record make
 signoff` from an empty build folder in a fresh clone of `b258531`) gave `SIGNOFF PASS ipoh_txf_2_1:
@@ -56,7 +57,7 @@ CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `8efa34e`, the me
 | 1.0 | `4e92598` | `signoff/ipoh_txf.toml` of its tree | `release`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf`; `--release`: 31 passed |
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` of its tree | `release_1_1`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf_1_1`; `--release`: 31 passed (record 21 of 21) |
 | 1.2 | `1740f45` | `signoff/ipoh_txf_1_2.toml` of its tree | `release_1_2`, again in `release_2_0_b` | released, not signed off: `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (a `tool:` row); `--release`: `SIGNOFF FAIL ipoh_txf_1_2: 30 passed; failed: equiv` |
-| 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
+| 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a` and `release_2_1c` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
 | 2.1 | `b258531` | `signoff/ipoh_txf_2_1.toml` | `release_2_1c` | `SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21). `release_2_1a` on `b3a23c5` (2.0's RTL) failed `slack` and `rebuilt` |
 
 Release 1.2's one open item is a fault of the equivalence check, a `tool:` row of that tree's
@@ -95,9 +96,10 @@ The table of targets gives release 2.1 from run `release_2_1c` and the developme
 Before the release run, the sign-off of the development database passed 30 items and failed
 `record` alone, since no `--record` row of 2.1 was committed yet.
 
-Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1a`, gave a routed database
-byte-identical to `release_2_0`'s, the same GDS digest, its views equal (rebuilt 5 of 5) and
-`SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`.
+Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1c` (as in `release_2_1a`),
+gave a routed database byte-identical to `release_2_0`'s, the same GDS digest, its views equal
+(rebuilt 5 of 5) and `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels,
+faults, record`.
 
 Own checks on the development database: `make reset-sweep` and `make clock-report` passed, and
 `make check-abstract` failed all four runs: the functional `ohp_in` groups as on `release_2_1a`
