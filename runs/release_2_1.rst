@@ -33,6 +33,13 @@ The sky130 reference gave ``SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 5 pas
 pending rows, as before. The ``--record`` rows of both are committed in ``831efbf``. 2.0 from its
 tree was rebuilt in 4,584 s with its views equal (``rebuilt 5 of 5``).
 
+Its own checks passed but ``make check-abstract``, which failed all four runs on the same figures
+as on the development build, and ``make reset-sweep``, which had not ended when this record was
+written: the scan shift, the four-state run, the clock report, TopMetal2, the kit comparison on
+the workload and with line AIS, the LEF check, the LEF comparison with 2.0, the crossed model
+check, the spare list, the trial routes of the placed and the tree's database (0 overflow), the
+feed points and the IR share. 2.0 from its tree gave ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``.
+
 The slack by mode and corner, the clock report and the ECO's correlation equal those of the
 development build in ``runs/reset_2_1.rst``: +0.344 ns of functional setup at slow, which misses
 the aim of +0.55 ns, +0.789 ns in the shift mode, and +0.086 ns of hold at fast in both modes.

@@ -101,12 +101,16 @@ gave a routed database byte-identical to `release_2_0`'s, the same GDS digest, i
 (rebuilt 5 of 5) and `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels,
 faults, record`.
 
-Own checks on the development database: `make reset-sweep` and `make clock-report` passed, and
+Own checks of `release_2_1c` (`make signoff` runs them after the judging): the scan shift
+through all 16 chains, the four-state run, the clock report, TopMetal2, the kit comparison on the
+workload and with line AIS, the LEF check, the LEF comparison with 2.0 and its self-test, the
+crossed model check (4 of 4), the spare list (0 failures), the trial routes of the placed and the
+tree's database (0 overflow), the feed points and the IR share (0.063% and 0.067%) passed.
 `make check-abstract` failed all four runs: the functional `ohp_in` groups as on `release_2_1a`
 (setup 25.2 ps apart, no flat hold facts), and in both shift models `scan_in[0]` setup over 25 ps
 at slow and the release of `tx_rst_n`, 7.141 ns in the model against 6.710 ns flat at slow and
-2.397 against 2.206 ns at fast. The other own checks are run by the release run. On the
-`release_2_1a` database every own check passed but `make check-abstract`.
+2.397 against 2.206 ns at fast. `make reset-sweep`, the last own check, had not ended at this
+commit; on the development build's byte-identical database it passed.
 
 Closed in `release_2_1c`, by the sign-off of its database: function (bench, coverage,
 mutants, gate-level runs), equivalence against 2.1's own synthesis, the RTL comparison,
@@ -117,8 +121,8 @@ read rate and sixteen points of the interface.
 
 Open and known weaknesses:
 
-- The own checks of `release_2_1c` had not all ended at this commit; those that had are listed
-  above.
+- `make reset-sweep` of `release_2_1c` had not ended at this commit; it passed on the
+  development build's byte-identical database.
 - The functional setup aim of +0.55 ns is missed, +0.344 ns at slow on the command read into
   `u_cmd.beat_data[49]`. The ECO stage resized that path to +0.538 ns on its estimate, and its
   route gave it back at +0.344 ns. Global route had left +0.628 ns and the routed block +0.290 ns.
