@@ -37,15 +37,16 @@ signoff` from an empty build folder in a fresh clone of `b258531`) gave `SIGNOFF
 2.1 in 2.0's slot. Its RTL resets the `tx_clk` logic on a clock edge (`7b8f460`), since up to 2.0
 a `tx_rst_n` that asserted while a template access was due could write a wrong word into the
 template, so its block was implemented again. The development build `reset_2_1_dev` of the same
-flow inputs gave a byte-identical routed database. The release run's own checks had not all
-ended at this commit (see below). The earlier release run `release_2_1a` (`b3a23c5`, 2.0's RTL)
+flow inputs gave a byte-identical routed database. Every own check of the release run passed but `make
+check-abstract` (see below). The earlier release run `release_2_1a` (`b3a23c5`, 2.0's RTL)
 failed `slack` in the shift mode and `rebuilt`; its block is superseded.
 
 `make reset-sweep` simulates the routed netlist with its slow-corner delays, asserts `tx_rst_n` at
 97 phases 100 ps apart across the `tx_clk` period while host template writes are in flight, and
 at 28 phases while the line runs, and checks every template word after each reset. On the
 routed block of the unmended RTL it failed, 125 resets and 14 wrong words (`unmended_2_1_dev`),
-and on the mended development block it passed, 125 resets and no wrong word.
+and on the mended block it passed, 125 resets and no wrong word, in the development build and
+in `release_2_1c`.
 
 The figures of this README come from `release_2_1c`, whose database equals that of `reset_2_1_dev`, unless they name another run.
 
@@ -109,8 +110,8 @@ tree's database (0 overflow), the feed points and the IR share (0.063% and 0.067
 `make check-abstract` failed all four runs: the functional `ohp_in` groups as on `release_2_1a`
 (setup 25.2 ps apart, no flat hold facts), and in both shift models `scan_in[0]` setup over 25 ps
 at slow and the release of `tx_rst_n`, 7.141 ns in the model against 6.710 ns flat at slow and
-2.397 against 2.206 ns at fast. `make reset-sweep`, the last own check, had not ended at this
-commit; on the development build's byte-identical database it passed.
+2.397 against 2.206 ns at fast. `make reset-sweep` passed, 125 resets with every template word
+as expected.
 
 Closed in `release_2_1c`, by the sign-off of its database: function (bench, coverage,
 mutants, gate-level runs), equivalence against 2.1's own synthesis, the RTL comparison,
@@ -121,8 +122,6 @@ read rate and sixteen points of the interface.
 
 Open and known weaknesses:
 
-- `make reset-sweep` of `release_2_1c` had not ended at this commit; it passed on the
-  development build's byte-identical database.
 - The functional setup aim of +0.55 ns is missed, +0.344 ns at slow on the command read into
   `u_cmd.beat_data[49]`. The ECO stage resized that path to +0.538 ns on its estimate, and its
   route gave it back at +0.344 ns. Global route had left +0.628 ns and the routed block +0.290 ns.
