@@ -314,7 +314,7 @@ CHECK_VIEWS ?= $(VIEWS)
 CHECK_NAME ?= ipoh_txf_2_1
 CHECK_CHAINS ?= $(IHP_REPORTS)/scan_chains.rpt
 CHECK_RTL ?= rtl
-OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef compare-lef check-abstract check-abstract-crossed spare-list \
+OWN_CHECKS = scan-shift xcheck clock-report check-tm2 compare-kits compare-kits-ais check-lef compare-lef check-abstract check-abstract-crossed check-abstract-flat-selftest spare-list \
              check-mouths check-power-sources check-ir-share reset-sweep
 
 # A recipe line that names $(MAKE) runs even under make -n, so the judging stands on lines of its
@@ -409,19 +409,31 @@ check-lef: $(VIEWS_STAMP)
 
 # Each mode's model against its own mode's flat run at both corners
 abstract_env = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef BLOCK_LEF=$(CHECK_VIEWS)/lef/ipoh_txf.lef
-abstract_pvt = case $$corner in slow) pvt=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C ;; esac
+abstract_pvt = case $$corner in slow) pvt=slow_1p08V_125C; sram=slow_1p08V_125C ;; fast) pvt=fast_1p32V_m40C; sram=fast_1p32V_m55C ;; esac
+
+# The flat side of both checks: the sign-off's routed block, parasitics and constraints of the
+# mode and corner, timed again for what the sign-off facts do not list (tests/check_abstract_flat.tcl)
+abstract_flat = MODE=$$mode CORNER=$$pvt FLAT_ODB=$(BUILD)/signoff/$(CHECK_NAME)/layout/final.odb \
+	  FLAT_SPEF=$(BUILD)/signoff/$(CHECK_NAME)/parasitics/$$pvt.spef \
+	  CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$pvt.lib \
+	  SRAM_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
+	  FLAT_SDC="constraints/$$mode.sdc constraints/spares.sdc" FLAT_OUT=$$folder/flat.tsv \
+	  openroad -no_init -no_splash -exit -threads 4 tests/check_abstract_flat.tcl > $$folder/flat.log 2>&1 \
+	  || { tail -n 5 $$folder/flat.log; exit 1; }
 
 check-abstract: $(VIEWS_STAMP)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(abstract_pvt); \
+	    folder=$(BUILD)/view_checks/$(CHECK_NAME:ipoh_txf=.)/$$mode/$$corner; \
+	    mkdir -p $$folder; \
+	    $(abstract_flat); \
 	    MODE=$$mode CORNER=$$corner $(abstract_env) BLOCK_LIB=$(CHECK_VIEWS)/lib/ipoh_txf_$${corner}_$$mode.lib \
 	      CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$pvt.lib \
 	      BLOCK_SDC=$(CHECK_VIEWS)/sdc/ipoh_txf_$$mode.sdc \
-	      FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/$$mode/$$pvt/sta.tsv \
-	      ABSTRACT_DIR=$(BUILD)/view_checks/$(CHECK_NAME:ipoh_txf=.)/$$mode/$$corner \
-	      openroad -no_init -no_splash -exit tests/check_abstract.tcl || status=1; \
+	      FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/$$mode/$$pvt/sta.tsv FLAT_SESSION=$$folder/flat.tsv \
+	      ABSTRACT_DIR=$$folder openroad -no_init -no_splash -exit tests/check_abstract.tcl || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -438,13 +450,14 @@ check-abstract-crossed: $(VIEWS_STAMP)
 	    $(abstract_pvt); \
 	    folder=$(BUILD)/view_checks/$(CHECK_NAME:ipoh_txf=.)/crossed/$$mode/$$corner; \
 	    mkdir -p $$folder; \
+	    $(abstract_flat); \
 	    MODE=$$mode CORNER=$$corner $(abstract_env) BLOCK_LIB=$(CHECK_VIEWS)/lib/ipoh_txf_$${corner}_$$model.lib \
 	      CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$pvt.lib \
 	      BLOCK_SDC=$(CHECK_VIEWS)/sdc/ipoh_txf_$$mode.sdc \
-	      FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/$$mode/$$pvt/sta.tsv \
+	      FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/$$mode/$$pvt/sta.tsv FLAT_SESSION=$$folder/flat.tsv \
 	      ABSTRACT_DIR=$$folder openroad -no_init -no_splash -exit tests/check_abstract.tcl > $$folder/check.log 2>&1; \
 	    code=$$?; \
-	    arcs=$$(grep '^FAIL ' $$folder/check.log | grep -v '^FAIL \(load\|sdc\):' | cut -d: -f1 | cut -c6- | tr '\n' ' '); \
+	    arcs=$$(grep '^FAIL ' $$folder/check.log | grep -v '^FAIL \(load\|sdc\|flat\.[a-z]*\):' | cut -d: -f1 | cut -c6- | tr '\n' ' '); \
 	    if [ $$code -eq 1 ] && grep -q '^ABSTRACT FAIL (' $$folder/check.log && [ -n "$$arcs" ]; then \
 	      echo "PASS crossed.$$model-on-$$mode.$$corner: the $$model model fails the $$mode facts at $$arcs"; \
 	      grep '^FAIL ' $$folder/check.log | sed 's/^/  /'; \
@@ -456,6 +469,30 @@ check-abstract-crossed: $(VIEWS_STAMP)
 	  done; \
 	done; \
 	exit $$status
+
+# The flat session's own test: the functional model at slow against the slow facts, with the flat
+# session timed on the fast corner's parasitics and libraries. The session's rows must then
+# disagree with the facts, and the check must fail on them.
+.PHONY: check-abstract-flat-selftest
+check-abstract-flat-selftest: $(VIEWS_STAMP)
+	mode=func; corner=fast; $(abstract_pvt); \
+	folder=$(BUILD)/view_checks/$(CHECK_NAME:ipoh_txf=.)/flat_selftest; \
+	mkdir -p $$folder; \
+	$(abstract_flat); \
+	MODE=func CORNER=slow $(abstract_env) BLOCK_LIB=$(CHECK_VIEWS)/lib/ipoh_txf_slow_func.lib \
+	  CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  BLOCK_SDC=$(CHECK_VIEWS)/sdc/ipoh_txf_func.sdc \
+	  FLAT_FACTS=$(BUILD)/signoff/$(CHECK_NAME)/timing/func/slow_1p08V_125C/sta.tsv FLAT_SESSION=$$folder/flat.tsv \
+	  ABSTRACT_DIR=$$folder openroad -no_init -no_splash -exit tests/check_abstract.tcl > $$folder/check.log 2>&1; \
+	code=$$?; \
+	grep '^FAIL flat\.' $$folder/check.log; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL flat\.arrivals:' $$folder/check.log && grep -q '^FAIL flat\.resets:' $$folder/check.log; then \
+	  echo "PASS check-abstract-flat-selftest: a flat session of the wrong corner fails the check"; \
+	else \
+	  tail -n 5 $$folder/check.log; \
+	  echo "FAIL check-abstract-flat-selftest: exit status $$code, the flat rows of the wrong corner were not caught"; \
+	  exit 1; \
+	fi
 
 include tests/reset_sweep/reset_sweep.mk
 include releases.mk

@@ -38,6 +38,54 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 
+# CLOCK PORT BUFFERS
+# A clock port whose first cell lies far from its pin leaves a long wire across the block's
+# edge, which the top's driver drives and the timing model gives only as a lumped pin
+# capacitance: with the ohp_clk pin 870 um from its first buffer, every ohp_clk arc of the
+# models read 20 to 31 ps later than the flat sign-off. Such a port gets a buffer at its pin, as
+# tx_clk has one, and the wire then lies behind it, inside the block. The functional pass adds
+# it, and the shift pass starts from that result.
+proc buffer_clock_ports { block } {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      set net [$bterm getNet]
+      set loads [$net getITerms]
+      set pin [$bterm getBBox]
+      set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+      set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+      set far 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] - x y
+        if { abs($x - $pin_x) + abs($y - $pin_y) > 50 * $dbu } {
+          set far 1
+        }
+      }
+      if { !$far } {
+        continue
+      }
+      set name [$bterm getName]
+      set x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+      set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name ${name}_pin_buffer -net_name ${name}_pin
+      set driven [[lindex [$net getITerms] 0] getInst]
+      $driven rename ${name}_pin_buffer
+      [[$driven findITerm X] getNet] rename ${name}_pin
+      lappend added $name
+    }
+  }
+  puts "eco: clock ports buffered at their pins: [expr { [llength $added] ? [join $added] : "none" }]"
+}
+if { $::eco_mode eq "func" } {
+  buffer_clock_ports $block
+}
+
 # SLEW AND CAPACITANCE
 # Every pin within the margin of its limit is mended on its extracted wires (flow/limits.tcl).
 # A resized flop would move its clock pin, and the clock wire rerouted to it took hold at the

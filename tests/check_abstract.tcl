@@ -1,8 +1,8 @@
 # Usage: MODE=func|shift CORNER=slow|fast TECH_LEF=... BLOCK_LEF=... BLOCK_LIB=... CELL_LIB=... BLOCK_SDC=...
-#        FLAT_FACTS=... [ABSTRACT_DIR=...] openroad -no_init -no_splash -exit tests/check_abstract.tcl
-# BLOCK_SDC is the hand-off SDC of the mode and FLAT_FACTS the sta.tsv of the flat sign-off in the same mode
-# and corner. Exit status 1 means that the model's figures differ from the flat run's, 2 that the views or
-# the facts could not be read.
+#        FLAT_FACTS=... FLAT_SESSION=... [ABSTRACT_DIR=...] openroad -no_init -no_splash -exit tests/check_abstract.tcl
+# BLOCK_SDC is the hand-off SDC of the mode, FLAT_FACTS the sta.tsv of the flat sign-off in the same mode and
+# corner, and FLAT_SESSION what tests/check_abstract_flat.tcl wrote of the same run. Exit status 1 means that
+# the model's figures differ from the flat run's, 2 that the views or the facts could not be read.
 
 set design ipoh_txf
 set instance u_block
@@ -35,7 +35,7 @@ proc stop { message } {
 }
 
 # INPUTS
-foreach name {MODE CORNER TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS} {
+foreach name {MODE CORNER TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS FLAT_SESSION} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     stop "set $name"
   }
@@ -48,7 +48,7 @@ set corner $::env(CORNER)
 if { $corner ni {slow fast} } {
   stop "CORNER is slow or fast, not $corner"
 }
-foreach name {TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS} {
+foreach name {TECH_LEF BLOCK_LEF BLOCK_LIB CELL_LIB BLOCK_SDC FLAT_FACTS FLAT_SESSION} {
   if { ![file readable $::env($name)] || [file size $::env($name)] == 0 } {
     stop "$name $::env($name) is missing or empty"
   }
@@ -135,6 +135,7 @@ while { [gets $facts line] >= 0 } {
       lassign $fields - clock pin arrival
       set register [string range $pin 0 [expr { [string last / $pin] - 1 }]]
       set sink($register) [list $clock $arrival]
+      set sink_pin($pin) $arrival
     }
     slack {
       lassign $fields - side role on_port slack endpoint startpoint
@@ -169,33 +170,129 @@ if { [array size flat] == 0 } {
   stop "$::env(FLAT_FACTS) holds no port slacks"
 }
 
+# FLAT SESSION
+# The facts list only the worst path of each endpoint and the clock arrival at flops and latches.
+# tests/check_abstract_flat.tcl timed the same routed block with the sign-off's parasitics and
+# constraints, and gives every port's worst slack over all its paths, every reset path's endpoint
+# and the clock arrival at every clock pin of a timing check, clock gates and macros too. Its rows
+# stand only where they agree with the facts: each arrival that the facts give within 1 ps (of the
+# rising or, for a latch that opens on the falling edge, the falling edge), each listed reset
+# path's slack within 1 ps, and no port's slack above the worst that the facts list for it.
+set session_rows {port 4 arrival 4 release 5}
+set session [open $::env(FLAT_SESSION)]
+set line_number 0
+while { [gets $session line] >= 0 } {
+  incr line_number
+  if { [string match "#*" $line] } {
+    continue
+  }
+  set fields [split $line \t]
+  set kind [lindex $fields 0]
+  if { ![dict exists $session_rows $kind] || [llength $fields] != [dict get $session_rows $kind]
+       || ![string is double -strict [lindex $fields end]] } {
+    stop "$::env(FLAT_SESSION) line $line_number is not a row of the flat session: $line"
+  }
+  switch $kind {
+    port {
+      lassign $fields - side port slack
+      set own($side,$port) $slack
+    }
+    arrival {
+      lassign $fields - pin rise fall
+      if { ![string is double -strict $rise] } {
+        stop "$::env(FLAT_SESSION) line $line_number is not a row of the flat session: $line"
+      }
+      set own_arrival($pin) [list $rise $fall]
+      set cell [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+      lappend own_cell_arrival($cell) $rise
+    }
+    release {
+      lassign $fields - port endpoint clock slack
+      lappend own_release $fields
+      set own_release_slack($port,$endpoint) $slack
+    }
+  }
+}
+close $session
+if { [array size own] == 0 || [array size own_arrival] == 0 || ![info exists own_release] } {
+  stop "$::env(FLAT_SESSION) lacks port slacks, clock arrivals or reset paths"
+}
+
+set apart {}
+set compared 0
+foreach pin [array names sink_pin] {
+  incr compared
+  if { ![info exists own_arrival($pin)] || ([lindex [lsort -real [lmap edge $own_arrival($pin) { expr { abs($edge - $sink_pin($pin)) } }]] 0] > 1e-3) } {
+    lappend apart $pin
+  }
+}
+result flat.arrivals [expr { $compared > 0 && [llength $apart] == 0 }] \
+  "$compared clock arrivals of the facts, [llength $apart] missing from the session or over 1 ps from it[sample $apart]"
+set apart {}
+set compared 0
+foreach row $release_rows {
+  lassign $row port slack endpoint
+  incr compared
+  if { ![info exists own_release_slack($port,$endpoint)] || abs($own_release_slack($port,$endpoint) - $slack) > 1e-3 } {
+    lappend apart "$port to $endpoint"
+  }
+}
+result flat.resets [expr { $compared > 0 && [llength $apart] == 0 }] \
+  "$compared reset paths of the facts, [llength $apart] missing from the session or over 1 ps from it[sample $apart]"
+set apart {}
+set compared 0
+foreach key [array names flat] {
+  incr compared
+  if { ![info exists own($key)] || $own($key) > $flat($key) + 1e-3 } {
+    lappend apart [string map {, " "} $key]
+  }
+}
+result flat.ports [expr { $compared > 0 && [llength $apart] == 0 }] \
+  "$compared port figures of the facts, [llength $apart] missing from the session or above the facts' by over 1 ps[sample $apart]"
+
 # RESET RELEASE IN THE FLAT RUN
 # The flat run ignores the clock latency on the resets' bound, and the model's setup arc holds
 # the path less the capture clock's insertion. Each flat path is therefore taken as the bound
-# less its slack and less the capture register's clock arrival, and the worst of a reset and
-# clock is compared with the model's. The flat run lists only the worst path of each endpoint, so
-# an endpoint that both resets reach counts for the worse of the two alone.
+# less its slack and less the rising edge's clock arrival at its cell, and the worst of a reset and
+# clock is compared with the model's. A path whose cell has no clock arrival, or more than one,
+# fails the check, since its figure cannot be taken. A path that ends at a pin with no timing
+# check and so no capture clock, such as an antenna diode or a mux input that case analysis
+# blocks, is bounded by the flat run alone and has no arc in a model: those are counted and named.
 foreach port $resets {
   if { ![info exists release_bound($port)] || ![string is double -strict $release_bound($port)] } {
     stop "$::env(FLAT_FACTS) gives no set_max_delay -ignore_clock_latency from $port"
   }
-  set no_arrival($port) 0
+  set no_arrival($port) {}
 }
 if { ![info exists release_rows] || [array size sink] == 0 } {
   stop "$::env(FLAT_FACTS) holds no reset paths or no clock arrivals at the registers"
 }
-foreach row $release_rows {
-  lassign $row port slack endpoint
-  set register [string range $endpoint 0 [expr { [string last / $endpoint] - 1 }]]
-  if { ![info exists sink($register)] } {
-    incr no_arrival($port)
+foreach row $own_release {
+  lassign $row - port endpoint clock slack
+  set cell [string range $endpoint 0 [expr { [string last / $endpoint] - 1 }]]
+  if { $port ni $resets } {
     continue
   }
-  lassign $sink($register) clock arrival
+  if { $clock eq "none" } {
+    lappend unclocked_ends($port) $endpoint
+    continue
+  }
+  if { ![info exists own_cell_arrival($cell)] || [llength [lsort -unique $own_cell_arrival($cell)]] != 1 } {
+    lappend no_arrival($port) $endpoint
+    continue
+  }
+  set arrival [lindex $own_cell_arrival($cell) 0]
   set figure [expr { $release_bound($port) - $slack - $arrival }]
   if { ![info exists flat_release($port,$clock)] || $figure > [lindex $flat_release($port,$clock) 0] } {
     set flat_release($port,$clock) [list $figure $endpoint]
   }
+}
+foreach port $resets {
+  if { [info exists unclocked_ends($port)] } {
+    puts "note: [llength $unclocked_ends($port)] paths from $port end at a pin without a capture clock[sample $unclocked_ends($port)]"
+  }
+  result reset.$port.arrivals [expr { [llength $no_arrival($port)] == 0 }] \
+    "[llength $no_arrival($port)] paths from $port end at a cell without one clock arrival[sample $no_arrival($port)]"
 }
 
 # VIEWS
@@ -384,9 +481,9 @@ foreach side {max min} {
 # between them is the model's own approximation: tables over the output load alone, taken at one
 # input slew, with the derate applied to whole arcs. On port paths of two or three cells that
 # stays within a few ps, so 25 ps is allowed, about a quarter of a gate delay at slow.
-# The flat run lists the worst path of each endpoint. An output port is an endpoint, so its figure
-# is exact. An input port may have a worse path to an endpoint whose own worst path starts
-# elsewhere, so its listed figure only bounds its slack from above, and the model may not exceed it.
+# Each port's flat figure is its worst slack over all its paths, from the flat session, so it is
+# exact in both directions for inputs as for outputs, and a model either side of it by more than
+# the tolerance fails.
 set tolerance_ps 25.0
 puts [format "%-9s %-5s %6s %9s %9s %8s %8s %5s  %s" group check ports model flat "group d" "port d" over "worst port"]
 foreach {group spec} $groups {
@@ -408,16 +505,16 @@ foreach {group spec} $groups {
       if { $model_worst eq "" || $value < $model_worst } {
         set model_worst $value
       }
-      if { ![info exists flat($side,$port)] } {
+      if { ![info exists own($side,$port)] } {
         continue
       }
       incr compared
-      if { $flat_worst eq "" || $flat($side,$port) < $flat_worst } {
-        set flat_worst $flat($side,$port)
+      if { $flat_worst eq "" || $own($side,$port) < $flat_worst } {
+        set flat_worst $own($side,$port)
       }
-      set difference [expr { ($value - $flat($side,$port)) * 1000.0 }]
-      set size [expr { $kind eq "output" ? abs($difference) : $difference }]
-      if { $port_difference eq "" || $size > [expr { $kind eq "output" ? abs($port_difference) : $port_difference }] } {
+      set difference [expr { ($value - $own($side,$port)) * 1000.0 }]
+      set size [expr { abs($difference) }]
+      if { $port_difference eq "" || $size > abs($port_difference) } {
         set port_difference $difference
         set worst_port $port
       }
@@ -487,9 +584,6 @@ foreach port $resets {
     result $name [expr { $difference >= -$tolerance_ps && $difference <= $tolerance_ps }] \
       "release [format %.3f $model_release($port,$clock)] ns in the model, [format %.3f $flat_figure] ns in the flat run,\
        apart by [format %+.1f $difference] ps"
-  }
-  if { $no_arrival($port) } {
-    puts "note: $no_arrival($port) flat paths from $port end at a cell without a clock arrival and are left out"
   }
 }
 
