@@ -81,19 +81,19 @@ ipoh_txf_2_1,bench_latency_cycles,2
 ipoh_txf_2_1,bench_line_gbps,39.813
 ipoh_txf_2_1,bench_ohp_beats_per_frame,7592
 ipoh_txf_2_1,bench_ohp_ready_low_per_row,26
-ipoh_txf_2_1,cell_area_um2,978154
+ipoh_txf_2_1,cell_area_um2,978194
 ipoh_txf_2_1,core_area_um2,4.08521e+06
 ipoh_txf_2_1,die_area_um2,4.212e+06
 ipoh_txf_2_1,excepted_endpoints,3306
 ipoh_txf_2_1,exceptions,35
-ipoh_txf_2_1,hold_slack_ns,0.086392
+ipoh_txf_2_1,hold_slack_ns,0.08639
 ipoh_txf_2_1,max_delays_ns,9.6
 ipoh_txf_2_1,period_ns,9.645
-ipoh_txf_2_1,power_mw,50.1044
-ipoh_txf_2_1,setup_slack_ns,0.344362
+ipoh_txf_2_1,power_mw,50.1204
+ipoh_txf_2_1,setup_slack_ns,0.401511
 ipoh_txf_2_1,synth_cells,26891
 ipoh_txf_2_1,timed_endpoints,43646
-ipoh_txf_2_1,wire_length_um,4.98574e+06
+ipoh_txf_2_1,wire_length_um,4.98597e+06
 ipoh_txf_sky130,bench_cycles,47647
 ipoh_txf_sky130,bench_frame_cycles,12960
 ipoh_txf_sky130,bench_latency_cycles,2
