@@ -402,6 +402,6 @@ Where a run has been made, it shows the following.
 - G1: the ECO stage read the final 2.1 block exactly as the sign-off did on every register path, and within 8 ps (``ohp_clk`` inputs) and 33 ps (``spe_data`` inputs) on the safe side at the ports (``release_2_1a``, correlation table of runs/release_2_1.rst). Global route, aimed at +0.64 and +0.105 ns, left +0.740 and +0.105 ns, the routed block read +0.280 and +0.029 ns, and the ECO brought it to +0.632 and +0.082 ns in the functional mode. It does not repair the shift mode, where one reset path misses by 0.236 ns. On the development route the first ECO, with pin swaps and the trunk rerouted, lost 0.014 ns and left 13 trunk nets open, which led to resizing only and to the trunk nets held through the route (runs/route_2_1.rst).
 - G2: the control fence kept its 573 cells and four boxes. The ``tx_clk`` paths that leave it for strips 0 and 2 have +2.97 to +3.99 ns at sign-off against 2.0's +2.65 to +4.37 ns, none worse by more than 0.44 ns (``release_2_1a``).
 - G3: every ``ohp_clk`` tree buffer of the release run lies in strip 1, the sign-off's clocks check passed 16 of 16 items, and the trial global route of the tree's database left no overflow by mouth or over the die. The development placement, where ``u_tx_reset_sync_ohp`` was still free, put an ``ohp_clk`` branch in strip 0 across macro row 0 and failed the clocks check on one clock pin's slew (188.6 ps at typical); that synchronizer and ``u_ohp_reset_sync`` now belong to the port fence.
-- G4: on the development database and on that of ``release_2_1a`` ``make check-abstract-crossed`` passed at both corners, each model failing against the other mode's facts at the four reset arcs. ``make check-abstract`` failed on both: on the release database the functional ``ohp_in`` setup group is 25.3 ps from the flat run (25 ps allowed), ``scan_in[0]`` in the shift model is over 25 ps, and the flat run gives no ``ohp_in`` hold figure to compare; the reset arcs now agree in both modes (runs/release_2_1.rst).
+- G4: on the block of ``release_2_1d`` ``make check-abstract`` passed at both corners in both modes, every port group and reset arc within 25 ps of the flat run (largest 10.2 ps), and ``make check-abstract-crossed`` passed at both corners, each model failing against the other mode's facts at the four reset arcs (``runs/release_2_1.rst``). In the shift mode the release arc of ``tx_rst_n`` is bound by the enable checks of the template write clock gates; the check takes their clock arrival from its own flat session, since the sign-off facts give none at a clock gate. The block of ``release_2_1c`` failed the check (``runs/abstract_2_1.rst``).
 - G5: on the release run's tree every SRAM clock pin leads its 64 capture registers by 0.156 to 0.223 ns at slow and every read from it has +0.790 ns or more; at sign-off the worst read has +0.723 ns (slice 2), against 2.0's +0.626 ns.
 

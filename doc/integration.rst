@@ -18,7 +18,10 @@ release     commit       run                  verdict                           
 2.0         ``58bdd8e``  ``release_2_0``      ``SIGNOFF PASS ipoh_txf_2_0: 29 passed``, and with     released, signed off
                                               ``--release`` ``SIGNOFF PASS ipoh_txf_2_0: 30
                                               passed`` (record 21 of 21)
-2.1         ``b258531``  ``release_2_1c``     ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, and with     released, signed off
+2.1         ``b258531``  ``release_2_1c``     ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, and with     superseded, not signed
+                                              ``--release`` ``SIGNOFF PASS ipoh_txf_2_1: 30          off: ``make
+                                              passed``; ``make check-abstract`` failed 4 of 4 runs   check-abstract`` failed
+2.1         ``50a7d1a``  ``release_2_1d``     ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, and with     released, signed off
                                               ``--release`` ``SIGNOFF PASS ipoh_txf_2_1: 30
                                               passed`` (record 21 of 21)
 ==========  ===========  ===================  ====================================================  =========================
@@ -27,6 +30,7 @@ Release 1.0 is the block of the whole run ``release``, from an empty build folde
 Release 1.1 adds spare cells and changes nothing else that the chip sees (section Release 1.1 below, ``runs/release_1_1.rst``).
 Release 1.2 adds line AIS under host control by metal alone on 1.1 (section Release 1.2 below, ``runs/release_1_2.rst``).
 Release 2.0 implements the block again in the next chip's slot. It is the block of run ``release_2_0``, from an empty build folder, and the project's own checks passed on its database (section Release 2.0 below, ``runs/release_2_0.rst``).
+Release 2.1 is the block of run ``release_2_1d`` on ``50a7d1a``. The block first released as 2.1 on ``b258531`` failed ``make check-abstract``, so it was not signed off, and its timing models are superseded; its LEF and pins are the same (section Release 2.1 below).
 
 The one open item of 1.2 is equivalence, which stands as a ``tool:`` row, a fault of the check.
 After resynthesis the check leaves seven B1 parity registers undecided, because its miter does not decide two associations of one XOR tree.
@@ -450,7 +454,9 @@ Release 2.1
 -----------
 
 Release 2.1 replaces release 2.0 in the same slot. Its sign-off level is ``ipoh_txf_2_1`` (``signoff/ipoh_txf_2_1.toml``) under the locked limits of 2.0.
-2.1 is released. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. Its release run ``release_2_1c`` (``make signoff`` with ``--record`` from an empty build folder in a fresh clone of ``b258531``) gave ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, and its ``--release`` judging ``SIGNOFF PASS ipoh_txf_2_1: 30 passed`` (``runs/release_2_1.rst``). The chip takes 2.1 in place of 2.0. The figures below are those of ``release_2_1c``, whose routed database is byte-identical to that of the development build ``reset_2_1_dev`` (``runs/reset_2_1.rst``). The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL) is superseded.
+2.1 is released and signed off on ``50a7d1a``. Its RTL now resets the ``tx_clk`` logic on a clock edge (section Resets), so its block was implemented again. Its release run ``release_2_1d`` (``make signoff`` with ``--record`` from an empty build folder in a fresh clone of ``50a7d1a``) gave ``SIGNOFF PASS ipoh_txf_2_1: 29 passed``, its ``--release`` judging ``SIGNOFF PASS ipoh_txf_2_1: 30 passed``, and every own check of 2.1 passed (``runs/release_2_1.rst``). The chip takes 2.1 in place of 2.0. The figures below are those of ``release_2_1d``, whose routed database is byte-identical to that of the development build ``abstract_2_1_dev`` (``runs/abstract_2_1.rst``).
+
+The block first released as 2.1, on ``b258531`` (run ``release_2_1c``), passed ``signoff`` and failed ``make check-abstract``, so it is not signed off. Its timing models are superseded by those of ``50a7d1a``: a top that took them should take the new ones. The LEF, the pins and the function are the same; the block's ``ohp_clk`` pin now has a buffer at the pin (0.0181 pF in place of 0.0971 pF), the ``ohp_clk`` clock tree path of the slow functional model is 1.136 ns against 1.063 ns, and its command read path differs. The block of the first release run ``release_2_1a`` (``b3a23c5``, with 2.0's RTL) is superseded too.
 
 What does not change for the top level:
 
@@ -465,17 +471,17 @@ What changes is the timing: the figures below, the clock arrivals at the port re
 =========================  ==========================================  ==========================================
 figure                     2.1 (``release_2_1c``)                      2.0 (``release_2_0``)
 =========================  ==========================================  ==========================================
-setup, slow                +0.344 ns functional, +0.789 ns shift       +0.258 ns functional, +0.517 ns shift
+setup, slow                +0.402 ns functional, +0.769 ns shift       +0.258 ns functional, +0.517 ns shift
 hold, fast                 +0.086 ns in both modes                     +0.066 ns in both modes
 hold, slow and typical     +0.277 ns and +0.172 ns                     +0.261 ns and +0.148 ns
 ``tx_clk`` insertion and   2.128 ns and 0.430 ns at slow, 1.034 and    2.132 ns and 0.435 ns at slow, 1.038 and
 skew, every sink           0.228 ns at fast (routed)                   0.237 ns at fast (routed)
-``ohp_clk`` port inputs    +0.492 ns at slow                           +1.98 ns at slow
+``ohp_clk`` port inputs    +0.474 ns at slow                           +1.98 ns at slow
 static drop                0.06% ``VDD``, 0.07% ``VSS``                0.060% ``VDD``, 0.063% ``VSS``
 power, typical             50.1 mW                                     49.7 mW
 =========================  ==========================================  ==========================================
 
-The functional setup misses the aim of +0.55 ns, on the command read into ``u_cmd.beat_data``. The ECO stage resized the cells of that path to +0.538 ns on its estimate, and the path came back from the stage's route at +0.344 ns.
+The functional setup misses the aim of +0.55 ns, on the command read into ``u_cmd.beat_data``. The ECO stage resized the cells of that path to +0.538 ns on its estimate, and the path came back from the stage's route at +0.402 ns.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -489,7 +495,10 @@ A top times its functional mode with the functional models and its shift mode wi
 Each reset arc has the block's own clock insertion taken off, as every other arc has, so a top that keeps ``-ignore_clock_latency`` on its reset bound reads the block's part of the bound without the insertion.
 Removal in test mode rests on the tester holding the resets: the tester holds ``tx_rst_n`` and ``ohp_rst_n`` released while it shifts, as section Resets says, and the shift-mode arcs give the margin for the edge that releases them.
 
-``make check-abstract`` holds each model to its own mode's flat run, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's facts. On the database of ``release_2_1a`` the crossed check passed at both corners, each model failing at the four reset arcs, but the check of the models against their own modes failed three of four runs: the functional ``ohp_in`` setup group is 25.3 ps from the flat run against the check's 25 ps, ``scan_in[0]`` setup in the shift model is over 25 ps, and the flat run lists no ``ohp_in`` hold figure to compare. On the development database every ``ohp_clk`` arc was 37 to 44 ps apart (``runs/route_2_1.rst``). A top should take the ``ohp_clk`` input arcs of the 2.1 models with a 30 ps margin until the check passes. On the database of ``reset_2_1_dev`` the same ``ohp_in`` and ``scan_in[0]`` figures fail again, and both shift models also give the release of ``tx_rst_n`` later than the flat run, 7.141 against 6.710 ns at slow and 2.397 against 2.206 ns at fast, since in test mode that pin now reaches two reset trees. A top that times reset release in test mode should take it from the flat run until the check passes.
+``make check-abstract`` holds each model to its own mode's flat run, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's facts.
+On the block of ``release_2_1d`` every port group and every reset arc of the four models is within 25 ps of the flat run, the largest 10.2 ps (the release of ``tx_rst_n`` in the shift model at slow), and each model fails the other mode's facts at all four reset arcs (``release_2_1d``, ``runs/release_2_1.rst``).
+In the shift mode the release of ``tx_rst_n`` is bound by the enable checks of the template write clock gates, which the models include.
+The ``ohp_clk`` pin drives a buffer at the pin, as ``tx_clk`` drives its trunk's inverter, so the wire to the tree lies inside the block and the models time it as the flat run does.
 
 Spares
 ~~~~~~

@@ -964,6 +964,7 @@ The repairs aim at the block's margins on the extraction that sign-off reads.
 - Global route: 2.0's sign-off read the routed block 0.087 ns worse in setup and 0.027 ns worse in hold than the last report of its global route, so the global-route repair aims at +0.64 and +0.105 ns (``flow/global_route.tcl``).
 - ECO on the routed block: the stage extracts the block, scales capacitance by 1.12 at slow and 0.88 at fast as sign-off does, and repairs to +0.56 ns of setup and +0.085 ns of hold, 10 ps above each aim (``flow/eco.tcl``). The setup repair resizes only, because a pin swap or a new buffer is timed on wires that the extraction no longer describes.
 - The detailed router rips up every net with a non-default rule. The ECO therefore lifts the rule from the tree's trunk nets, which keep their routed wires, for its route and sets it again after it.
+- A clock port whose first cell lies more than 50 um from its pin gets an ``sg13g2_buf_16`` at the pin in the ECO's functional pass (``ohp_clk``; ``tx_clk`` has its trunk's inverter there). A timing model gives the wire across the block's edge only as a lumped pin capacitance, and with 870 um of it behind the ``ohp_clk`` pin the models read the ``ohp_clk`` capture clock about 26 ps later than the flat run, and the ``ohp_clk`` arcs 12 to 25 ps off it.
 
 SRAM lead
 ~~~~~~~~~
@@ -978,3 +979,5 @@ Timing models
 The resets' arcs differ by mode: the shift mode times reset release, and the functional mode does not.
 One Liberty file a corner cannot carry both, so 2.1 hands over a functional and a shift-mode model at slow and at fast (design review, G4).
 ``make check-abstract`` holds each model to its own mode's flat sign-off, and ``make check-abstract-crossed`` passes only when each model fails against the other mode's.
+The sign-off facts list each endpoint's worst path and the clock arrival at flops and latches only, so the check times the sign-off's block, parasitics and constraints again for every port's worst slack and the clock arrival at every clock gate and macro, and takes those figures only where they agree with the facts within 1 ps.
+In the shift mode the release of ``tx_rst_n`` is bound by the enable checks of the template write clock gates.

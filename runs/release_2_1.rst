@@ -1,6 +1,76 @@
 Release runs of 2.1
 ===================
 
+Run ``release_2_1d``
+--------------------
+
+Run ``release_2_1d`` is ``SIGNOFF_ARGS=--record make signoff`` from an empty build folder in a
+fresh clone of commit ``50a7d1a``, whose ECO stage buffers ``ohp_clk`` at its pin and whose
+``make check-abstract`` times the sign-off's block again for what the facts do not list
+(``runs/abstract_2_1.rst``). It rebuilt 2.1 and the sky130 reference and, beside them, release
+2.0 from its own tree. Its final database is byte-identical to that of the development build
+``abstract_2_1_dev`` (sha256 ``36bdc19c``).
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  slack        39 of 39 items passed, 186 s
+   PASS  routing      6 of 6 items passed, 445 s
+   PASS  drc          3 of 3 items passed, 2009 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=50.12 period_ns=9.645 setup_slack_ns=0.40151 hold_slack_ns=0.08639 ...
+   SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``--release`` on the same build, after the judging, compared the record and passed:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ipoh_txf_2_1: 30 passed; not applicable: lock, frozen, levels, faults
+
+The ``--record`` rows are committed in ``daafc83``. The sky130 reference gave ``SIGNOFF OPEN
+ipoh_txf_sky130 (not signed off): 5 passed`` on its pending rows, as before. 2.0 from its tree
+was rebuilt in 4,045 s with its views equal (``rebuilt 5 of 5``) and gave ``SIGNOFF PASS
+ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record``.
+
+Every own check of 2.1 passed: the scan shift
+through all 16 chains, the four-state run, the clock report (insertion 2.128 ns worst and skew
+0.430 ns at slow), TopMetal2, the kit comparison on the workload and with line AIS, the LEF check,
+the LEF comparison with 2.0 and its self-test, the models against their own modes (4 of 4, every
+group and reset arc within 10.2 ps), the crossed model check (4 of 4), the flat session's
+self-test, the spare list, the trial routes of the placed and the tree's database (0 overflow),
+the feed points, the IR share and the reset sweep (125 resets, every template word as expected)
+passed. The checks of the models:
+
+.. code-block:: text
+
+   check_abstract: func mode, slow corner, block build/views/lib/ipoh_txf_slow_func.lib
+   PASS ohp_in.setup: 67 ports, 67 compared with the flat run, group worst apart by +2.9 ps, 0 ports over 25.0 ps
+   PASS ohp_in.hold: 67 ports, 67 compared with the flat run, group worst apart by -0.0 ps, 0 ports over 25.0 ps
+   ABSTRACT PASS
+   check_abstract: func mode, fast corner, block build/views/lib/ipoh_txf_fast_func.lib
+   ABSTRACT PASS
+   check_abstract: shift mode, slow corner, block build/views/lib/ipoh_txf_slow_shift.lib
+   PASS reset.tx_rst_n.tx_clk: release 7.141 ns in the model, 7.131 ns in the flat run, apart by +10.2 ps
+   ABSTRACT PASS
+   check_abstract: shift mode, fast corner, block build/views/lib/ipoh_txf_fast_shift.lib
+   ABSTRACT PASS
+   PASS crossed.shift-on-func.slow: the shift model fails the func facts at reset.tx_rst_n.tx_clk reset.tx_rst_n.ohp_clk reset.ohp_rst_n.tx_clk reset.ohp_rst_n.ohp_clk
+   PASS crossed.shift-on-func.fast: ...
+   PASS crossed.func-on-shift.slow: ...
+   PASS crossed.func-on-shift.fast: ...
+   PASS check-abstract-flat-selftest: a flat session of the wrong corner fails the check
+   RESET SWEEP PASS build/orfs/results/ihp-sg13g2/ipoh_txf_2_1/base: 125 resets, every template word as expected
+
+2.0's own checks in its tree passed too (its LEF check, its four model checks, the trial routes of
+its placed and tree's databases with 0 overflow, its feed points and IR share), and ``make
+signoff`` exited 0 (``make signoff rc=0``). The run took from 20:53 to 00:27 on the machine,
+beside the development build's sign-off and the CI run on ``50a7d1a`` for its first hour.
+
+The slack by mode and corner equals that of ``abstract_2_1_dev``: +0.402 ns of functional setup
+at slow, which misses the aim of +0.55 ns, +0.769 ns in the shift mode, and +0.086 ns of hold at
+fast in both modes.
+
 Run ``release_2_1c``
 --------------------
 
@@ -33,8 +103,9 @@ The sky130 reference gave ``SIGNOFF OPEN ipoh_txf_sky130 (not signed off): 5 pas
 pending rows, as before. The ``--record`` rows of both are committed in ``831efbf``. 2.0 from its
 tree was rebuilt in 4,584 s with its views equal (``rebuilt 5 of 5``).
 
-Its own checks passed but ``make check-abstract``, which failed all four runs on the same figures
-as on the development build: ``make reset-sweep`` (125 resets, every template word as expected),
+``make signoff`` exited non-zero, since ``make check-abstract`` failed all four runs on the same
+figures as on the development build, so this block was not signed off (``runs/abstract_2_1.rst``).
+The other own checks passed: ``make reset-sweep`` (125 resets, every template word as expected),
 the scan shift, the four-state run, the clock report, TopMetal2, the kit comparison on
 the workload and with line AIS, the LEF check, the LEF comparison with 2.0, the crossed model
 check, the spare list, the trial routes of the placed and the tree's database (0 overflow), the

@@ -72,3 +72,5 @@ release_2_1a (make signoff on b3a23c5 with --record; functional setup +0.632 hol
 eco_shift_trial (shift-mode ECO pass on a copy of release_2_1a's routed block; signoff run --only slack 39 of 39),ECO,0.024,0.000,0.087,0,,
 unmended_2_1_dev (make final on 6792818's RTL for the reset sweep; make reset-sweep failed: 125 resets and 14 wrong words),final,,,,0,,
 reset_2_1_dev (make final and make views on 898b6a7's flow inputs; tx_clk logic reset on an edge; sign-off 30 passed and record failed; make reset-sweep passed),sign-off,0.344,0.000,0.086,0,0,978150
+abstract_2_1_dev (make final and make views on 50a7d1a's flow inputs; ohp_clk buffered at its pin in the ECO; sign-off 31 passed; make check-abstract 4 of 4 passed),sign-off,0.402,0.000,0.086,0,0,978190
+release_2_1d (make signoff on 50a7d1a with --record; sign-off 29 passed and --release 30 passed; every own check passed; make signoff exited 0),sign-off,0.402,0.000,0.086,0,0,978190

@@ -11,10 +11,10 @@ This repository ports the block from sky130 to IHP SG13G2 at 103.68 MHz. The sky
 a synthesis-only reference from the same RTL. The mainline is release 2.1, which replaces
 release 2.0 in the next chip's slot of 2,340 x 1,800 um with 2.0's pins and function, 1.x's hold
 margin and the mended `tx_rst_n`, but not 1.x's setup margin. It is signed off and released on
-`b258531`. Releases 1.0 to 2.0 are built from
-their own release commits.
+`50a7d1a`. The block first released on `b258531` failed `make check-abstract`, was not signed
+off, and is superseded. Releases 1.0 to 2.0 are built from their own release commits.
 
-![routed layout of release 2.1, three strips under the macro rows and the main region to the east, run reset_2_1_dev](runs/layout_2_1.png)
+![routed layout of release 2.1, three strips under the macro rows and the main region to the east, run abstract_2_1_dev](runs/layout_2_1.png)
 
 ## Status
 
@@ -26,40 +26,49 @@ clock edge, so that `tx_rst_n` cannot write a wrong template word. The overhead 
 keeps 2.0's box; the global-route repair aims at the aims plus 2.0's measured gap to sign-off;
 the ECO stage repairs to the aims on the sign-off's scaling of the extraction, by resizing only,
 with the tree's trunk nets held through its route and routed again where that route changed
-them; and each corner has a functional and a shift-mode timing model. 2.1 meets the hold aim and
-misses the setup aim, with +0.344 ns at slow.
+them, and buffers `ohp_clk` at its pin; and each corner has a functional and a shift-mode timing
+model. 2.1 meets the hold aim and misses the setup aim, with +0.402 ns at slow.
 
-**2.1 is signed off and released.** Its release run `release_2_1c` (`SIGNOFF_ARGS=--record make
-signoff` from an empty build folder in a fresh clone of `b258531`) gave `SIGNOFF PASS ipoh_txf_2_1:
+**2.1 is signed off and released.** Its release run `release_2_1d` (`SIGNOFF_ARGS=--record make
+signoff` from an empty build folder in a fresh clone of `50a7d1a`) gave `SIGNOFF PASS ipoh_txf_2_1:
 29 passed; not applicable: lock, frozen, levels, faults, record`, its `--release` judging then gave
 `SIGNOFF PASS ipoh_txf_2_1: 30 passed; not applicable: lock, frozen, levels, faults` (record 21 of
-21), and its `--record` rows are committed in `831efbf` (`runs/release_2_1.rst`). The chip takes
-2.1 in 2.0's slot. Its RTL resets the `tx_clk` logic on a clock edge (`7b8f460`), since up to 2.0
-a `tx_rst_n` that asserted while a template access was due could write a wrong word into the
-template, so its block was implemented again. The development build `reset_2_1_dev` of the same
-flow inputs gave a byte-identical routed database. Every own check of the release run passed but `make
-check-abstract` (see below). The earlier release run `release_2_1a` (`b3a23c5`, 2.0's RTL)
-failed `slack` in the shift mode and `rebuilt`; its block is superseded.
+21), every own check of 2.1 passed, `make check-abstract` included, and its `--record` rows are
+committed in `daafc83` (`runs/release_2_1.rst`). The chip takes 2.1 in 2.0's slot. Its RTL resets the `tx_clk` logic on
+a clock edge (`7b8f460`), since up to 2.0 a `tx_rst_n` that asserted while a template access was
+due could write a wrong word into the template, so its block was implemented again. The
+development build `abstract_2_1_dev` of the same flow inputs gave a byte-identical routed
+database.
+
+The first block of that RTL, released on `b258531` (run `release_2_1c`), passed `signoff` but not
+`make check-abstract`, one of the scripts that `make signoff` runs, so it was not signed off. Its
+`ohp_clk` pin reached the first buffer over 870 um of wire, which a timing model can give only as
+a lumped pin capacitance, and the check left out the reset paths to clock gates, for which the
+sign-off facts give no clock arrival (`runs/abstract_2_1.rst`). The ECO stage now buffers a clock
+port at its pin, and the check times the sign-off's block again for what the facts do not list.
+The models of `b258531` are superseded by those of `50a7d1a`; the LEF and the pins are the same.
+The earlier release run `release_2_1a` (`b3a23c5`, 2.0's RTL) failed `slack` in the shift mode and
+`rebuilt`; its block is superseded too.
 
 `make reset-sweep` simulates the routed netlist with its slow-corner delays, asserts `tx_rst_n` at
 97 phases 100 ps apart across the `tx_clk` period while host template writes are in flight, and
 at 28 phases while the line runs, and checks every template word after each reset. On the
 routed block of the unmended RTL it failed, 125 resets and 14 wrong words (`unmended_2_1_dev`),
-and on the mended block it passed, 125 resets and no wrong word, in the development build and
-in `release_2_1c`.
+and on the mended blocks it passed, 125 resets and no wrong word (`reset_2_1_dev`,
+`release_2_1c`, `release_2_1d`).
 
-The figures of this README come from `release_2_1c`, whose database equals that of `reset_2_1_dev`, unless they name another run.
+The figures of this README come from `release_2_1d`, whose database equals that of `abstract_2_1_dev`, unless they name another run.
 
-CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `8efa34e`, the mended RTL:
-`15 passed, 0 failed`.
+CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `50a7d1a`: `15 passed, 0 failed`,
+in 909 s.
 
 | release | commit | configuration | run | verdict |
 |---|---|---|---|---|
 | 1.0 | `4e92598` | `signoff/ipoh_txf.toml` of its tree | `release`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf`; `--release`: 31 passed |
 | 1.1 | `b38e628` | `signoff/ipoh_txf_1_1.toml` of its tree | `release_1_1`, again in `release_2_0_b` | `SIGNOFF PASS ipoh_txf_1_1`; `--release`: 31 passed (record 21 of 21) |
 | 1.2 | `1740f45` | `signoff/ipoh_txf_1_2.toml` of its tree | `release_1_2`, again in `release_2_0_b` | released, not signed off: `SIGNOFF OPEN ipoh_txf_1_2: 29 passed; open: equiv` (a `tool:` row); `--release`: `SIGNOFF FAIL ipoh_txf_1_2: 30 passed; failed: equiv` |
-| 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a` and `release_2_1c` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
-| 2.1 | `b258531` | `signoff/ipoh_txf_2_1.toml` | `release_2_1c` | `SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21). `release_2_1a` on `b3a23c5` (2.0's RTL) failed `slack` and `rebuilt` |
+| 2.0 | `58bdd8e` | `signoff/ipoh_txf_2_0.toml` of its tree | `release_2_0`, again in `release_2_1a`, `release_2_1c` and `release_2_1d` | `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21) |
+| 2.1 | `50a7d1a` | `signoff/ipoh_txf_2_1.toml` | `release_2_1d` | `SIGNOFF PASS ipoh_txf_2_1: 29 passed; not applicable: lock, frozen, levels, faults, record`; `--release`: 30 passed (record 21 of 21); every own check passed. Superseded: `release_2_1c` on `b258531` passed `signoff` (29 passed) and failed `make check-abstract`; `release_2_1a` on `b3a23c5` (2.0's RTL) failed `slack` and `rebuilt` |
 
 Release 1.2's one open item is a fault of the equivalence check, a `tool:` row of that tree's
 pending list; `make prove-points` in the 1.2 tree decides the seven B1 parity registers that it
@@ -72,79 +81,77 @@ byte-identical to that of `release_2_0`, its GDS equal but for the writer's date
 (`tests/gds_digest`), and its views equal to the committed ones (`make compare-release-2-0`,
 rebuilt 5 of 5). `make signoff` rebuilds and judges 2.0 that way beside 2.1.
 
-The table of targets gives release 2.1 from run `release_2_1c` and the development build
-`reset_2_1_dev` of the same database (its `make clock-report`), and release 2.0 from run
+The table of targets gives release 2.1 from run `release_2_1d` and release 2.0 from run
 `release_2_0`.
 
 | target (specification) | limit | release 2.1 | release 2.0 | source |
 |---|---|---|---|---|
 | line throughput, frame, latency | 39.81 Gb/s, 12,960 cycles, fixed at most 5 | 39.813 Gb/s, 12,960, 2 | the same | bench |
-| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty; aim +0.55 ns | +0.344 ns functional, **aim missed**; +0.789 ns shift | +0.258 ns, +0.517 ns shift | sign-off |
+| tx_clk setup at slow | 9.645 ns, 0.3 ns uncertainty; aim +0.55 ns | +0.402 ns functional, **aim missed**; +0.769 ns shift | +0.258 ns, +0.517 ns shift | sign-off |
 | hold, both modes, every corner | 0; aim +0.075 ns at fast | +0.086 ns at fast, +0.172 typical, +0.277 slow | +0.066 ns at fast | sign-off |
 | tx_clk insertion at slow | 2.7 ns | 2.128 ns worst, 1.989 mean routed; 1.034 ns at fast | 2.132 ns | `flow/clock_report.tcl` |
 | tx_clk skew, every sink | 0.6 ns | 0.430 ns at slow, 0.228 ns at fast, routed | 0.435 ns | `flow/clock_report.tcl` |
 | SRAM reads | +0.6 ns from the tree on | +0.604 ns at sign-off (slice 5); leads -0.039 to 0.246 ns routed; the tree's database not reported in this build | +0.626 ns | `make clock-report`, sign-off |
-| ohp_clk, port budgets, derates, clocks check | as specified | met (clocks 16 of 16); `ohp_clk` port inputs +0.492 ns | met | sign-off |
+| ohp_clk, port budgets, derates, clocks check | as specified | met (clocks 16 of 16); `ohp_clk` port inputs +0.474 ns | met | sign-off |
 | slew, capacitance, fanout | Liberty limits | no pin over (electrical 19 of 19) | no pin over | sign-off |
 | outline | aspect 1.3, 52% utilization | 2,340.00 x 1,800.00 um; 59.9% placed: a listed miss | the same, 59.8% | floorplan check |
 | pins and abstract | equal to 2.0's | the LEF is unchanged from `release_2_1a`'s, which equals 2.0's outside the obstructions | | `make compare-lef` |
+| timing models | within 25 ps of the flat run, each mode | every port group and reset arc, both modes, both corners (largest 10.2 ps) | passed | `make check-abstract` |
 | static IR drop | 1.0% for the block | 0.06% `VDD`, 0.07% `VSS` at the 2.0 feed points | 0.063% | sign-off |
 | power, typical, workload | within 2% of 49.7 mW | 50.1 mW (+0.8%) | 49.7 mW | sign-off |
 | DRC, LVS, routing, antennas | no marker | 0 markers (3 of 3), LVS clean, routing and antennas pass | 0, clean | sign-off |
 | scan | 16 chains within 10% | 16 chains of 616 | the same | floorplan check |
 | spares | 2.0's list, moved clusters named | 55 clusters, 1,100 cells, same names and cells; 42 moved (`views/release_2_1/ipoh_txf_spare_moves.csv`) | 55 clusters | `flow/spare_moves.py` |
 
-Before the release run, the sign-off of the development database passed 30 items and failed
-`record` alone, since no `--record` row of 2.1 was committed yet.
+Before the release run, the sign-off of the development database `abstract_2_1_dev` gave
+`SIGNOFF PASS ipoh_txf_2_1: 31 passed; not applicable: frozen, levels, faults`
+(`runs/abstract_2_1.rst`).
 
-Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1c` (as in `release_2_1a`),
+Release 2.0, rebuilt from `58bdd8e` in its own tree in `release_2_1d` (as in `release_2_1a` and `release_2_1c`),
 gave a routed database byte-identical to `release_2_0`'s, the same GDS digest, its views equal
 (rebuilt 5 of 5) and `SIGNOFF PASS ipoh_txf_2_0: 29 passed; not applicable: lock, frozen, levels,
 faults, record`.
 
-Own checks of `release_2_1c` (`make signoff` runs them after the judging): the scan shift
-through all 16 chains, the four-state run, the clock report, TopMetal2, the kit comparison on the
-workload and with line AIS, the LEF check, the LEF comparison with 2.0 and its self-test, the
-crossed model check (4 of 4), the spare list (0 failures), the trial routes of the placed and the
-tree's database (0 overflow), the feed points and the IR share (0.063% and 0.067%) passed.
-`make check-abstract` failed all four runs: the functional `ohp_in` groups as on `release_2_1a`
-(setup 25.2 ps apart, no flat hold facts), and in both shift models `scan_in[0]` setup over 25 ps
-at slow and the release of `tx_rst_n`, 7.141 ns in the model against 6.710 ns flat at slow and
-2.397 against 2.206 ns at fast. `make reset-sweep` passed, 125 resets with every template word
-as expected.
+Own checks of `release_2_1d` (`make signoff` runs them after the judging): the scan shift
+through all 16 chains, the four-state run, the clock report (insertion 2.128 ns worst and skew
+0.430 ns at slow), TopMetal2, the kit comparison on the workload and with line AIS, the LEF check,
+the LEF comparison with 2.0 and its self-test, the models against their own modes (4 of 4, every
+group and reset arc within 10.2 ps), the crossed model check (4 of 4), the flat session's
+self-test, the spare list, the trial routes of the placed and the tree's database (0 overflow),
+the feed points, the IR share and the reset sweep (125 resets, every template word as expected)
+passed.
 
-Closed in `release_2_1c`, by the sign-off of its database: function (bench, coverage,
+Closed in `release_2_1d`, by the sign-off of its database and the own checks: function (bench, coverage,
 mutants, gate-level runs), equivalence against 2.1's own synthesis, the RTL comparison,
 structure, crossings, placement, macros, grid, routing, antennas, electrical, power, IR drop,
 LVS, corners, parasitics, clocks, port budgets, constraints and exceptions, DRC (0 markers),
-goals and views rebuilt, and the hold aim in both modes. Closed in the documents: the register
-read rate and sixteen points of the interface.
+goals and views rebuilt, the hold aim in both modes, and the timing models against the flat
+run in both modes (`make check-abstract`). Closed in the documents: the register read rate and
+sixteen points of the interface.
 
 Open and known weaknesses:
 
-- The functional setup aim of +0.55 ns is missed, +0.344 ns at slow on the command read into
+- The functional setup aim of +0.55 ns is missed, +0.402 ns at slow on the command read into
   `u_cmd.beat_data[49]`. The ECO stage resized that path to +0.538 ns on its estimate, and its
-  route gave it back at +0.344 ns. Global route had left +0.628 ns and the routed block +0.290 ns.
-  The block of `release_2_1a`, with 2.0's RTL, had +0.632 ns. Hold meets its aim, +0.086 ns.
-- The ECO's route cut two trunk nets of the clock tree with no message in the development build;
-  the stage now routes every held net that its route changed again, without the tree's rule
-  (`runs/reset_2_1.rst`). That the router can change a net it was told to keep is not understood.
+  route gave it back at +0.402 ns (+0.344 ns on the block of `b258531`, whose ECO route differed).
+  Global route had left +0.628 ns and the routed block +0.290 ns. The block of `release_2_1a`,
+  with 2.0's RTL, had +0.632 ns. Hold meets its aim, +0.086 ns.
+- The ECO's route changes two trunk nets of the clock tree that it was told to keep, with no
+  message (`clock_trunk_strip1_1_gates_1_clock`, `clock_trunk_crossing_0_clock`, in every build
+  of this RTL); the stage routes every held net that its route changed again, without the tree's
+  rule (`runs/reset_2_1.rst`). Why the router changes them is not understood.
 - `make reset-sweep` runs at the slow corner only, with no timing checks in the simulator, and
   drops the wire delays into flop data pins (up to 0.39 ns), clock gate enables and macro
   addresses. It does not reset with `ohp_rst_n`, and runs the line cases at 28 phases, not every
   100 ps.
 - Commands that reach the `tx_clk` side within three `tx_clk` edges of `tx_rst_n` now complete,
   as the interface states.
-- `make check-abstract` failed on the `release_2_1a` database in three of its four runs: the
-  functional model's `ohp_in` setup group is 25.3 ps from the flat run (25 ps allowed), the flat
-  run lists no `ohp_in` hold figure to compare at either corner (it gives each endpoint's worst
-  path only, and the port paths are no endpoint's worst), and in the shift model `scan_in[0]`
-  setup is over 25 ps. The cause of the `ohp_clk` offset is not found. On the development
-  database of the mended RTL it also fails in both shift models on the release arc of `tx_rst_n`,
-  0.431 ns longer than the flat run at slow and 0.191 ns at fast. In test mode that pin now
-  reaches two reset trees, the `tx_clk` logic's and the line register's; the cause is not
-  examined yet.
-- The ohp_clk input paths lost about 1.5 ns against 2.0 (+0.492 ns at sign-off), since the port
+- `make check-abstract` compares each port's figure and each reset arc within 25 ps. Its flat
+  side is a session of its own on the sign-off's block, parasitics and constraints, held to the
+  sign-off facts within 1 ps where both give a figure (`tests/check_abstract_flat.tcl`); paths
+  that end at a pin without a capture clock (antenna diodes, mux inputs blocked by case analysis)
+  are named and not compared, since a model has no arc for them.
+- The ohp_clk input paths lost about 1.5 ns against 2.0 (+0.474 ns at sign-off), since the port
   registers moved 600 um north and about 1,500 um from the `ohp_*` pins.
 - Utilization is 59.9% placed against the specification's 52%, a listed miss
   (`tb/pending`, `floorplan_utilization`) that the slot sets.
@@ -190,7 +197,7 @@ OpenROAD, KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is signed off
 | `make path-classes` | the worst path of each class (command read, the nets that leave the control fence, the ohp_clk ports, the crossings, the SRAM reads) on the database of `STAGE` |
 | `make scan-shift`, `make xcheck`, `make check-tm2` | the shift simulation, the four-state run, TopMetal2 |
 | `make reset-sweep` | the routed netlist with its slow-corner delays, `tx_rst_n` asserted at steps across a `tx_clk` period while host template writes are in flight, and every template word checked after each reset |
-| `make check-lef`, `make compare-lef`, `make check-abstract`, `make check-abstract-crossed`, `make spare-list`, `make check-power-sources`, `make check-ir-share` | the hand-off checks: the LEF against the block and against 2.0's, each model against its own mode and against the other's, the spare list, the feed points, and the block's 1.0% of the drop |
+| `make check-lef`, `make compare-lef`, `make check-abstract`, `make check-abstract-crossed`, `make check-abstract-flat-selftest`, `make spare-list`, `make check-power-sources`, `make check-ir-share` | the hand-off checks: the LEF against the block and against 2.0's, each model against its own mode and against the other's, the check's flat session against a wrong corner, the spare list, the feed points, and the block's 1.0% of the drop |
 | `make compare-kits`, `make compare-kits-ais`, `make compare-kits-rtl` | the final IHP netlist against the sky130 netlist, on the workload and with line AIS set, held and cleared, and the RTL against the sky130 netlist with line AIS (CI) |
 | `make picture` | `runs/layout_2_1.png` |
 | `make signoff-2-1` | release 2.1 and the sky130 reference to GDS and views, their sign-off side by side, then every own check of 2.1 |
