@@ -469,7 +469,7 @@ What changes is the timing: the figures below, the clock arrivals at the port re
 
 
 =========================  ==========================================  ==========================================
-figure                     2.1 (``release_2_1c``)                      2.0 (``release_2_0``)
+figure                     2.1 (``release_2_1d``)                      2.0 (``release_2_0``)
 =========================  ==========================================  ==========================================
 setup, slow                +0.402 ns functional, +0.769 ns shift       +0.258 ns functional, +0.517 ns shift
 hold, fast                 +0.086 ns in both modes                     +0.066 ns in both modes
