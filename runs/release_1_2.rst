@@ -228,3 +228,20 @@ Its DRC did not run the kit's extra rules at this size, which the whole run had 
 Every figure of 1.2 equals that of ``ais_dev``: setup +0.549895 ns, hold +0.021028 ns, 51 nets rerouted and no cell changed, DRC and LVS clean, 16.5 s of simulated bench time.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME, which now also runs the patched bench and the model check with AIS frames) passed 16 of 16 steps on ``1740f45`` (784 s of steps) and on ``5169d8a`` (809 s).
+
+The equivalence row tried again
+-------------------------------
+
+Run ``equiv_1_2_retry`` tried the ``tool:`` row again with the machine's signoff 1.6d: ``make rebuild-1-2`` in a fresh clone of ``a0921d5`` rebuilt releases 1.0, 1.1 and 1.2 from their own commits (``releases.mk``, 8 threads, 102 minutes), and ``signoff run signoff/ipoh_txf_1_2.toml --only equiv --out build/signoff/equiv_retry`` ran in the 1.2 tree.
+The final databases were byte-identical to those of run ``release_1_2`` (sha256 ``6dfae553``, ``19cf0528`` and ``a706f0b4``).
+The check left the same seven registers undecided, so the row stays:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 26 s
+           error registers: 7 of 9852 registers' next states are undecided: u_b1.parity[0], u_b1.parity[1], u_b1.parity[2], u_b1.parity[3], u_b1.parity[5] and 2 more [open: tool: ...]
+           note: compared only with scan_en = 0
+   SIGNOFF PARTIAL ipoh_txf_1_2 (not signed off): 0 passed; open: equiv; not run: ...
+
+``tests/prove_points.py`` of the 1.2 tree, with the arguments of its ``make prove-points`` and the points file of that run, proved the ten next states equal again (``PROVE PASS``, 10 of 10, 9 s).
+Only the equivalence check was run; the rest of the 1.2 sign-off was not repeated.

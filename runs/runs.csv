@@ -53,7 +53,7 @@ second whole run (make signoff from an empty build folder; no --record; SIGNOFF 
 buffers_trial (input buffers at their pins; own build folder; signoff --only timing),sign-off timing items,0.550,0.000,0.075,0,,
 release (whole make signoff from an empty build folder on 4e92598; --record; SIGNOFF PASS; every own check passes),sign-off,0.550,0.000,0.075,0,0,986565
 release_1_1 (whole make signoff from an empty build folder on b38e628; --record; rebuilt 1.0 exactly then the spare ECO; SIGNOFF PASS on 1.0 and on 1.1),sign-off,0.550,0.000,0.075,0,0,1003684
-ais_dev (1.2 ECO and signoff run signoff/ipoh_txf_1_2.toml on the release_1_1 build; development; 29 passed; equiv undecided on 7 B1 parity registers, rebuilt and record not yet),sign-off,0.550,0.000,0.021,0,0,1003684
+ais_dev (1.2 ECO and signoff run signoff/ipoh_txf_1_2.toml on the release_1_1 build; development; 29 passed; equiv undecided on 7 B1 parity registers; rebuilt and record not yet),sign-off,0.550,0.000,0.021,0,0,1003684
 release_1_2 (whole make signoff from an empty build folder on 1740f45; --record; rebuilt 1.0 and 1.1 exactly then the AIS ECO; sign-off runs repeated on that build after an out-of-memory stop; SIGNOFF PASS on 1.0 and 1.1; SIGNOFF OPEN on 1.2 with equiv a tool: row),sign-off,0.550,0.000,0.021,0,0,1003684
 first_placement_2_0 (2.0 slot; inserter in the strips; trial route of the placed database),global placement,,,,0,,838534
 place_2_0_1 (first 2.0 placement to the global route; strip 0 overflowed and the stage was stopped),global route,0.220,0.000,0.096,not converged,,
@@ -74,3 +74,4 @@ unmended_2_1_dev (make final on 6792818's RTL for the reset sweep; make reset-sw
 reset_2_1_dev (make final and make views on 898b6a7's flow inputs; tx_clk logic reset on an edge; sign-off 30 passed and record failed; make reset-sweep passed),sign-off,0.344,0.000,0.086,0,0,978150
 abstract_2_1_dev (make final and make views on 50a7d1a's flow inputs; ohp_clk buffered at its pin in the ECO; sign-off 31 passed; make check-abstract 4 of 4 passed),sign-off,0.402,0.000,0.086,0,0,978190
 release_2_1d (make signoff on 50a7d1a with --record; sign-off 29 passed and --release 30 passed; every own check passed; make signoff exited 0),sign-off,0.402,0.000,0.086,0,0,978190
+equiv_1_2_retry (make rebuild-1-2 on a0921d5 and signoff --only equiv in the 1.2 tree; databases byte-identical to release_1_2; equiv OPEN on its tool: row; prove-points passed),sign-off,,,,,,

@@ -72,7 +72,9 @@ in 909 s.
 
 Release 1.2's one open item is a fault of the equivalence check, a `tool:` row of that tree's
 pending list; `make prove-points` in the 1.2 tree decides the seven B1 parity registers that it
-leaves undecided. Releases 1.0, 1.1 and 1.2 were last rebuilt from empty trees by run
+leaves undecided. Run `equiv_1_2_retry` tried the check again with signoff 1.6d on a fresh rebuild of the 1.2
+tree (databases byte-identical to run `release_1_2`): it left the same seven registers undecided,
+and the proof passed again (`runs/release_1_2.rst`). Releases 1.0, 1.1 and 1.2 were last rebuilt from empty trees by run
 `release_trees` (databases byte-identical to run `release_1_2`, views equal to the committed ones,
 `runs/release_trees.rst`) and last judged in their own trees by run `release_2_0_b`
 (`runs/release_2_0.rst`); `make signoff-releases` repeats both. Release 2.0 was rebuilt from
